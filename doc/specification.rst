@@ -113,13 +113,16 @@ The grant check takes two cycles:
 1. Select. A round-robin arbiter picks one queue pair among those with a head command, a next count, no grant in
    progress and no held state, from flags registered in the previous cycle.
 2. Grant. For the chosen queue pair, with the counters as registered at the start of the cycle, the need is
-   ``min(count, quota)``. The grant passes if outstanding reads are below the depth, ``held + need <= quota``,
-   and ``need <= pool``. On a pass, outstanding reads, slots held and the pool level are updated at the end of
+   ``min(count, quota)``. The grant passes if the need is at least 1, outstanding reads are below the depth,
+   ``held + need <= quota``, and ``need <= pool``. A need of 0 (quota 0) fails as a quota failure. On a pass, outstanding reads, slots held and the pool level are updated at the end of
    the cycle, in the same expression as any landing or slot free of that cycle, and a read tag is allocated.
 
 Because the grant stage reads registered counters, a grant in one cycle is seen by the grant stage of the next
 cycle without a bypass. The select stage can pick a queue pair from stale flags; the grant stage then fails it
 and loses one cycle. A queue pair that was selected stays ineligible until its context has been written back.
+Because the flags are registered, the select stage also masks the queue pair that it picked in the previous
+cycle, and the grant stage fails a queue pair whose grant is already in progress, so that one read is never
+granted twice.
 When the chosen queue pair fails only on the pool, it becomes the reserved queue pair: the select stage then
 offers no other queue pair until the reserved one is granted or fails on depth or quota.
 
@@ -155,7 +158,9 @@ entry with its beat count and current slot, the next read's entry, and the tail 
 behind the head or behind the next read is forwarded into that register in the same cycle. An append further
 back writes the new entry and rewrites the old tail's entry with the new link, as full words from registers,
 so the tag map is never read, modified and written. When a read's last beat arrives, the next read becomes the
-head and the entry after it is fetched from the tag map.
+head and the entry after it is fetched from the tag map. A register whose entry is still being fetched counts
+as holding that read: an append behind it is forwarded into the register, and the fetched entry is merged
+with the forwarded link instead of overwriting it.
 
 Staging
 -------
