@@ -275,8 +275,9 @@ discarded without error as long as their queue pair's quota is still 0, which it
 let those responses end, or flush the queue pair, before you give it a quota.
 
 ``rsp_ready`` is low during a core reset and while an MBIST request is raised. It also drops for a few cycles
-when a queue pair's next read becomes its head before its entry has been fetched (a queue pair with reads
-shorter than 4 beats at a depth above 2) and when the fill pipeline cannot take a beat. It never stays low
+while the entry of a queue pair's next read is being fetched from the tag map, which happens only for a queue
+pair with reads of at most 4 beats and three or more reads outstanding (about 4 cycles a time, at most 10 seen
+in simulation). It never stays low
 because of the drain or ``drain_ready``.
 
 Drain
@@ -458,7 +459,7 @@ register resets with a core reset.
    * - 0x85
      - ``RSP_PARITY_ERRORS``
      - read, any write clears
-     - Response beats with a data parity error
+     - Response beats stored with a data parity error
    * - 0x86
      - ``DISCARDED``
      - read, any write clears

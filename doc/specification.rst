@@ -94,8 +94,11 @@ The context holds no first slot. A command is served by many reads, and each rea
 grant and kept in the read's tag map entry, where the tracker needs it. A slot field in the context would be
 overwritten by every read and would not fit beside the parity bits.
 
-Per-context state that every cycle may need stays in flops: in use (intake), pending-list link and first-read
-slot count (scheduler), outstanding reads, last read issued and poisoned (tracker).
+Per-context state that every cycle may need stays in flops: in use (intake) and the pending-list link and
+first-read slot count (scheduler). The tracker needs no per-command count. The reads of one queue pair land in
+the order they were sent, and a queue pair's commands are served one after another, so a command is complete
+when the read marked as its last lands. A poisoned flag per queue pair collects the parity errors of the command
+being filled and is cleared when that command completes.
 
 The pending list of each queue pair holds its accepted commands in order. Its one owner, the scheduler, applies
 an append from the intake and the removal of the retiring head in the same cycle as one update. A command
@@ -155,9 +158,10 @@ the append, so a response always finds its read.
 
 The tracker is the only owner of the outstanding-read lists. For each queue pair it keeps the head read's
 entry with its beat count and current slot, the next read's entry, and the tail read's tag and entry. An append
-behind the head or behind the next read is forwarded into that register in the same cycle. An append further
-back writes the new entry and rewrites the old tail's entry with the new link, as full words from registers,
-so the tag map is never read, modified and written. When a read's last beat arrives, the next read becomes the
+behind the head or behind the next read is forwarded into that register in the same cycle. A read's entry is
+written to the tag map once, as a full word from the tail registers with its link, when the next read is
+appended behind it, so the tag map is never read, modified and written. A read that is needed while it is still
+the tail is copied from the tail registers. When a read's last beat arrives, the next read becomes the
 head and the entry after it is fetched from the tag map. A register whose entry is still being fetched counts
 as holding that read: an append behind it is forwarded into the register, and the fetched entry is merged
 with the forwarded link instead of overwriting it.
