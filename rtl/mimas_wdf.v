@@ -1,7 +1,7 @@
 // Mimas-WDF top level
 
 module mimas_wdf #(
-    parameter NUM_QP = 64
+    parameter NUM_QP = 32
 ) (
     // West: read responses
     input  wire         rsp_valid,
@@ -254,7 +254,9 @@ module mimas_wdf #(
     wire ring_node_in_ready;
     wire ring_node_out_valid;
 
-    command_intake u_intake (
+    command_intake #(
+        .NUM_QP (NUM_QP)
+    ) u_intake (
         .clk              (core_clk),
         .reset_n          (core_reset_n),
         .enable           (functional_enable),
