@@ -1,0 +1,6 @@
+# Mimas-WDF flow configuration for make
+export FLOW_DIR ?= build/flow
+export TMPDIR := /tmp
+OPENROAD_THREADS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -no_splash -threads $(OPENROAD_THREADS) -exit

@@ -1,0 +1,39 @@
+# Placed layout picture
+# Run as: klayout -zz -r flow/scripts/image.py -rd source=PLACED.def -rd picture=PLACED.png
+import os
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+for name in ("asap7sc7p5t_28_R_1x_220121a", "asap7sc7p5t_28_L_1x_220121a",
+             "fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"):
+    lefs.append(os.path.join(platform, "lef", name + ".lef"))
+
+# Read the DEF with the kit's LEFs in place
+print("image: reading", source)
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+view = pya.LayoutView()
+view.load_layout(source, options, True)
+
+# Show macros, the keep-out, pins and the M9 straps, at about 800 pixels wide
+colors = {"OUTLINE": 0xffffff, "M4.BLK": 0x4080ff, "PLACEMENT_BLK": 0xff4040, "M9": 0x40c040,
+          "M4.PIN": 0xffc000, "M5.PIN": 0xffc000, "M1": 0x707070}
+layout = view.active_cellview().layout()
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    name = layout.get_info(properties.layer_index()).name if properties.layer_index() >= 0 else ""
+    properties.visible = name in colors
+    if name in colors:
+        properties.fill_color = colors[name]
+        properties.frame_color = colors[name]
+    view.set_layer_properties(layer, properties)
+    layer.next()
+view.max_hier()
+box = view.active_cellview().cell.dbbox()
+height = int(800 * box.height() / box.width())
+view.zoom_box(box)
+view.save_image(picture, 800, height)
+print("image: wrote", picture)

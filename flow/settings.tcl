@@ -1,0 +1,76 @@
+# Mimas-WDF flow settings
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_256x32}
+set site asap7sc7p5t
+set thread_count 8
+
+# Standard cells by threshold voltage
+set cell_lefs {}
+set slow_libs {}
+foreach tag $vt_tags {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    set vt [string map {R RVT L LVT S SLVT} $tag]
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+    }
+    lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+    lappend macro_libs $lib_dir/$master.lib
+}
+
+# Synthesis
+set clock_period_ps 888.8
+set flop_cell DFFHQNx1_ASAP7_75t_R
+set clock_gate_cell ICGx1_ASAP7_75t_R
+# A gate for fewer flops costs more area than the enable multiplexers it replaces
+set clock_gate_min_flops 4
+set tie_high {TIEHIx1_ASAP7_75t_R H}
+set tie_low {TIELOx1_ASAP7_75t_R L}
+set pass_buffer {BUFx2_ASAP7_75t_R A Y}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ* DHL* DLL*}
+
+# Floorplan
+set core_utilization 0.54
+set aspect_ratio 1.2
+set core_margin 4.32
+set keepout_fraction 0.25
+set macro_halo 1.0
+set macro_pin_gap 6.0
+set bank_channel 12.0
+set group_gap 4.0
+set west_strip 20.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.0
+set macro_m5_pitch 4.0
+set mesh_width 1.6
+set m8_pitch 10.0
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Placement
+set place_density 0.62
+set place_timing_driven [expr {[info exists ::env(PLACE_TIMING_DRIVEN)] ? $::env(PLACE_TIMING_DRIVEN) : 0}]
+set min_routing_layer M2
+set max_routing_layer M7
+set scan_chain_count 16
+set scan_flop_cell SDFHx1_ASAP7_75t_R
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_exclude {^u_reset_sync_ ^u_tap\.}
+set sync_first_stage {_sync\.first_stage_reg$}
+set port_buffer BUFx2_ASAP7_75t_R

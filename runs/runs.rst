@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the flow in ``build/flow`` at ``NUM_QP`` = 64. Slack is at SS with the kit's
+placement wire estimate, scan flops, clock gates, 5% derates and uncertainty, and ideal clocks. The
+fakeram macros have a typical view only, so every figure that crosses a macro is an estimate. Hold,
+overflow and DRC count need clock trees and routing, which these runs do not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um\ :sup:`2`)
+     - Record
+   * - First synthesis, five-round ABC script
+     - Synthesis
+     - -1,602 (no wires)
+     - -4,259
+     - not run
+     - not run
+     - not run
+     - 34,654 with macros, 142,615 cells
+     - synthesis.rst
+   * - First synthesis, one-round ABC script
+     - Floorplan, power grid; global placement stopped
+     - -1,347 (no wires)
+     - -2,592
+     - not run
+     - not run
+     - not run
+     - 34,316 with macros, 137,972 cells
+     - synthesis.rst, global_placement.rst
+   * - Power grid with M6 macro straps
+     - Power grid, check failed (PSM-0069)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as above
+     - power_grid.rst
+   * - Second synthesis, timing-driven global placement
+     - Global placement stopped in rebuffering
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 32,201 with macros, 117,964 cells
+     - global_placement.rst
+   * - Second synthesis, placement without timing weights
+     - Placed and stitched, ``func`` mode
+     - -1,096
+     - -5,653
+     - not run
+     - not run
+     - not run
+     - 36,284 placed, 55% of the core
+     - placement.rst

@@ -1,0 +1,25 @@
+# Verification and sign-off targets
+
+SIGNOFF_CONFIG := signoff/mimas_wdf.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: test bench mutants early model signoff-function
+
+# Run the bench on the RTL, as sign-off does
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+# Run the bench and the mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+# Judge constraints and taps on the globally placed database
+early: $(FLOW_DIR)/global_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/global_place.odb --out build/signoff/early
+
+# Model-check the read-tracking protocol (outside CI)
+model:
+	$(MAKE) -C model
+
+# Everything that CI runs
+test: signoff-function ci-place early
