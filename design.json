@@ -71,7 +71,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards +seed=2",
+      "+test=pacing +seed=3",
+      "+test=fairness +seed=4",
+      "+test=pool +seed=5",
+      "+test=errors +seed=6",
+      "+test=fatal +seed=7",
+      "+test=resets +seed=8",
+      "+test=mbist +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,31 @@
 include = "signoff/mimas_wdf.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/placed.odb"
+
+# The functional mode comes first: it is the main mode
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["flow/constraints/tap.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 
@@ -9,3 +34,57 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# In scan modes every functional port is on the tester's clock
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "desc_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "drain_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "cpl_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock's tree to another's"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"

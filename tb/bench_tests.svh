@@ -1,0 +1,1168 @@
+// Test sequences
+
+  // Forget everything that a core reset clears
+  function automatic void model_core_reset();
+    for (int c = 0; c < command_count; c++)
+      command_live[c] = 1'b0;
+    commands_open = 0;
+    for (int t = 0; t < 256; t++) begin
+      tag_owner[t] = -1;
+      tag_reserved[t] = 1'b0;
+      read_busy_tag[t] = 1'b0;
+    end
+    foreach (command_queue[i])
+      if (command_queue[i].reserved_tag)
+        tag_reserved[int'(command_queue[i].data[130:123])] = 1'b1;
+    if (command_busy && command_on_bus.reserved_tag)
+      tag_reserved[int'(command_on_bus.data[130:123])] = 1'b1;
+    rejections.delete();
+    for (int q = 0; q < 128; q++) begin
+      qp_pending[q].delete();
+      if (responder_keep_stale) begin
+        foreach (qp_responses[q][i])
+          read_stale[qp_responses[q][i]] = 1'b1;
+      end else begin
+        qp_responses[q].delete();
+      end
+      qp_outstanding[q] = 0;
+      qp_depth[q] = 0;
+      qp_quota[q] = 0;
+      qp_old_depth[q] = 0;
+      qp_old_quota[q] = 0;
+      qp_old_until[q] = 0;
+      qp_slots_granted[q] = 0;
+      qp_slots_freed[q] = 0;
+    end
+    pool_granted = 0;
+    pool_freed = 0;
+    landed.delete();
+    drain_piece_left = 0;
+    pacing_checks.delete();
+    if (responder_busy)
+      beat_on_bus.stale = 1'b1;
+    inject_qp_parity = 1'b0;
+    inject_last = 0;
+    expect_corrected = 0;
+    expect_uncorrectable = 0;
+    expect_rsp_parity = 0;
+    expect_discarded = 0;
+    expect_rejected = 0;
+    expect_fatal_cause = 0;
+    fatal_seen = 1'b0;
+    double_inject_pending = 0;
+    poisoned_beat.delete();
+    ring_core_reset();
+  endfunction
+
+  // Assert rst_n part-way through a clock cycle, and release it likewise
+  task automatic core_reset(real hold_ns);
+    @(posedge clk);
+    #(clk_period_ns * (0.15 + 0.007 * real'(random_range(0, 99))));
+    note("rst_n asserted");
+    rst_n = 1'b0;
+    model_core_reset();
+
+    // Offer a beat for a queue pair at quota 0 from the first cycle after release
+    raw_qp = num_qp - 1;
+    raw_last = 1'b1;
+    raw_qp_flip = 1'b0;
+    raw_request = 1'b1;
+    #(hold_ns);
+    @(posedge clk);
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    note("rst_n released");
+  endtask
+
+  task automatic ring_reset(real hold_ns);
+    @(posedge ring_clk);
+    #(0.4 + 0.03 * real'(random_range(0, 99)));
+    note("ring_rst_n asserted");
+    ring_rst_n = 1'b0;
+    ring_reset_agent();
+    #(hold_ns);
+    @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b1;
+    note("ring_rst_n released");
+  endtask
+
+  // Power-on
+  task automatic bring_up();
+    logic [31:0] value;
+    desc_hold = 1'b1;
+    drain_hold = 1'b1;
+    cpl_hold = 1'b1;
+    #20.3;
+    ring_rst_n = 1'b1;
+    #7.9;
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge clk);
+    reset_checks_armed = 1'b1;
+    desc_hold = 1'b0;
+    drain_hold = 1'b0;
+    cpl_hold = 1'b0;
+    wait_cycles(8);
+
+    register_read(REG_ID, value);
+    if (value[31:16] != 16'h5744)
+      fail($sformatf("register ID reads %h, expected 5744 in bits 31:16", value));
+    num_qp = int'(value[7:0]);
+    if (num_qp < 32 || num_qp > 96) begin
+      fail($sformatf("NUM_QP %0d read from register ID is out of range, taking 64", num_qp));
+      num_qp = 64;
+    end
+    note($sformatf("NUM_QP is %0d", num_qp));
+    register_expect(REG_STATUS, 32'h13F, 32'h100, "STATUS after reset");
+    register_expect(REG_POOL, 32'h1_00FF, 32'h80, "POOL after reset");
+  endtask
+
+  // Random address within a random page
+  function automatic logic [63:0] random_address();
+    return random_page() + 64'(32 * random_range(0, 127));
+  endfunction
+
+  // Wait for every command to complete and drain
+  task automatic wait_traffic_done(int limit);
+    int waited;
+    waited = 0;
+    while (command_queue.size() > 0 || command_busy || !traffic_done()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic not done after %0d cycles: %0d commands open, %0d rejections due, %0d pieces landed, %0d queued",
+                       limit, commands_open, rejections.size(), landed.size(), command_queue.size()));
+        for (int c = 0; c < command_count; c++)
+          if (command_live[c])
+            note($sformatf("  open: tag %0d qp %0d length %0d issued %0d received %0d drained %0d completed %0d",
+                           command_tag[c], command_qp[c], command_length[c], command_issued[c],
+                           command_received[c] * 32, command_drained[c] * 32, command_completed[c]));
+        return;
+      end
+    end
+  endtask
+
+  // Registers at rest
+  task automatic check_registers();
+    logic [31:0] value;
+    int fatal_bits;
+    fatal_bits = expect_fatal_cause | (expect_fatal_cause != 0 ? 1 : 0);
+    ring_idle();
+    register_read(REG_STATUS, value);
+    if (value[5:0] != fatal_bits[5:0])
+      fail($sformatf("STATUS fatal bits %b, expected %b", value[5:0], fatal_bits[5:0]));
+    if (fatal_bits == 0 && !value[8])
+      fail($sformatf("STATUS %h is not idle", value));
+    register_expect(REG_ECC_CORRECTED, '1, expect_corrected, "ECC_CORRECTED");
+    register_expect(REG_ECC_UNCORRECTABLE, '1, expect_uncorrectable, "ECC_UNCORRECTABLE");
+    register_expect(REG_RSP_PARITY_ERRORS, '1, expect_rsp_parity, "RSP_PARITY_ERRORS");
+    register_expect(REG_DISCARDED, '1, expect_discarded, "DISCARDED");
+    register_expect(REG_REJECTED, '1, expect_rejected, "REJECTED");
+    if (fatal_bits == 0)
+      register_expect(REG_POOL, 32'h1_00FF, 32'h80, "POOL at rest");
+  endtask
+
+  task automatic finish_test(int limit);
+    wait_traffic_done(limit);
+    wait_cycles(40);
+    if (double_inject_pending != 0)
+      fail($sformatf("%0d injected double-bit errors never drained", double_inject_pending));
+    check_registers();
+    note($sformatf("%0d commands, %0d descriptors, %0d fill beats, %0d drain beats, %0d completions",
+                   commands_sent, descriptors_seen, fill_beats, drain_beats, completions));
+  endtask
+
+  // Random traffic in the background
+  bit background_on = 1'b0;
+  int background_first = 0;
+  int background_count = 8;
+  int background_beats = 64;
+  int background_open = 12;
+
+  task automatic background_traffic();
+    forever begin
+      if (background_on && command_queue.size() < 2 && commands_open < background_open) begin
+        int tag;
+        submit(background_first + random_range(0, background_count - 1), random_address(),
+               32 * random_range(1, background_beats), tag);
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  task automatic stop_background();
+    background_on = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  task automatic expect_intake_closed(int count, string why);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk);
+      if (cmd_ready || rsp_ready) begin
+        fail($sformatf("cmd_ready %b rsp_ready %b while %s", cmd_ready, rsp_ready, why));
+        return;
+      end
+    end
+  endtask
+
+  // Sustained workload of 4 KiB reads on every queue pair
+  task automatic test_workload();
+    int tag;
+    longint start_cycle;
+    longint fill_start;
+    longint drain_start;
+    real start_ns;
+    real fill_rate;
+    real drain_rate;
+    int window;
+
+    watchdog_us = 120.0;
+    bring_up();
+    configure_qps(0, num_qp - 1, 16, 16);
+    set_enable(1'b1);
+    responder_mode = 0;
+    responder_latency = 24;
+    note($sformatf("workload: %0d queue pairs, depth 16, quota 16, 3 commands of 8 KiB each", num_qp));
+    for (int round = 0; round < 3; round++)
+      for (int q = 0; q < num_qp; q++)
+        submit(q, random_page(), 8192, tag);
+
+    // Steady-state window
+    while (drain_beats < 1024)
+      @(posedge clk);
+    window = 12000;
+    start_cycle = cycle;
+    fill_start = fill_beats;
+    drain_start = drain_beats;
+    start_ns = $realtime;
+    wait_cycles(window);
+    fill_rate = real'(fill_beats - fill_start) / real'(cycle - start_cycle);
+    drain_rate = real'(drain_beats - drain_start) / real'(cycle - start_cycle);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    $display("FIGURE fill_beats_per_cycle %0.4f", fill_rate);
+    $display("FIGURE drain_beats_per_cycle %0.4f", drain_rate);
+    if (fill_rate <= 0.9)
+      fail($sformatf("fill rate %0.4f beats per cycle is not above 0.9", fill_rate));
+    if (drain_rate <= 0.9)
+      fail($sformatf("drain rate %0.4f beats per cycle is not above 0.9", drain_rate));
+    finish_test(60000);
+  endtask
+
+  // Hazards of the grant and response pipelines
+  task automatic test_hazards();
+    int tag;
+    watchdog_us = 150.0;
+    bring_up();
+    set_enable(1'b1);
+    desc_stall_percent = 20;
+    drain_stall_percent = 25;
+    cpl_stall_percent = 30;
+    rsp_stall_percent = 15;
+    responder_mode = 1;
+    responder_latency = 1;
+    responder_jitter = 4;
+
+    // Appends behind the head and in the retire cycle, 1- and 2-beat reads
+    note("hazards: 1- and 2-beat reads at depth 2 and depth 1");
+    configure_qp(1, 2, 4);
+    configure_qp(2, 2, 2);
+    configure_qp(3, 1, 1);
+    for (int i = 0; i < 90; i++)
+      submit(1 + i % 3, random_address(), 32 * random_range(1, 2), tag);
+    wait_traffic_done(20000);
+
+    // An append that meets the retirement of the only pending command
+    note("hazards: back-to-back commands on one queue pair at every spacing");
+    configure_qp(4, 4, 16);
+    desc_stall_percent = 0;
+    rsp_stall_percent = 0;
+    reuse_tags_first = 1'b1;
+    for (int spacing = 0; spacing < 16; spacing++) begin
+      submit(4, random_address(), 64, tag);
+      wait_cycles(spacing);
+      submit(4, random_address(), 32 * random_range(1, 3), tag);
+      wait_traffic_done(4000);
+      submit(4, random_page() + 64'(4096 - 32 * random_range(1, 4)), 32 * random_range(5, 40), tag);
+      wait_cycles(spacing);
+      submit(4, random_address(), 32 * random_range(1, 128), tag);
+      wait_traffic_done(4000);
+      submit(4, random_page() + 64'(4096 - 64), 4096 + 32 * random_range(1, 8), tag);
+      wait_cycles(spacing);
+      submit(4, random_address(), 32 * random_range(1, 16), tag);
+      wait_traffic_done(4000);
+    end
+    for (int i = 0; i < 40; i++)
+      submit(4, random_address(), 32, tag);
+    wait_traffic_done(8000);
+    reuse_tags_first = 1'b0;
+
+    // Boundary-crossing commands under bank conflicts
+    note("hazards: commands across 4 KiB boundaries, in-phase responder");
+    configure_qps(8, 15, 4, 8);
+    responder_mode = 0;
+    responder_latency = 4;
+    responder_jitter = 0;
+    desc_stall_percent = 10;
+    drain_stall_percent = 20;
+    for (int i = 0; i < 160; i++) begin
+      int beats_before;
+      beats_before = random_range(1, 3);
+      submit(8 + i % 8, random_page() + 64'(4096 - 32 * beats_before), 32 * (beats_before + random_range(1, 4)), tag);
+    end
+    wait_traffic_done(30000);
+
+    // Grants in consecutive cycles on one queue pair against depth and quota
+    note("hazards: back-to-back grants against depth and quota");
+    configure_qp(20, 3, 3);
+    configure_qp(21, 16, 2);
+    configure_qp(22, 2, 128);
+    responder_mode = 1;
+    responder_latency = 0;
+    responder_jitter = 10;
+    for (int i = 0; i < 60; i++) begin
+      submit(20, random_page() + 64'(32 * random_range(96, 127)), 32 * random_range(1, 40), tag);
+      submit(21 + i % 2, random_address(), 32 * random_range(1, 24), tag);
+    end
+    wait_traffic_done(40000);
+
+    // Long lists of short reads on every queue pair, sixteen queue pairs at a time
+    note("hazards: eight short reads outstanding on every queue pair");
+    configure_qps(0, num_qp - 1, 8, 16);
+    responder_mode = 1;
+    responder_latency = 120;
+    responder_jitter = 60;
+    for (int group = 0; group < num_qp; group += 16) begin
+      for (int round = 0; round < 10; round++)
+        for (int q = group; q < group + 16 && q < num_qp; q++)
+          submit(q, random_address(), 32 * random_range(1, 8), tag);
+      wait_traffic_done(30000);
+    end
+    responder_latency = 30;
+    responder_mode = 0;
+    responder_latency = 2;
+    responder_jitter = 0;
+    for (int round = 0; round < 3; round++)
+      for (int q = 0; q < num_qp; q++)
+        submit(q, random_address(), 32 * random_range(1, 4), tag);
+    wait_traffic_done(30000);
+
+    // Mixed traffic with stalls everywhere
+    note("hazards: mixed traffic on 16 queue pairs");
+    configure_qps(32, 47, 6, 24);
+    desc_stall_percent = 20;
+    rsp_stall_percent = 20;
+    cpl_stall_percent = 40;
+    drain_stall_percent = 30;
+    command_gap_percent = 30;
+    background_first = 32;
+    background_count = 16;
+    background_beats = 160;
+    background_open = 24;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(15000);
+    stop_background();
+    finish_test(40000);
+  endtask
+
+  // Read depth and quota, and changes of both under traffic
+  task automatic test_pacing();
+    int tag;
+    int count_before;
+    watchdog_us = 150.0;
+    bring_up();
+    set_enable(1'b1);
+    responder_mode = 1;
+    responder_latency = 60;
+    responder_jitter = 40;
+    drain_stall_percent = 10;
+    desc_stall_percent = 10;
+
+    // Depth limits
+    note("pacing: depth 1, 2 and 3 with long reads outstanding");
+    configure_qp(1, 1, 2);
+    configure_qp(2, 3, 128);
+    configure_qp(3, 2, 128);
+    submit(1, random_page(), 8192, tag);
+    submit(2, random_page() + 64'h400, 24576, tag);
+    submit(3, random_page(), 16384, tag);
+    wait_cycles(1500);
+
+    // Depth lowered under traffic
+    configure_qp(2, 1, 128);
+    wait_traffic_done(40000);
+
+    // Quota lowered from 16 to 8 while a 16-slot read waits
+    note("pacing: quota lowered 16 to 8, then 0, then 16 under traffic");
+    configure_qp(5, 8, 16);
+    submit(5, random_page(), 131072, tag);
+    while (qp_descriptors[5] < 4)
+      @(posedge clk);
+    configure_qp(5, 8, 8);
+    while (qp_descriptors[5] < 10)
+      @(posedge clk);
+    configure_qp(5, 8, 0);
+    wait_cycles(450);
+    count_before = qp_descriptors[5];
+    wait_cycles(1500);
+    if (qp_descriptors[5] != count_before)
+      fail($sformatf("qp 5 got %0d reads at quota 0", qp_descriptors[5] - count_before));
+    configure_qp(5, 8, 16);
+    wait_traffic_done(60000);
+
+    // Quota 0 from the start, then 16
+    note("pacing: quota 0 with a command waiting, then 16");
+    configure_qp(6, 4, 0);
+    submit(6, random_page() + 64'h20, 16384, tag);
+    wait_cycles(1000);
+    if (qp_descriptors[6] != 0)
+      fail($sformatf("qp 6 got %0d reads at quota 0", qp_descriptors[6]));
+    configure_qp(6, 4, 16);
+    wait_traffic_done(30000);
+
+    // Quota below the slot count of the next read
+    note("pacing: quotas 1, 4 and 7 against 16-slot reads");
+    configure_qp(7, 16, 4);
+    configure_qp(9, 16, 1);
+    configure_qp(10, 16, 7);
+    responder_latency = 20;
+    submit(7, random_page(), 8192, tag);
+    submit(9, random_page() + 64'h60, 2048, tag);
+    submit(10, random_page() + 64'hE00, 12288, tag);
+    wait_traffic_done(40000);
+
+    // Longest command, 32,767 beats
+    note("pacing: one command of 1,048,544 bytes");
+    configure_qp(12, 16, 128);
+    responder_latency = 4;
+    responder_jitter = 4;
+    drain_stall_percent = 0;
+    submit(12, random_page() + 64'h7E0, 1048544, tag);
+    wait_traffic_done(60000);
+
+    // Depth 0 holds the queue pair
+    note("pacing: depth 0 holds a queue pair");
+    configure_qp(11, 0, 16);
+    submit(11, random_address(), 512, tag);
+    wait_cycles(600);
+    if (qp_descriptors[11] != 0)
+      fail("qp 11 got a read at depth 0");
+    configure_qp(11, 2, 16);
+    finish_test(20000);
+  endtask
+
+  // Eight queue pairs hogging the pool
+  task automatic test_fairness();
+    int tag;
+    longint start;
+    longint worst;
+    int bound;
+    watchdog_us = 120.0;
+    bring_up();
+    configure_qps(0, num_qp - 1, 16, 16);
+    set_enable(1'b1);
+    responder_mode = 0;
+    responder_latency = 16;
+    drain_stall_percent = 5;
+    note($sformatf("fairness: queue pairs 0 to 7 hold 64 KiB each, 8 to %0d one 4 KiB read each", num_qp - 1));
+    start = cycle;
+    for (int q = 0; q < 8; q++) begin
+      submit(q, random_page(), 32768, tag);
+      submit(q, random_page(), 32768, tag);
+    end
+    for (int q = 8; q < num_qp; q++)
+      submit(q, random_page(), 4096, tag);
+
+    // Every queue pair waits at most about one turn of the pool per queue pair
+    bound = num_qp * 200;
+    wait_traffic_done(80000);
+    worst = 0;
+    for (int q = 8; q < num_qp; q++) begin
+      if (qp_first_descriptor[q] < 0) begin
+        fail($sformatf("qp %0d never got a read", q));
+      end else begin
+        if (qp_first_descriptor[q] - start > worst)
+          worst = qp_first_descriptor[q] - start;
+        if (qp_first_descriptor[q] - start > bound)
+          fail($sformatf("qp %0d waited %0d cycles for its first read, bound %0d", q,
+                         qp_first_descriptor[q] - start, bound));
+      end
+      if (qp_descriptors[q] != 1)
+        fail($sformatf("qp %0d got %0d reads for one 4 KiB command", q, qp_descriptors[q]));
+    end
+    $display("FIGURE longest_first_read_cycles %0d", worst);
+    finish_test(20000);
+  endtask
+
+  // Pool exhaustion and drain stalls
+  task automatic test_pool();
+    int tag;
+    int seen;
+    logic [31:0] value;
+    watchdog_us = 150.0;
+    bring_up();
+    set_enable(1'b1);
+    configure_qps(0, 3, 16, 128);
+    configure_qps(4, 7, 16, 64);
+    responder_mode = 1;
+    responder_latency = 2;
+    responder_jitter = 30;
+
+    // Fill the whole pool with one-slot reads while the drain is stopped
+    note("pool: 128 one-slot reads with the drain stopped");
+    drain_hold = 1'b1;
+    for (int i = 0; i < 160; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 8), tag);
+    wait_cycles(3000);
+    // The drain pipeline can still read and free a few slots while drain_ready is low
+    note($sformatf("pool: %0d one-slot reads sent with the drain stopped", descriptors_seen));
+    if (descriptors_seen < 128 || descriptors_seen > 136)
+      fail($sformatf("%0d one-slot reads sent with the drain stopped, the pool holds 128", descriptors_seen));
+    register_read(REG_POOL, value);
+    if (value[7:0] != 0 || !value[16])
+      fail($sformatf("POOL reads %h with every slot taken", value));
+
+    // Free slots in landing order, a few at a time
+    note("pool: drain in short bursts");
+    while (command_queue.size() > 0 || command_busy || !traffic_done()) begin
+      drain_hold = 1'b0;
+      wait_cycles(random_range(1, 12));
+      drain_hold = 1'b1;
+      wait_cycles(random_range(0, 40));
+      if (cycle > 400000)
+        break;
+    end
+    drain_hold = 1'b0;
+    wait_traffic_done(10000);
+
+    // Two-slot and one-slot reads: a later slot and a first slot taken together
+    note("pool: 9-beat and 1-beat reads under drain stalls");
+    responder_mode = 0;
+    responder_latency = 0;
+    responder_jitter = 0;
+    for (int i = 0; i < 150; i++)
+      submit(i % 8, random_address(), (i % 3 == 0) ? 32 : 288, tag);
+    while (command_queue.size() > 0 || command_busy || !traffic_done()) begin
+      drain_hold = 1'b0;
+      wait_cycles(random_range(1, 30));
+      drain_hold = 1'b1;
+      wait_cycles(random_range(0, 20));
+      if (cycle > 400000)
+        break;
+    end
+    drain_hold = 1'b0;
+    wait_traffic_done(10000);
+
+    // Random lengths with a slow consumer
+    note("pool: random lengths, drain stalls 60%");
+    drain_stall_percent = 60;
+    cpl_stall_percent = 50;
+    responder_mode = 1;
+    responder_jitter = 8;
+    for (int i = 0; i < 60; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 200), tag);
+    wait_traffic_done(80000);
+
+    // A slow responder keeps 128 reads outstanding and cycles the read tags
+    note("pool: 128 reads outstanding behind a slow responder");
+    configure_qps(0, 7, 16, 16);
+    drain_stall_percent = 10;
+    cpl_stall_percent = 10;
+    responder_mode = 1;
+    responder_latency = 300;
+    responder_jitter = 100;
+    for (int i = 0; i < 400; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 8), tag);
+    finish_test(80000);
+  endtask
+
+  // Errors on every input and their counters
+  task automatic test_errors();
+    int tag;
+    int held_tag;
+    int spare;
+    int id;
+    logic [31:0] value;
+    logic [159:0] word;
+    watchdog_us = 150.0;
+    bring_up();
+    set_enable(1'b1);
+    ring_stall_percent = 20;
+
+    // Register behaviour
+    note("errors: register clamps, unused addresses, ring forwarding");
+    configure_qp(10, 31, 255);
+    register_expect(10, 32'hFFFF_FFFF, 32'h0000_8010, "QP_CONFIG[10] written with depth 31 quota 255");
+    register_write(num_qp, 32'h0000_1004);
+    register_expect(num_qp, 32'hFFFF_FFFF, 0, "QP_CONFIG beyond NUM_QP");
+    register_expect(8'h90, 32'hFFFF_FFFF, 0, "unused address 0x90");
+    register_expect(8'h7F, 32'hFFFF_FFFF, 0, "unused address 0x7F");
+    register_expect(REG_CONTROL, 32'hFFFF_FFFF, 1, "CONTROL");
+
+    // Forwarding, responses passing through, a stray flit
+    id = ring_send(ring_header(1'b1, 3, 5), 32'hDEAD_BEEF, -1, 1'b0, 1'b0);
+    id = ring_send(ring_header(1'b0, REG_ID, 9), 32'h0102_0304, -1, 1'b0, 1'b0);
+    id = ring_send(ring_header(1'b0, REG_STATUS, 0) | 16'h2000, 32'h1234_5678, -1, 1'b0, 1'b0);
+    ring_push_flit(16'h0155, 2'b00);
+    register_expect(REG_ID, 32'hFFFF_0000, 32'h5744_0000, "ID after a stray flit");
+
+    // A parity error in any flit of a write
+    for (int f = 0; f < 3; f++) begin
+      id = ring_send(ring_header(1'b1, 11, 0), 32'h0000_0A03, f, 1'b1, 1'b1);
+      ring_wait(id);
+      register_expect(11, 32'hFFFF_FFFF, 0, "QP_CONFIG[11] after a write with a parity error");
+    end
+
+    // Rejections
+    note("errors: rejected commands, status 2 to 5");
+    configure_qps(0, 7, 8, 32);
+    configure_qp(12, 4, 0);
+    submit(12, random_address(), 1024, held_tag);
+    wait_cycles(20);
+    spare = (held_tag + 1) % 256;
+    queue_command(command_word(random_address(), 32'h1, 64, num_qp, spare), '0, 1'b0);
+    queue_command(command_word(random_address(), 32'h2, 64, 127, spare), '0, 1'b0);
+    queue_command(command_word(random_address(), 32'h3, 64, 2, held_tag), '0, 1'b0);
+    queue_command(command_word(random_address(), 32'h4, 0, 2, spare), '0, 1'b0);
+    queue_command(command_word(random_address(), 32'h5, 72, 2, spare), '0, 1'b0);
+    queue_command(command_word(random_address() | 64'h10, 32'h6, 64, 2, spare), '0, 1'b0);
+    queue_command(command_word(random_address() | 64'h4, 32'h7, 64, 2, spare), '0, 1'b0);
+    queue_command(command_word(random_address(), 32'h8, 64, 2, spare), 20'h00001, 1'b0);
+    queue_command(command_word(random_address(), 32'h9, 64, 2, spare), 20'h08000, 1'b0);
+    queue_command(command_word(random_address(), 32'hA, 64, 2, spare), 20'h80000, 1'b0);
+
+    // The first failing check decides
+    queue_command(command_word(random_address(), 32'hB, 64, num_qp + 1, spare), 20'h00100, 1'b0);
+    queue_command(command_word(random_address(), 32'hC, 64, 126, held_tag), '0, 1'b0);
+    queue_command(command_word(random_address() | 64'h8, 32'hD, 40, 3, held_tag), '0, 1'b0);
+    begin
+      int waited;
+      waited = 0;
+      while ((command_queue.size() > 0 || command_busy || rejections.size() > 0) && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (rejections.size() != 0)
+      fail($sformatf("%0d rejected commands got no completion", rejections.size()));
+    configure_qp(12, 4, 16);
+    wait_traffic_done(8000);
+
+    // Every tag in use at once, and a second command on each rejected
+    note("errors: all 256 tags in use, a duplicate of each rejected");
+    configure_qps(8, 15, 16, 0);
+    for (int t = 0; t < 256; t++)
+      queue_command(command_word(random_address(), random32(), chance(50) ? 32 : 288, 8 + t % 8, t), '0, 1'b1);
+    cpl_hold = 1'b1;
+    for (int t = 0; t < 256; t++)
+      queue_command(command_word(random_address(), random32(), 64, 16 + t % 8, t), '0, 1'b0);
+    wait_cycles(700);
+    cpl_hold = 1'b0;
+    begin
+      int waited;
+      waited = 0;
+      while ((command_queue.size() > 0 || command_busy || rejections.size() > 0) && waited < 8000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (rejections.size() != 0)
+      fail($sformatf("%0d duplicate tags got no completion", rejections.size()));
+
+    // Hold completions back until every command has landed, some of them poisoned
+    cpl_hold = 1'b1;
+    responder_mode = 1;
+    poison_percent = 5;
+    poison_budget = 12;
+    configure_qps(8, 15, 16, 32);
+    begin
+      int waited;
+      waited = 0;
+      while (work_due() != 0 && waited < 8000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    wait_cycles(100);
+    cpl_hold = 1'b0;
+    wait_traffic_done(20000);
+    poison_percent = 0;
+    poison_budget = 0;
+
+    // Response data parity errors
+    note("errors: response data parity errors poison their words");
+    responder_mode = 1;
+    responder_latency = 2;
+    responder_jitter = 6;
+    drain_stall_percent = 20;
+    poison_percent = 10;
+    poison_budget = 16;
+    for (int i = 0; i < 40; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 24), tag);
+    wait_traffic_done(20000);
+    if (poison_budget != 0)
+      fail("bench: not every planned parity error was sent");
+    poison_percent = 0;
+
+    // Single and double errors written into each bank
+    note("errors: ECC_INJECT, single and double bit, each bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int double_bit = 0; double_bit < 2; double_bit++) begin
+        register_write(REG_ECC_INJECT, 32'h1 | (double_bit << 1) | (bank << 2));
+        register_expect(REG_ECC_INJECT, 32'hF, 32'h1 | (double_bit << 1) | (bank << 2), "ECC_INJECT armed");
+        if (double_bit)
+          double_inject_pending = 1;
+        else
+          expect_corrected++;
+        submit(random_range(0, 7), random_address(), 256, tag);
+        wait_traffic_done(4000);
+        wait_cycles(10);
+        register_expect(REG_ECC_INJECT, 32'h1, 0, "ECC_INJECT arm after use");
+        if (double_bit && double_inject_seen != bank + 1)
+          fail($sformatf("double-bit error injected in bank %0d did not reach the drain with the poison mark", bank));
+        double_inject_pending = 0;
+      end
+    end
+    register_expect(REG_ECC_CORRECTED, '1, expect_corrected, "ECC_CORRECTED");
+
+    // Beats that no read asked for, which are dropped without error
+    note("errors: beats for a queue pair beyond NUM_QP and for one with quota 0");
+    if (num_qp < 128)
+      send_raw_beat(num_qp, 1'b1, 1'b0);
+    send_raw_beat(40, 1'b0, 1'b0);
+    wait_cycles(20);
+    check_registers();
+
+    // Counters clear when written
+    note("errors: counters clear on write");
+    register_write(REG_ECC_CORRECTED, 32'h0);
+    register_write(REG_ECC_UNCORRECTABLE, 32'h5);
+    register_write(REG_RSP_PARITY_ERRORS, 32'h0);
+    register_write(REG_DISCARDED, 32'h0);
+    register_write(REG_REJECTED, 32'h0);
+    expect_corrected = 0;
+    expect_uncorrectable = 0;
+    expect_rsp_parity = 0;
+    expect_discarded = 0;
+    expect_rejected = 0;
+    for (int i = 0; i < 16; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 16), tag);
+    finish_test(20000);
+  endtask
+
+  // Fatal response errors, each followed by a core reset
+  task automatic wait_fill(int beats);
+    longint start_beats;
+    start_beats = fill_beats;
+    while (fill_beats < start_beats + beats)
+      @(posedge clk);
+  endtask
+
+  task automatic fatal_traffic(int qps, int length);
+    int tag;
+    configure_qps(0, qps - 1, 4, 16);
+    set_enable(1'b1);
+    for (int i = 0; i < 2 * qps; i++)
+      submit(i % qps, random_address(), length, tag);
+  endtask
+
+  task automatic after_fatal(int cause);
+    logic [31:0] value;
+    int sent;
+    int finished;
+    sent = descriptors_seen;
+    finished = completions;
+    wait_cycles(2500);
+    if (landed.size() != 0 || drain_piece_left != 0)
+      fail($sformatf("%0d pieces that landed before the fatal error were never drained", landed.size()));
+    register_read(REG_STATUS, value);
+    if (!value[0] || !value[cause])
+      fail($sformatf("STATUS %h lacks the fatal bit and cause bit %0d", value, cause));
+    register_expect(REG_DISCARDED, '1, expect_discarded, "DISCARDED after a fatal error");
+    note($sformatf("after the fatal error: %0d descriptors, %0d completions, %0d beats discarded",
+                   descriptors_seen - sent, completions - finished, expect_discarded));
+    stop_background();
+    core_reset(40.0);
+    wait_cycles(10);
+    register_expect(REG_STATUS, 32'h13F, 32'h100, "STATUS after the core reset");
+  endtask
+
+  task automatic test_fatal();
+    int tag;
+    watchdog_us = 120.0;
+    bring_up();
+    responder_mode = 0;
+    responder_latency = 4;
+    drain_stall_percent = 10;
+
+    // A flipped rsp_qp parity bit in mid-traffic
+    note("fatal: rsp_qp_parity error in mid-traffic");
+    fatal_traffic(4, 4096);
+    wait_fill(300);
+    inject_qp_parity = 1'b1;
+    while (!fatal_seen)
+      @(posedge clk);
+    after_fatal(1);
+
+    // A beat for a queue pair with a quota and no read
+    note("fatal: beat for a queue pair with no outstanding read");
+    fatal_traffic(2, 4096);
+    configure_qp(9, 4, 16);
+    begin
+      longint start_beats;
+      start_beats = fill_beats;
+      while (fill_beats < start_beats + 100)
+        @(posedge clk);
+    end
+    send_raw_beat(9, 1'b1, 1'b0);
+    after_fatal(2);
+
+    // rsp_last early and rsp_last missing
+    note("fatal: rsp_last on a beat before the last");
+    inject_last = 1;
+    inject_last_qp = 1;
+    fatal_traffic(3, 1024);
+    while (!fatal_seen)
+      @(posedge clk);
+    after_fatal(3);
+
+    note("fatal: rsp_last missing on the last beat");
+    inject_last = 2;
+    inject_last_qp = 2;
+    fatal_traffic(3, 1024);
+    while (!fatal_seen)
+      @(posedge clk);
+    after_fatal(3);
+
+    // Beats of reads from before a core reset arrive at quota 0
+    note("fatal: stale beats after a core reset are discarded without error");
+    rsp_stall_percent = 40;
+    responder_latency = 10;
+    fatal_traffic(4, 8192);
+    wait_fill(200);
+    responder_keep_stale = 1'b1;
+    core_reset(30.0);
+    responder_keep_stale = 1'b0;
+    begin
+      int waited;
+      waited = 0;
+      for (int q = 0; q < 128; q++)
+        while (qp_responses[q].size() > 0 && waited < 40000) begin
+          @(posedge clk);
+          waited++;
+        end
+    end
+    note($sformatf("%0d stale beats sent after the reset", expect_discarded));
+    if (expect_discarded < 8)
+      fail("bench: too few stale beats to show anything");
+    wait_cycles(20);
+    check_registers();
+
+    // Normal service afterwards
+    rsp_stall_percent = 10;
+    fatal_traffic(4, 2048);
+    finish_test(30000);
+  endtask
+
+  // Each reset alone, between and during ring accesses, in mid-traffic
+  task automatic test_resets();
+    int tag;
+    int id;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    watchdog_us = 150.0;
+    bring_up();
+    set_enable(1'b1);
+    configure_qps(0, 7, 8, 16);
+    configure_qps(20, 23, 5, 7);
+    responder_mode = 1;
+    responder_latency = 6;
+    responder_jitter = 10;
+    drain_stall_percent = 15;
+    cpl_stall_percent = 15;
+    desc_stall_percent = 10;
+    ring_stall_percent = 10;
+    background_first = 0;
+    background_count = 8;
+    background_beats = 96;
+    background_open = 16;
+    background_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+    wait_cycles(600);
+
+    // Ring reset between accesses
+    note("resets: ring reset between accesses");
+    ring_reset(30.0);
+    wait_cycles(20);
+    for (int q = 0; q < 8; q++)
+      register_expect(q, 32'hFFFF_FFFF, 32'h0000_1008, "QP_CONFIG after a ring reset");
+    for (int q = 20; q < 24; q++)
+      register_expect(q, 32'hFFFF_FFFF, 32'h0000_0705, "QP_CONFIG after a ring reset");
+    register_expect(REG_CONTROL, 32'hFFFF_FFFF, 1, "CONTROL after a ring reset");
+
+    // Ring reset during an access
+    note("resets: ring reset during a write");
+    old_value = 32'h0;
+    for (int k = 0; k < 6; k++) begin
+      new_value = {16'h0, 8'(k + 1), 8'h02};
+      id = ring_send(ring_header(1'b1, 24, 0), new_value, -1, 1'b0, 1'b0);
+      #(4.0 * real'(k * 3) + 0.7);
+      ring_reset(12.0 + 4.0 * real'(k));
+      register_read(24, value);
+      if (value != old_value && value != new_value)
+        fail($sformatf("QP_CONFIG[24] reads %h after a ring reset during its write, neither %h nor %h",
+                       value, old_value, new_value));
+      old_value = value;
+      register_expect(0, 32'hFFFF_FFFF, 32'h0000_1008, "QP_CONFIG[0] after a ring reset during an access");
+    end
+
+    // An access in the first ring cycle after the reset ends
+    note("resets: access in the first ring cycle after a ring reset");
+    @(posedge ring_clk);
+    #1.1;
+    ring_rst_n = 1'b0;
+    ring_reset_agent();
+    #20.0;
+    id = ring_send(ring_header(1'b0, REG_ID, 0), 32'h0, -1, 1'b0, 1'b0);
+    @(posedge ring_clk);
+    #1.0;
+    ring_present_now();
+    ring_rst_n = 1'b1;
+    ring_wait(id);
+    if (ring_result[id][31:16] != 16'h5744)
+      fail($sformatf("ID read in the first cycle after a ring reset gives %h", ring_result[id]));
+    register_expect(0, 32'hFFFF_FFFF, 32'h0000_1008, "QP_CONFIG[0] after the first-cycle access");
+
+    // Core reset between accesses, replaying nothing
+    note("resets: core reset between accesses, in mid-traffic");
+    register_write(25, 32'h0000_0903);
+    register_expect(25, 32'hFFFF_FFFF, 32'h0000_0903, "QP_CONFIG[25]");
+    core_reset(35.0);
+    wait_cycles(12);
+    register_expect(25, 32'hFFFF_FFFF, 0, "QP_CONFIG[25] after a core reset");
+    register_expect(0, 32'hFFFF_FFFF, 0, "QP_CONFIG[0] after a core reset");
+    register_expect(REG_CONTROL, 32'hFFFF_FFFF, 0, "CONTROL after a core reset");
+    register_expect(REG_STATUS, 32'h13F, 32'h100, "STATUS after a core reset");
+    register_expect(REG_POOL, 32'h1_00FF, 32'h80, "POOL after a core reset");
+    register_expect(REG_DISCARDED, '1, expect_discarded, "DISCARDED after a core reset");
+    configure_qps(0, 7, 8, 16);
+    set_enable(1'b1);
+    wait_cycles(800);
+
+    // Core reset during an access, and an access made while it is asserted
+    note("resets: core reset during a ring write");
+    for (int k = 0; k < 4; k++) begin
+      id = ring_send(ring_header(1'b1, 26, 0), 32'h0000_0401 + k, -1, 1'b1, 1'b0);
+      #(4.0 * real'(k * 2) + 2.3);
+      core_reset(60.0);
+      ring_wait(id);
+      wait_cycles(12);
+      register_expect(26, 32'hFFFF_FFFF, 0, "QP_CONFIG[26] after a core reset during its write");
+    end
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    model_core_reset();
+    #30.0;
+    id = ring_send(ring_header(1'b1, 27, 0), 32'h0000_0402, -1, 1'b1, 1'b1);
+    #150.0;
+    rst_n = 1'b1;
+    ring_wait(id);
+    wait_cycles(12);
+    register_expect(27, 32'hFFFF_FFFF, 0, "QP_CONFIG[27] after a write made during a core reset");
+    configure_qps(0, 7, 8, 16);
+    set_enable(1'b1);
+    wait_cycles(800);
+
+    // TAP reset alone, and an access in the first tck cycle after it
+    note("resets: TAP reset in mid-traffic");
+    #3.3;
+    trst_n = 1'b1;
+    tap_reset();
+    tap_instruction(IR_BYPASS);
+    fork
+      begin
+        logic [63:0] unused;
+        tap_data(40, 64'h55AA_55AA_55, unused);
+      end
+      begin
+        #(10.0 * 20 + 2.1);
+        trst_n = 1'b0;
+      end
+    join
+    #13.7;
+    @(negedge tck);
+    tms = 1'b1;
+    #2.0;
+    trst_n = 1'b1;
+    begin
+      logic [63:0] captured;
+      bit unused;
+      // Keep TMS high over the two tck edges that release the TAP's reset
+      // synchronizer, then start the access on the first edge after it.
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_data(32, 64'h0, captured);
+      if (captured[31:0] != 32'h1057_4001)
+        fail($sformatf("IDCODE in the first cycle after a TAP reset reads %h", captured[31:0]));
+    end
+
+    // A TAP reset withdraws an MBIST request and releases the hold
+    mbist_control(0, 1'b1);
+    wait_cycles(30);
+    expect_intake_closed(100, "an MBIST request is raised");
+    #1.7;
+    trst_n = 1'b0;
+    wait_cycles(40);
+    rsp_hold_allowed = 1'b0;
+    register_expect(REG_STATUS, 32'h200, 32'h0, "STATUS MBIST request after a TAP reset");
+    wait_cycles(400);
+
+    stop_background();
+    finish_test(40000);
+  endtask
+
+  // TAP registers and MBIST
+  task automatic mbist_expect(logic [11:0] status, bit done, bit refused, int group, string what);
+    if (status[0] || status[1] != done || status[2] != refused || status[3] != group[0] || status[10:4] != 0 || !status[11])
+      fail($sformatf("MBIST_STATUS %b after %s: expected done %0d refused %0d group %0d, no fail, request raised",
+                     status, what, done, refused, group));
+  endtask
+
+  task automatic test_mbist();
+    int tag;
+    logic [63:0] captured;
+    logic [11:0] status;
+    logic [31:0] value;
+    watchdog_us = 120.0;
+    bring_up();
+    #4.1;
+    trst_n = 1'b1;
+    tap_reset();
+
+    // IDCODE after Test-Logic-Reset, then by instruction
+    note("mbist: IDCODE and BYPASS");
+    tap_reset();
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] != 32'h1057_4001)
+      fail($sformatf("IDCODE after Test-Logic-Reset reads %h", captured[31:0]));
+    tap_instruction(IR_IDCODE);
+    tap_data(32, 64'h0, captured);
+    if (captured[31:0] != 32'h1057_4001)
+      fail($sformatf("IDCODE reads %h", captured[31:0]));
+    tap_shift_paused(1'b0, 32, 13, 64'h0, captured);
+    if (captured[31:0] != 32'h1057_4001)
+      fail($sformatf("IDCODE shifted with a pause reads %h", captured[31:0]));
+    tap_shift_paused(1'b1, 4, 2, {60'h0, IR_BYPASS}, captured);
+    if (captured[3:0] != 4'b0001)
+      fail($sformatf("Capture-IR with a pause gave %b", captured[3:0]));
+    tap_data(9, 64'h0A5, captured);
+    if (captured[0] != 1'b0 || captured[8:1] != 8'hA5)
+      fail($sformatf("BYPASS shifted out %b", captured[8:0]));
+    tap_instruction(4'b0110);
+    tap_data(9, 64'h0C3, captured);
+    if (captured[0] != 1'b0 || captured[8:1] != 8'hC3)
+      fail($sformatf("unused instruction 0110 is not BYPASS: shifted out %b", captured[8:0]));
+
+    // Both groups with the core idle
+    for (int group = 0; group < 2; group++) begin
+      note($sformatf("mbist: group %0d with the core idle", group));
+      mbist_control(group, 1'b1);
+      wait_cycles(20);
+      register_expect(REG_STATUS, 32'h200, 32'h200, "STATUS MBIST request bit");
+      fork
+        expect_intake_closed(300, "MBIST is running");
+      join_none
+      mbist_wait(status);
+      mbist_expect(status, 1'b1, 1'b0, group, "a test of the idle core");
+      mbist_control(group, 1'b0);
+      mbist_status(status);
+      if (status[11] || !status[1])
+        fail($sformatf("MBIST_STATUS %b after the request is withdrawn", status));
+    end
+
+    // Traffic after MBIST rewrites what it cleared
+    note("mbist: traffic after MBIST");
+    configure_qps(0, 7, 8, 16);
+    set_enable(1'b1);
+    responder_mode = 1;
+    responder_latency = 40;
+    drain_stall_percent = 20;
+    for (int i = 0; i < 24; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 64), tag);
+    wait_traffic_done(20000);
+
+    // Refuse a start with the enable set
+    note("mbist: start with the functional enable set is refused");
+    mbist_control(0, 1'b1);
+    mbist_wait(status);
+    mbist_expect(status, 1'b0, 1'b1, 0, "a start with the enable set");
+    mbist_control(0, 1'b0);
+
+    // Refuse a start under traffic, which then goes on intact
+    note("mbist: start under traffic is refused");
+    for (int i = 0; i < 24; i++)
+      submit(i % 8, random_address(), 32 * random_range(8, 96), tag);
+    wait_fill(200);
+    mbist_control(1, 1'b1);
+    wait_cycles(20);
+    expect_intake_closed(200, "a refused MBIST request is raised");
+    mbist_wait(status);
+    mbist_expect(status, 1'b0, 1'b1, 1, "a start under traffic");
+    mbist_control(1, 1'b0);
+    wait_traffic_done(30000);
+
+    // Refuse a start while beats wait with drain_ready low
+    note("mbist: start while beats wait in the drain pipeline");
+    drain_hold = 1'b1;
+    begin
+      int finished;
+      finished = completions;
+      submit(3, random_address(), 128, tag);
+      while (completions <= finished || landed.size() == 0)
+        @(posedge clk);
+    end
+    wait_cycles(40);
+    set_enable(1'b0);
+    mbist_control(0, 1'b1);
+    mbist_wait(status);
+    mbist_expect(status, 1'b0, 1'b1, 0, "a start with beats waiting to drain");
+    drain_hold = 1'b0;
+    wait_traffic_done(4000);
+    mbist_control(0, 1'b0);
+
+    // Abort a test by a core reset, keeping the hold
+    note("mbist: core reset during a test");
+    wait_cycles(40);
+    mbist_control(1, 1'b1);
+    wait_cycles(400);
+    mbist_status(status);
+    if (!status[0])
+      fail($sformatf("MBIST_STATUS %b: not busy during the test", status));
+    core_reset(25.0);
+    wait_cycles(30);
+    mbist_status(status);
+    if (status[0] || status[1] || !status[11])
+      fail($sformatf("MBIST_STATUS %b after a core reset during the test", status));
+    configure_qps(0, 7, 8, 16);
+    set_enable(1'b1);
+    expect_intake_closed(300, "the MBIST request outlives a core reset");
+    mbist_status(status);
+    if (status[0] || status[1])
+      fail($sformatf("MBIST_STATUS %b: a test restarted after the core reset", status));
+    mbist_control(1, 1'b0);
+    wait_cycles(30);
+    if (!rsp_ready)
+      fail("rsp_ready low after the MBIST request was withdrawn");
+    for (int i = 0; i < 16; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 64), tag);
+    finish_test(20000);
+  endtask

@@ -1,0 +1,115 @@
+// JTAG driver
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CONTROL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // Drive tms and tdi on the falling edge and take tdo before the rising edge
+  task automatic tap_step(bit mode_select, bit data_in, output bit data_out);
+    @(negedge tck);
+    tms = mode_select;
+    tdi = data_in;
+    @(posedge tck);
+    data_out = tdo;
+  endtask
+
+  task automatic tap_reset();
+    bit unused;
+    repeat (5)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Shift from Run-Test/Idle and back, least significant bit first
+  task automatic tap_shift(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out);
+    bit unused;
+    bit bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  // Shift in two parts with a stay in Pause-DR or Pause-IR between them
+  task automatic tap_shift_paused(bit instruction, int length, int split, logic [63:0] data_in,
+                                  output logic [63:0] data_out);
+    bit unused;
+    bit bit_out;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, unused);
+    if (instruction)
+      tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == split - 1) begin
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+        tap_step(1'b1, 1'b0, unused);
+        tap_step(1'b0, 1'b0, unused);
+      end
+    end
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_instruction(logic [3:0] code);
+    logic [63:0] captured;
+    tap_shift(1'b1, 4, {60'h0, code}, captured);
+    if (captured[3:0] != 4'b0001)
+      fail($sformatf("Capture-IR gave %b, expected 0001", captured[3:0]));
+  endtask
+
+  task automatic tap_data(int length, logic [63:0] data_in, output logic [63:0] data_out);
+    tap_shift(1'b0, length, data_in, data_out);
+  endtask
+
+  // Allow rsp_ready to stay low from the request until shortly after it ends
+  task automatic mbist_control(int group, bit request);
+    logic [63:0] unused;
+    if (request)
+      rsp_hold_allowed = 1'b1;
+    tap_instruction(IR_MBIST_CONTROL);
+    tap_data(2, {62'h0, group[0], request}, unused);
+    if (!request) begin
+      wait_cycles(20);
+      rsp_hold_allowed = 1'b0;
+    end
+  endtask
+
+  task automatic mbist_status(output logic [11:0] status);
+    logic [63:0] captured;
+    tap_instruction(IR_MBIST_STATUS);
+    tap_data(12, 64'h0, captured);
+    status = captured[11:0];
+  endtask
+
+  // Poll until done or refused
+  task automatic mbist_wait(output logic [11:0] status);
+    int polls;
+    polls = 0;
+    forever begin
+      mbist_status(status);
+      if (status[1] || status[2])
+        return;
+      polls++;
+      if (polls > 100) begin
+        fail($sformatf("MBIST neither done nor refused, status %b", status));
+        return;
+      end
+    end
+  endtask
