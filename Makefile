@@ -44,9 +44,9 @@ $(FLOW_DIR)/scan_stitch.odb: flow/scripts/scan_stitch.tcl $(SETTINGS) $(FLOW_DIR
 $(FLOW_DIR)/placed.odb: flow/scripts/detail_place.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/scan_stitch.odb
 	$(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/detail_place.log
 
-# CI: through global placement, then the floorplan targets
-ci-place: $(FLOW_DIR)/global_place.odb
-	CHECK_DB=$(FLOW_DIR)/global_place.odb CHECK_UTILIZATION=1 \
+# CI: through global placement and scan stitching, then the floorplan and scan targets
+ci-place: $(FLOW_DIR)/scan_stitch.odb
+	CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_UTILIZATION=1 CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
 	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_global_place.log
 
 # Floorplan and scan targets on the placed design

@@ -564,7 +564,9 @@ behind the port is in reset.
        lowers it too). Core state is unchanged except that a
        raised request is withdrawn.
 
-The first cycle after a reset ends, a port may transfer.
+The first cycle after a reset ends, a port may transfer. The TAP leaves Test-Logic-Reset no earlier than the
+third rising edge of ``tck`` after ``trst_n`` rises, because its reset is released through a two-stage
+synchronizer, so you must hold ``tms`` high for the first two edges.
 
 Orders and collisions
 ---------------------

@@ -107,6 +107,38 @@ module mimas_wdf #(
         .sync_rst_n  (tap_reset_n)
     );
 
+    // Register the core reset once for each unit. The synchronized reset
+    // reaches every scanned flop, so each unit gets its own copy, placed
+    // near it, instead of one net across the die. Every unit leaves reset
+    // in the same cycle, one cycle after the synchronizer.
+    reg intake_reset_n;
+    reg scheduler_reset_n;
+    reg tracker_reset_n;
+    reg bank0_reset_n;
+    reg bank1_reset_n;
+    reg bank2_reset_n;
+    reg bank3_reset_n;
+    reg drain_reset_n;
+    reg completion_reset_n;
+    reg registers_reset_n;
+    reg mbist0_reset_n;
+    reg mbist1_reset_n;
+
+    always @(posedge core_clk) begin
+        intake_reset_n     <= core_reset_n;
+        scheduler_reset_n  <= core_reset_n;
+        tracker_reset_n    <= core_reset_n;
+        bank0_reset_n      <= core_reset_n;
+        bank1_reset_n      <= core_reset_n;
+        bank2_reset_n      <= core_reset_n;
+        bank3_reset_n      <= core_reset_n;
+        drain_reset_n      <= core_reset_n;
+        completion_reset_n <= core_reset_n;
+        registers_reset_n  <= core_reset_n;
+        mbist0_reset_n     <= core_reset_n;
+        mbist1_reset_n     <= core_reset_n;
+    end
+
     // Configuration and status
     wire [NUM_QP*5-1:0] qp_depth;
     wire [NUM_QP*8-1:0] qp_quota;
@@ -258,7 +290,7 @@ module mimas_wdf #(
         .NUM_QP (NUM_QP)
     ) u_intake (
         .clk              (core_clk),
-        .reset_n          (core_reset_n),
+        .reset_n          (intake_reset_n),
         .enable           (functional_enable),
         .hold             (hold),
         .cmd_valid        (cmd_valid),
@@ -284,7 +316,7 @@ module mimas_wdf #(
         .NUM_QP (NUM_QP)
     ) u_scheduler (
         .clk                  (core_clk),
-        .reset_n              (core_reset_n),
+        .reset_n              (scheduler_reset_n),
         .hold                 (hold),
         .fatal                (fatal),
         .qp_depth             (qp_depth),
@@ -329,7 +361,7 @@ module mimas_wdf #(
         .NUM_QP (NUM_QP)
     ) u_tracker (
         .clk                  (core_clk),
-        .reset_n              (core_reset_n),
+        .reset_n              (tracker_reset_n),
         .hold                 (hold),
         .qp_quota             (qp_quota),
         .rsp_valid            (rsp_valid),
@@ -393,7 +425,7 @@ module mimas_wdf #(
         .BANK (0)
     ) u_bank0 (
         .clk           (core_clk),
-        .reset_n       (core_reset_n),
+        .reset_n       (bank0_reset_n),
         .fill_valid    (fill_valid),
         .fill_bank     (fill_bank),
         .fill_row      (fill_row),
@@ -418,7 +450,7 @@ module mimas_wdf #(
         .BANK (1)
     ) u_bank1 (
         .clk           (core_clk),
-        .reset_n       (core_reset_n),
+        .reset_n       (bank1_reset_n),
         .fill_valid    (fill_valid),
         .fill_bank     (fill_bank),
         .fill_row      (fill_row),
@@ -443,7 +475,7 @@ module mimas_wdf #(
         .BANK (2)
     ) u_bank2 (
         .clk           (core_clk),
-        .reset_n       (core_reset_n),
+        .reset_n       (bank2_reset_n),
         .fill_valid    (fill_valid),
         .fill_bank     (fill_bank),
         .fill_row      (fill_row),
@@ -468,7 +500,7 @@ module mimas_wdf #(
         .BANK (3)
     ) u_bank3 (
         .clk           (core_clk),
-        .reset_n       (core_reset_n),
+        .reset_n       (bank3_reset_n),
         .fill_valid    (fill_valid),
         .fill_bank     (fill_bank),
         .fill_row      (fill_row),
@@ -491,7 +523,7 @@ module mimas_wdf #(
 
     drain_engine u_drain (
         .clk               (core_clk),
-        .reset_n           (core_reset_n),
+        .reset_n           (drain_reset_n),
         .landed_valid      (landed_valid),
         .landed_slot       (landed_slot),
         .landed_beats      (landed_beats),
@@ -522,7 +554,7 @@ module mimas_wdf #(
 
     completion_queue u_completion (
         .clk               (core_clk),
-        .reset_n           (core_reset_n),
+        .reset_n           (completion_reset_n),
         .complete_valid    (complete_valid),
         .complete_tag      (complete_tag),
         .complete_qp       (complete_qp),
@@ -563,7 +595,7 @@ module mimas_wdf #(
         .NUM_QP (NUM_QP)
     ) u_registers (
         .clk                  (core_clk),
-        .reset_n              (core_reset_n),
+        .reset_n              (registers_reset_n),
         .access_request       (access_request),
         .access_write         (access_write),
         .access_address       (access_address),
@@ -628,7 +660,7 @@ module mimas_wdf #(
 
     mbist_engine u_mbist0 (
         .clk          (core_clk),
-        .reset_n      (core_reset_n),
+        .reset_n      (mbist0_reset_n),
         .scan_en      (scan_en),
         .start        (mbist_start0),
         .busy         (mbist_busy0),
@@ -647,7 +679,7 @@ module mimas_wdf #(
 
     mbist_engine u_mbist1 (
         .clk          (core_clk),
-        .reset_n      (core_reset_n),
+        .reset_n      (mbist1_reset_n),
         .scan_en      (scan_en),
         .start        (mbist_start1),
         .busy         (mbist_busy1),

@@ -88,3 +88,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
+
+# In scan modes the functional clock inputs are deselected by the clock multiplexers, and the tester holds them
+[[timing.port]]
+name = "clk"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
