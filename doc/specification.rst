@@ -288,3 +288,38 @@ MBIST group 0 is banks 0 and 1 and the context RAM, group 1 banks 2 and 3 and th
 one group, so the two cannot run together. Each engine runs March C- on its seven macros at once, ten operations
 per word: up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. Read data is compared in each wrapper's
 output register against the expected all-zero or all-one word, so no wide compare bus crosses the die.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+   * - Register to register
+     - 888.9 ps less 25 ps of uncertainty, 84 to 97 ps from clock to QN and about 36 ps of setup for the scan
+       flop SDFHx1 at SS, with a 5% late derate, leaves about 700 ps of logic and wire for each stage.
+   * - SRAM read
+     - The fakeram views give 218 ps from clock to output at the typical corner only. Derated by 10% this is
+       240 ps, and the read data goes straight into the wrapper's output register.
+   * - West input
+     - 400 ps outside the block, 25 ps of uncertainty, setup and up to 44 ps of early clock at a port register
+       leave about 385 ps to the first register, which sits at the West edge. Parity is checked after it.
+   * - South and East
+     - Commands, descriptors, drain and completions are registered at the edge. Outputs leave from registers, and
+       ``drain_ready``, ``desc_ready`` and ``cpl_ready`` reach only a few gates.
+   * - Port registers
+     - Their clock arrivals must lie within 5% of the period (44 ps) of the mean, so they hang on balanced leaves
+       of the clock tree.
+   * - Reset gating
+     - Each valid and ready port is gated by its raw reset, which must reach the port within a cycle less the
+       outside budget (443 ps to the East, 488 ps to the West).
+   * - Static IR drop
+     - 3% at 1.25 times the worse workload is 2.4% at the measured one, 15 mV at 0.63 V. The kit's fakeram views
+       charge about 3 mW to every clocked macro, which is at or above the specified 3.0, 1.8 and 1.0 mW.
+   * - SLVT
+     - At most 28% of cells. Synthesis maps RVT and LVT, and SLVT is swapped in only on paths that need it.
+   * - Throughput
+     - The pool holds 1,024 beats, which is eight 4 KiB reads in flight. With every queue pair streaming 4 KiB
+       reads and a responder latency below about 800 cycles, fill and drain stay above 0.9 beats per cycle.

@@ -110,18 +110,31 @@ module mimas_wdf #(
     // Register the core reset once for each unit. The synchronized reset
     // reaches every scanned flop, so each unit gets its own copy, placed
     // near it, instead of one net across the die. Every unit leaves reset
-    // in the same cycle, one cycle after the synchronizer.
+    // in the same cycle, one cycle after the synchronizer. Keep stops
+    // synthesis from merging the copies.
+    (* keep *)
     reg intake_reset_n;
+    (* keep *)
     reg scheduler_reset_n;
+    (* keep *)
     reg tracker_reset_n;
+    (* keep *)
     reg bank0_reset_n;
+    (* keep *)
     reg bank1_reset_n;
+    (* keep *)
     reg bank2_reset_n;
+    (* keep *)
     reg bank3_reset_n;
+    (* keep *)
     reg drain_reset_n;
+    (* keep *)
     reg completion_reset_n;
+    (* keep *)
     reg registers_reset_n;
+    (* keep *)
     reg mbist0_reset_n;
+    (* keep *)
     reg mbist1_reset_n;
 
     always @(posedge core_clk) begin

@@ -9,7 +9,9 @@ module register_file #(
     input  wire                access_request,
     input  wire                access_write,
     input  wire [7:0]          access_address,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]         access_wdata,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire                access_ack,
     output wire [31:0]         access_rdata,
     output wire                access_lost,
@@ -202,46 +204,59 @@ module register_file #(
     assign inject_bank = bank;
 
     // Event counters
-    reg [31:0] ecc_corrected_count;
-    reg [31:0] ecc_uncorrectable_count;
-    reg [31:0] rsp_parity_error_count;
-    reg [31:0] discarded_count;
-    reg [31:0] rejected_count;
+    // Each counter is four 8-bit segments with a registered all-ones flag per
+    // segment, so a carry never ripples further than eight bits in a cycle.
+    // A counter is saturated when all four flags are set.
+    localparam COUNTERS = 5;
 
-    always @(posedge clk) begin
-        if (!reset_n || write_ecc_corrected)
-            ecc_corrected_count <= 32'd0;
-        else if (ecc_corrected && !(&ecc_corrected_count))
-            ecc_corrected_count <= ecc_corrected_count + 32'd1;
-    end
+    wire [COUNTERS-1:0]    counter_event;
+    wire [COUNTERS-1:0]    counter_clear;
+    reg  [32*COUNTERS-1:0] counter_value;
+    reg  [4*COUNTERS-1:0]  counter_full;
 
-    always @(posedge clk) begin
-        if (!reset_n || write_ecc_uncorrectable)
-            ecc_uncorrectable_count <= 32'd0;
-        else if (ecc_uncorrectable && !(&ecc_uncorrectable_count))
-            ecc_uncorrectable_count <= ecc_uncorrectable_count + 32'd1;
-    end
+    assign counter_event = {cmd_rejected, rsp_discarded, rsp_parity_error, ecc_uncorrectable, ecc_corrected};
+    assign counter_clear = {write_rejected, write_discarded, write_rsp_parity_errors, write_ecc_uncorrectable, write_ecc_corrected};
 
-    always @(posedge clk) begin
-        if (!reset_n || write_rsp_parity_errors)
-            rsp_parity_error_count <= 32'd0;
-        else if (rsp_parity_error && !(&rsp_parity_error_count))
-            rsp_parity_error_count <= rsp_parity_error_count + 32'd1;
-    end
+    genvar c;
+    genvar g;
+    generate
+        for (c = 0; c < COUNTERS; c = c + 1) begin : counter
+            wire       step;
+            wire [3:0] segment_step;
 
-    always @(posedge clk) begin
-        if (!reset_n || write_discarded)
-            discarded_count <= 32'd0;
-        else if (rsp_discarded && !(&discarded_count))
-            discarded_count <= discarded_count + 32'd1;
-    end
+            assign step = counter_event[c] & ~(&counter_full[4*c +: 4]);
 
-    always @(posedge clk) begin
-        if (!reset_n || write_rejected)
-            rejected_count <= 32'd0;
-        else if (cmd_rejected && !(&rejected_count))
-            rejected_count <= rejected_count + 32'd1;
-    end
+            // Step a segment when every segment below it is full
+            assign segment_step[0] = step;
+            assign segment_step[1] = step & counter_full[4*c];
+            assign segment_step[2] = step & (&counter_full[4*c +: 2]);
+            assign segment_step[3] = step & (&counter_full[4*c +: 3]);
+
+            for (g = 0; g < 4; g = g + 1) begin : segment
+                always @(posedge clk) begin
+                    if (!reset_n || counter_clear[c]) begin
+                        counter_value[32*c+8*g +: 8] <= 8'd0;
+                        counter_full[4*c+g] <= 1'b0;
+                    end else if (segment_step[g]) begin
+                        counter_value[32*c+8*g +: 8] <= counter_value[32*c+8*g +: 8] + 8'd1;
+                        counter_full[4*c+g] <= (counter_value[32*c+8*g +: 8] == 8'hFE);
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    wire [31:0] ecc_corrected_count;
+    wire [31:0] ecc_uncorrectable_count;
+    wire [31:0] rsp_parity_error_count;
+    wire [31:0] discarded_count;
+    wire [31:0] rejected_count;
+
+    assign ecc_corrected_count = counter_value[0 +: 32];
+    assign ecc_uncorrectable_count = counter_value[32 +: 32];
+    assign rsp_parity_error_count = counter_value[64 +: 32];
+    assign discarded_count = counter_value[96 +: 32];
+    assign rejected_count = counter_value[128 +: 32];
 
     // Register the idle summary
     reg core_idle;

@@ -187,7 +187,19 @@ module staging_bank #(
         .test_fail    (check_fail)
     );
 
-    assign read_data = {check_rdata, data1_rdata, data0_rdata};
+    // Follow the functional read to the output registers
+    reg [2:0] read_returning;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            read_returning <= 3'b000;
+        else
+            read_returning <= {read_returning[1:0], read_go};
+    end
+
+    // Drive the read word only in the cycle it returns
+    // The drain ORs the four banks together, so an idle bank drives zeros.
+    assign read_data = {288{read_returning[2]}} & {check_rdata, data1_rdata, data0_rdata};
     assign test_fail = {check_fail, data1_fail, data0_fail};
 
 endmodule

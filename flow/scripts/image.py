@@ -17,9 +17,9 @@ options.lefdef_config.read_lef_with_def = False
 view = pya.LayoutView()
 view.load_layout(source, options, True)
 
-# Show macros, the keep-out, pins and the M9 straps, at about 800 pixels wide
-colors = {"OUTLINE": 0xffffff, "M4.BLK": 0x4080ff, "PLACEMENT_BLK": 0xff4040, "M9": 0x40c040,
-          "M4.PIN": 0xffc000, "M5.PIN": 0xffc000, "M1": 0x707070}
+# Show cells, macros, the keep-out and pins, at about 800 pixels wide
+colors = {"OUTLINE": 0xffffff, "M4.BLK": 0x4080ff, "PLACEMENT_BLK": 0xff4040,
+          "M4.PIN": 0xffc000, "M5.PIN": 0xffc000, "M1": 0x40c040}
 layout = view.active_cellview().layout()
 layer = view.begin_layers()
 while not layer.at_end():
@@ -29,8 +29,11 @@ while not layer.at_end():
     if name in colors:
         properties.fill_color = colors[name]
         properties.frame_color = colors[name]
+        # Draw outlines hollow and everything else solid
+        properties.dither_pattern = 1 if name == "OUTLINE" else 0
     view.set_layer_properties(layer, properties)
     layer.next()
+view.set_config("background-color", "#000000")
 view.max_hier()
 box = view.active_cellview().cell.dbbox()
 height = int(800 * box.height() / box.width())
