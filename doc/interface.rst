@@ -275,9 +275,9 @@ discarded without error as long as their queue pair's quota is still 0, which it
 let those responses end, or flush the queue pair, before you give it a quota.
 
 ``rsp_ready`` is low during a core reset and while an MBIST request is raised. It also drops for a few cycles
-while the entry of a queue pair's next read is being fetched from the tag map, which happens only for a queue
-pair with reads of at most 4 beats and three or more reads outstanding (about 4 cycles a time, at most 10 seen
-in simulation). It never stays low
+for a few cycles when a queue pair with three or more reads outstanding has about four or fewer beats left in
+its two oldest reads, while the entry of its next read is fetched from the tag map. It is then low for at most
+ten cycles at a time. Queue pairs whose reads are longer than four beats never see it. It never stays low
 because of the drain or ``drain_ready``.
 
 Drain

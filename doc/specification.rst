@@ -182,7 +182,8 @@ slots may come from one list.
 A bank row holds one beat: bits 127:0 in the ``data0`` macro, bits 255:128 in ``data1``, and eight check bits
 for each 64-bit word in the 256x32 ``check`` macro (word ``w`` at bits ``8w+7`` to ``8w``).
 
-Each bank has a write queue of three entries and one read port. The drain's read wins the macro unless the
+Each bank has a write queue of three entries and one read port. The drain holds eight credits for its output
+buffer of seven beats and the East output register, so it reads at most eight beats ahead of ``drain_ready``. The drain's read wins the macro unless the
 bank's oldest queued write has waited two cycles, so every write reaches its macro within three cycles of
 entering the queue, and fill never waits for the drain. Landing is declared three cycles after a piece's last
 beat enters its bank queue. Pieces and reads therefore land in arrival order, at most one of each per cycle.
@@ -197,16 +198,16 @@ Pipelines
      - Stages
      - Cycles
    * - Response beat to staging write
-     - West input register; lookup, check bits and data parity; slot and address; bank queue; macro input
-       register; macro write
-     - 5, at most 8 with bank conflicts (limit 10)
+     - West input register; check bits, data parity and queue-pair decode; lookup; slot and address; bank queue;
+       macro input register; macro write
+     - 6, at most 9 with bank conflicts (limit 10)
    * - Grant check
      - select; grant and update
      - 2 (limit 2)
    * - Drain
-     - slot queue head and bank select; macro input register; macro read; bank output register; raw parity and
-       syndrome; correction, parity fix and East output register
-     - 6
+     - slot queue head and request; macro input register; macro read; bank output register; bank select; raw
+       parity and syndrome; correction and parity fix; East output register
+     - 8
 
 Protection
 ----------

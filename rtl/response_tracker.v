@@ -60,7 +60,7 @@ module response_tracker #(
     output reg                 fatal_tag_map_parity,
     output reg                 parity_error,
     output reg                 discarded,
-    output wire                idle,
+    output reg                 idle,
 
     input  wire                test_select,
     input  wire                test_ce,
@@ -84,6 +84,7 @@ module response_tracker #(
     reg  [NUM_QP*8-1:0] head_context;
     reg  [NUM_QP*8-1:0] head_remaining;
     reg  [NUM_QP*3-1:0] head_offset;
+    reg  [NUM_QP-1:0]   head_one;
     reg  [NUM_QP*7-1:0] head_slot;
     reg  [NUM_QP-1:0]   head_last_read;
 
@@ -92,6 +93,7 @@ module response_tracker #(
     reg  [NUM_QP*8-1:0] next_context;
     reg  [NUM_QP*7-1:0] next_slot;
     reg  [NUM_QP*8-1:0] next_beats;
+    reg  [NUM_QP-1:0]   next_one;
     reg  [NUM_QP-1:0]   next_last_read;
 
     reg  [NUM_QP-1:0]   chain_valid;
@@ -104,68 +106,142 @@ module response_tracker #(
     reg  [NUM_QP*8-1:0] tail_context;
     reg  [NUM_QP*7-1:0] tail_slot;
     reg  [NUM_QP*8-1:0] tail_beats;
+    reg  [NUM_QP-1:0]   tail_one;
     reg  [NUM_QP-1:0]   tail_last_read;
 
     reg  [NUM_QP-1:0]   command_poisoned;
-
-    wire [NUM_QP-1:0]   head_waiting;
-    wire [NUM_QP-1:0]   head_at_risk;
+    reg  [NUM_QP-1:0]   list_short;
 
     // West input register
     reg          response_ready;
-    reg          beat_valid;
-    reg  [255:0] beat_data;
-    reg  [31:0]  beat_parity;
-    reg  [6:0]   beat_qp;
-    reg          beat_last;
-    reg          beat_qp_parity;
-    wire         fatal_next;
+    reg          west_valid;
+    reg  [255:0] west_data;
+    reg  [31:0]  west_parity;
+    reg  [6:0]   west_qp;
+    reg          west_last;
+    reg          west_qp_parity;
 
     assign rsp_ready = response_ready;
 
     always @(posedge clk) begin
         if (!reset_n)
-            beat_valid <= 1'b0;
+            west_valid <= 1'b0;
         else
-            beat_valid <= rsp_valid & response_ready;
+            west_valid <= rsp_valid & response_ready;
     end
 
     always @(posedge clk) begin
         if (response_ready) begin
-            beat_data      <= rsp_data;
-            beat_parity    <= rsp_parity;
-            beat_qp        <= rsp_qp;
-            beat_last      <= rsp_last;
-            beat_qp_parity <= rsp_qp_parity;
+            west_data      <= rsp_data;
+            west_parity    <= rsp_parity;
+            west_qp        <= rsp_qp;
+            west_last      <= rsp_last;
+            west_qp_parity <= rsp_qp_parity;
         end
     end
 
-    // Decode the beat's queue pair
-    wire [NUM_QP-1:0] beat_select;
-    wire [NUM_QP-1:0] head_one;
-    wire [NUM_QP-1:0] quota_zero;
+    // Generate check bits, then check data parity
+    wire [31:0] check_bits;
+    wire [31:0] byte_error;
+    wire        west_poisoned;
+
+    secded_encoder u_encoder0 (
+        .data  (west_data[63:0]),
+        .check (check_bits[7:0])
+    );
+
+    secded_encoder u_encoder1 (
+        .data  (west_data[127:64]),
+        .check (check_bits[15:8])
+    );
+
+    secded_encoder u_encoder2 (
+        .data  (west_data[191:128]),
+        .check (check_bits[23:16])
+    );
+
+    secded_encoder u_encoder3 (
+        .data  (west_data[255:192]),
+        .check (check_bits[31:24])
+    );
 
     generate
-        for (q = 0; q < NUM_QP; q = q + 1) begin : lookup_decode
-            localparam [6:0] INDEX = q;
-
-            assign beat_select[q] = beat_qp == INDEX;
-            assign head_one[q]    = head_remaining[q*8 +: 8] == 8'd1;
-            assign quota_zero[q]  = qp_quota[q*8 +: 8] == 8'd0;
+        for (b = 0; b < 32; b = b + 1) begin : byte_check
+            assign byte_error[b] = ^{west_data[b*8 +: 8], west_parity[b]};
         end
     endgenerate
 
+    assign west_poisoned = |byte_error;
+
+    // Decode the queue pair and check its parity
+    wire [NUM_QP-1:0] west_select;
+
+    generate
+        for (q = 0; q < NUM_QP; q = q + 1) begin : west_decode
+            localparam [6:0] INDEX = q;
+
+            assign west_select[q] = west_qp == INDEX;
+        end
+    endgenerate
+
+    // Register the decoded beat for the lookup
+    reg               beat_valid;
+    reg  [255:0]      beat_data;
+    reg  [31:0]       beat_check;
+    reg               beat_poisoned;
+    reg  [6:0]        beat_qp;
+    reg               beat_last;
+    reg               beat_qp_parity_ok;
+    reg               beat_in_range;
+    reg  [NUM_QP-1:0] beat_hit_last;
+    reg  [NUM_QP-1:0] beat_hit_more;
+    wire [NUM_QP-1:0] beat_select;
+    wire              fatal_next;
+    wire              response_fatal;
+    wire              west_qp_parity_ok;
+
+    assign west_qp_parity_ok = ~^{west_last, west_qp, west_qp_parity};
+    assign beat_select       = beat_hit_last | beat_hit_more;
+
+    // Split the select by the last flag, so that each queue pair compares it
+    // with its own head without a wide fanout of the flag
+    // The fatal flag is applied here for the same reason, so the beat right
+    // behind the one that raised it can still update its list. The placement
+    // stage and the counters drop that beat, and the lists are not used
+    // again before a core reset.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            beat_valid    <= 1'b0;
+            beat_hit_last <= {NUM_QP{1'b0}};
+            beat_hit_more <= {NUM_QP{1'b0}};
+        end else begin
+            beat_valid    <= west_valid;
+            beat_hit_last <= west_select & {NUM_QP{west_valid & west_qp_parity_ok & ~fatal & west_last}};
+            beat_hit_more <= west_select & {NUM_QP{west_valid & west_qp_parity_ok & ~fatal & ~west_last}};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (west_valid) begin
+            beat_data         <= west_data;
+            beat_check        <= check_bits;
+            beat_poisoned     <= west_poisoned;
+            beat_qp           <= west_qp;
+            beat_last         <= west_last;
+            beat_qp_parity_ok <= west_qp_parity_ok;
+            beat_in_range     <= |west_select;
+        end
+    end
+
     // Classify the beat
-    // Each queue pair compares its own head with rsp_last, so the store
-    // enables need no multiplexer. The multiplexed flags below feed only the
-    // error and counter registers.
-    wire              qp_parity_ok;
+    // The multiplexed flags below feed only the error and counter registers.
+    wire [NUM_QP-1:0] quota_zero;
     wire              lookup_go;
     wire [NUM_QP-1:0] last_match;
+    wire [NUM_QP-1:0] last_mismatch;
     wire [NUM_QP-1:0] lookup_hit;
     wire              lookup_store;
     wire              lookup_pop;
-    wire              beat_in_range;
     wire              selected_empty;
     wire              selected_quota_zero;
     wire              selected_mismatch;
@@ -174,21 +250,26 @@ module response_tracker #(
     wire              cause_last;
     wire              discard_silent;
 
-    assign qp_parity_ok        = ~^{beat_last, beat_qp, beat_qp_parity};
-    assign lookup_go           = beat_valid & ~fatal & qp_parity_ok;
-    assign last_match          = ~(head_one ^ {NUM_QP{beat_last}});
-    assign lookup_hit          = {NUM_QP{lookup_go}} & beat_select & head_valid & last_match;
+    generate
+        for (q = 0; q < NUM_QP; q = q + 1) begin : quota_decode
+            assign quota_zero[q] = qp_quota[q*8 +: 8] == 8'd0;
+        end
+    endgenerate
+
+    assign lookup_go           = beat_valid & ~fatal & beat_qp_parity_ok;
+    assign last_match          = (head_one & beat_hit_last) | (~head_one & beat_hit_more);
+    assign last_mismatch       = (head_one & beat_hit_more) | (~head_one & beat_hit_last);
+    assign lookup_hit          = head_valid & last_match;
     assign lookup_store        = |lookup_hit;
     assign lookup_pop          = lookup_store & beat_last;
-    assign beat_in_range       = |beat_select;
     assign selected_empty      = |(beat_select & ~head_valid & ~chain_valid);
     assign selected_quota_zero = |(beat_select & quota_zero);
-    assign selected_mismatch   = |(beat_select & head_valid & ~last_match);
+    assign selected_mismatch   = |(head_valid & last_mismatch);
 
-    assign cause_qp_parity = beat_valid & ~fatal & ~qp_parity_ok;
+    assign cause_qp_parity = beat_valid & ~fatal & ~beat_qp_parity_ok;
     assign cause_no_read   = lookup_go & selected_empty & ~selected_quota_zero;
     assign cause_last      = lookup_go & selected_mismatch;
-    assign discard_silent  = beat_valid & (fatal | (qp_parity_ok & (~beat_in_range | (selected_empty & selected_quota_zero))));
+    assign discard_silent  = beat_valid & (fatal | (beat_qp_parity_ok & (~beat_in_range | (selected_empty & selected_quota_zero))));
 
     // Read the head of the selected queue pair
     reg  [7:0] selected_tag;
@@ -217,41 +298,6 @@ module response_tracker #(
             selected_poisoned  = selected_poisoned | (command_poisoned[i] & beat_select[i]);
         end
     end
-
-    // Generate check bits, then check data parity
-    wire [31:0] check_bits;
-    wire [31:0] byte_error;
-    wire        beat_poisoned;
-    wire [31:0] placed_check;
-
-    secded_encoder u_encoder0 (
-        .data  (beat_data[63:0]),
-        .check (check_bits[7:0])
-    );
-
-    secded_encoder u_encoder1 (
-        .data  (beat_data[127:64]),
-        .check (check_bits[15:8])
-    );
-
-    secded_encoder u_encoder2 (
-        .data  (beat_data[191:128]),
-        .check (check_bits[23:16])
-    );
-
-    secded_encoder u_encoder3 (
-        .data  (beat_data[255:192]),
-        .check (check_bits[31:24])
-    );
-
-    generate
-        for (b = 0; b < 32; b = b + 1) begin : byte_check
-            assign byte_error[b] = ^{beat_data[b*8 +: 8], beat_parity[b]};
-        end
-    endgenerate
-
-    assign beat_poisoned = |byte_error;
-    assign placed_check  = check_bits ^ {4{6'd0, beat_poisoned, beat_poisoned}};
 
     // Register the beat for placement
     reg          place_valid;
@@ -288,13 +334,13 @@ module response_tracker #(
         if (!reset_n)
             place_valid <= 1'b0;
         else
-            place_valid <= lookup_store;
+            place_valid <= lookup_store & ~fatal;
     end
 
     always @(posedge clk) begin
         if (beat_valid) begin
             place_data        <= beat_data;
-            place_check       <= placed_check;
+            place_check       <= beat_check ^ {4{6'd0, beat_poisoned, beat_poisoned}};
             place_qp          <= beat_qp;
             place_context     <= selected_context;
             place_read_tag    <= selected_tag;
@@ -318,8 +364,8 @@ module response_tracker #(
     wire [127:0] list_highest_one;
     wire [19:0]  list_lowest;
     wire [19:0]  list_highest;
-    wire [3:0]   list_nonempty;
-    wire [3:0]   list_two;
+    reg  [3:0]   list_nonempty;
+    reg  [3:0]   list_two;
 
     // Isolate the lowest and the highest set bit with log-depth prefix ORs
     function [31:0] lowest_one;
@@ -366,8 +412,6 @@ module response_tracker #(
             assign list_highest_one[q*32 +: 32] = highest_one(list_bits[q*32 +: 32]);
             assign list_lowest[q*5 +: 5]        = encode32(list_lowest_one[q*32 +: 32]);
             assign list_highest[q*5 +: 5]       = encode32(list_highest_one[q*32 +: 32]);
-            assign list_nonempty[q]             = |free_count[q*6 +: 6];
-            assign list_two[q]                  = |free_count[q*6+1 +: 5];
         end
     endgenerate
 
@@ -395,8 +439,7 @@ module response_tracker #(
     wire [1:0] piece_list;
     wire [6:0] piece_slot;
     wire       append_take;
-    wire [1:0] append_start;
-    wire [3:0] append_available;
+    wire [7:0] append_behind;
     wire [1:0] append_list;
     wire [6:0] append_slot;
     wire [3:0] piece_from;
@@ -408,12 +451,23 @@ module response_tracker #(
     assign piece_slot       = {list_lowest[piece_list*5 +: 5], piece_list};
     assign piece_from       = {3'd0, piece_take} << piece_list;
     assign append_take      = append_valid & append_ready;
-    assign append_start     = piece_take ? piece_list + 2'd1 : free_turn;
-    assign append_available = list_nonempty & ~(piece_from & ~list_two);
-    assign append_list      = first_list(append_available, append_start);
+    assign append_list      = piece_take ? append_behind[piece_list*2 +: 2] : piece_list;
     assign append_slot      = {list_highest[append_list*5 +: 5], append_list};
     assign append_from      = {3'd0, append_take} << append_list;
     assign freed_to         = {3'd0, slot_free_valid} << slot_free_slot[1:0];
+
+    // Pick the append list for each list that the piece may take from, in
+    // parallel with the piece's own pick
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : append_choice
+            localparam [1:0] LIST = q;
+
+            wire [3:0] available;
+
+            assign available               = list_nonempty & ~((4'd1 << q) & ~list_two);
+            assign append_behind[q*2 +: 2] = first_list(available, LIST + 2'd1);
+        end
+    endgenerate
 
     // Clear taken slots and set the freed one
     wire [127:0] slot_taken;
@@ -425,34 +479,75 @@ module response_tracker #(
                 assign slot_taken[b*4 + q] = (piece_from[q] & list_lowest_one[q*32 + b]) | (append_from[q] & list_highest_one[q*32 + b]);
             end
 
-            // Select the new count rather than add after the late take signals
+            // Select the new count and its flags rather than add after the
+            // late take signals. The append take is the latest, so it selects
+            // last.
             wire [5:0] count;
             wire [5:0] count_less;
             wire [5:0] count_less_two;
             wire [5:0] count_more;
-            reg  [5:0] count_next;
+            wire       count_three;
+            wire       count_four;
+            reg  [5:0] kept_count;
+            reg        kept_nonempty;
+            reg        kept_two;
+            reg  [5:0] taken_count;
+            reg        taken_nonempty;
+            reg        taken_two;
+            wire [5:0] count_next;
+            wire       nonempty_next;
+            wire       two_next;
 
             assign count          = free_count[q*6 +: 6];
             assign count_less     = count - 6'd1;
             assign count_less_two = count - 6'd2;
             assign count_more     = count + 6'd1;
+            assign count_three    = count >= 6'd3;
+            assign count_four     = count >= 6'd4;
 
             always @(*) begin
-                case ({piece_from[q], append_from[q], freed_to[q]})
-                    3'b001:  count_next = count_more;
-                    3'b010:  count_next = count_less;
-                    3'b100:  count_next = count_less;
-                    3'b110:  count_next = count_less_two;
-                    3'b111:  count_next = count_less;
-                    default: count_next = count;
+                case ({piece_from[q], freed_to[q]})
+                    2'b10: begin
+                        kept_count     = count_less;
+                        kept_nonempty  = list_two[q];
+                        kept_two       = count_three;
+                        taken_count    = count_less_two;
+                        taken_nonempty = count_three;
+                        taken_two      = count_four;
+                    end
+                    2'b01: begin
+                        kept_count     = count_more;
+                        kept_nonempty  = 1'b1;
+                        kept_two       = list_nonempty[q];
+                        taken_count    = count;
+                        taken_nonempty = list_nonempty[q];
+                        taken_two      = list_two[q];
+                    end
+                    default: begin
+                        kept_count     = count;
+                        kept_nonempty  = list_nonempty[q];
+                        kept_two       = list_two[q];
+                        taken_count    = count_less;
+                        taken_nonempty = list_two[q];
+                        taken_two      = count_three;
+                    end
                 endcase
             end
 
+            assign count_next    = append_from[q] ? taken_count : kept_count;
+            assign nonempty_next = append_from[q] ? taken_nonempty : kept_nonempty;
+            assign two_next      = append_from[q] ? taken_two : kept_two;
+
             always @(posedge clk) begin
-                if (!reset_n)
+                if (!reset_n) begin
                     free_count[q*6 +: 6] <= 6'd32;
-                else
+                    list_nonempty[q]     <= 1'b1;
+                    list_two[q]          <= 1'b1;
+                end else begin
                     free_count[q*6 +: 6] <= count_next;
+                    list_nonempty[q]     <= nonempty_next;
+                    list_two[q]          <= two_next;
+                end
             end
         end
     endgenerate
@@ -475,11 +570,13 @@ module response_tracker #(
     // Compute the staging address and apply an injection
     wire [6:0] beat_slot;
     wire [1:0] beat_bank;
+    wire [1:0] inject_slot;
     wire       inject_hit;
 
     assign beat_slot  = place_new_piece ? piece_slot : place_forward ? slot_write_slot : place_slot;
-    assign beat_bank  = beat_slot[1:0] + place_offset[1:0];
-    assign inject_hit = place_valid & inject_arm & ~inject_done & (beat_bank == inject_bank);
+    assign beat_bank   = beat_slot[1:0] + place_offset[1:0];
+    assign inject_slot = inject_bank - place_offset[1:0];
+    assign inject_hit  = place_valid & inject_arm & ~inject_done & (beat_slot[1:0] == inject_slot);
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -597,7 +694,15 @@ module response_tracker #(
 
     // Declare landing, read landing and completion
     // Reads of one queue pair land in order, so the landing of a command's
-    // last read means that every read of the command has landed.
+    // last read means that every read of the command has landed. A tag map
+    // parity error stops completions from the next cycle on, through the
+    // fatal flag, because the check of the fetched entry is too late to gate
+    // them in its own cycle. The entry belongs to a later read than any that
+    // is landing.
+    wire completion_stop;
+
+    assign completion_stop = fatal | response_fatal | fatal_context_parity | fatal_tag_map_parity;
+
     always @(posedge clk) begin
         if (!reset_n) begin
             landed_valid      <= 1'b0;
@@ -606,7 +711,7 @@ module response_tracker #(
         end else begin
             landed_valid      <= delay2_piece_end;
             read_landed_valid <= delay2_read_end;
-            complete_valid    <= delay2_command_end & ~fatal_next;
+            complete_valid    <= delay2_command_end & ~completion_stop;
         end
     end
 
@@ -634,23 +739,37 @@ module response_tracker #(
     reg  [7:0]        fetch2_tag;
 
     // Appends, registered before they reach the lists
-    reg        appended_valid;
-    reg  [6:0] appended_qp;
-    reg  [7:0] appended_tag;
-    reg  [7:0] appended_context;
-    reg  [7:0] appended_beats;
-    reg        appended_last_read;
-    reg  [6:0] appended_slot;
+    reg               appended_valid;
+    reg  [NUM_QP-1:0] appended_select;
+    wire [NUM_QP-1:0] append_qp_select;
+    reg  [6:0]        appended_qp;
+    reg  [7:0]        appended_tag;
+    reg  [7:0]        appended_context;
+    reg  [7:0]        appended_beats;
+    reg               appended_one;
+    reg               appended_last_read;
+    reg  [6:0]        appended_slot;
 
     // An append is not taken in the cycle before a fetch returns, so that a
     // fetched and an appended read never load a list in the same cycle.
     assign append_ready = ~hold & ~appended_valid & ~fetch2_valid;
 
+    generate
+        for (q = 0; q < NUM_QP; q = q + 1) begin : append_qp_decode
+            localparam [6:0] INDEX = q;
+
+            assign append_qp_select[q] = append_qp == INDEX;
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (!reset_n)
-            appended_valid <= 1'b0;
-        else
-            appended_valid <= append_take;
+        if (!reset_n) begin
+            appended_valid  <= 1'b0;
+            appended_select <= {NUM_QP{1'b0}};
+        end else begin
+            appended_valid  <= append_take;
+            appended_select <= append_qp_select & {NUM_QP{append_take}};
+        end
     end
 
     always @(posedge clk) begin
@@ -659,13 +778,13 @@ module response_tracker #(
             appended_tag       <= append_read_tag;
             appended_context   <= append_context;
             appended_beats     <= append_beats;
+            appended_one       <= append_beats == 8'd1;
             appended_last_read <= append_last_read;
             appended_slot      <= append_slot;
         end
     end
 
     // Read the old tail of the appended queue pair
-    wire [NUM_QP-1:0] appended_select;
     wire [NUM_QP-1:0] slot_write_select;
     reg               appended_chain;
     reg  [7:0]        appended_tail_tag;
@@ -675,10 +794,9 @@ module response_tracker #(
     reg               appended_tail_last_read;
 
     generate
-        for (q = 0; q < NUM_QP; q = q + 1) begin : append_decode
+        for (q = 0; q < NUM_QP; q = q + 1) begin : slot_write_decode
             localparam [6:0] INDEX = q;
 
-            assign appended_select[q]   = appended_valid & (appended_qp == INDEX);
             assign slot_write_select[q] = slot_write_valid & (slot_write_qp == INDEX);
         end
     endgenerate
@@ -719,30 +837,72 @@ module response_tracker #(
                             appended_tail_last_read,
                             link_fields};
 
-    // Pick the lowest queue pair that waits for a fetch
-    reg  [NUM_QP-1:0] fetch_below;
-    wire [NUM_QP-1:0] fetch_first;
-    wire              fetch_issue;
-    wire [NUM_QP-1:0] fetch_pick;
-    reg  [6:0]        fetch_index;
-    reg  [7:0]        fetch_issue_tag;
+    // Pick the lowest queue pair that waits for a fetch, by groups of eight
+    // The pick is registered and issued a cycle later, in a cycle without an
+    // append, so that the issue does not wait for the append's tag map
+    // write decision. The picked queue pair counts as busy from the pick, and
+    // its chain link does not change until the fetch returns.
+    localparam FETCH_GROUPS = (NUM_QP + 7) / 8;
+
+    wire [FETCH_GROUPS-1:0] group_any;
+    reg  [FETCH_GROUPS-1:0] groups_below;
+    wire [FETCH_GROUPS-1:0] group_pick;
+    wire [NUM_QP-1:0]       fetch_first;
+    wire                    fetch_issue;
+    wire                    fetch_load;
+    wire [NUM_QP-1:0]       fetch_pick;
+    reg                     fetch_pending;
+    reg  [NUM_QP-1:0]       fetch_picked;
+    reg  [6:0]              fetch_index;
+    reg  [7:0]              fetch_issue_tag;
 
     always @(*) begin
-        fetch_below = fetch_wanted;
-        for (i = 1; i < NUM_QP; i = i * 2)
-            fetch_below = fetch_below | (fetch_below << i);
+        groups_below = group_any;
+        for (i = 1; i < FETCH_GROUPS; i = i * 2)
+            groups_below = groups_below | (groups_below << i);
     end
 
-    assign fetch_first = fetch_wanted & ~(fetch_below << 1);
-    assign fetch_issue = |fetch_wanted & ~tag_map_write;
-    assign fetch_pick  = fetch_first & {NUM_QP{~tag_map_write}};
+    generate
+        for (q = 0; q < FETCH_GROUPS; q = q + 1) begin : fetch_group
+            localparam TOP = (q*8 + 7 < NUM_QP) ? q*8 + 7 : NUM_QP - 1;
+
+            assign group_any[q] = |fetch_wanted[TOP:q*8];
+        end
+
+        for (b = 0; b < NUM_QP; b = b + 1) begin : fetch_member
+            localparam BASE = (b / 8) * 8;
+
+            if (b == BASE) begin : group_start
+                assign fetch_first[b] = fetch_wanted[b] & group_pick[b/8];
+            end else begin : group_rest
+                assign fetch_first[b] = fetch_wanted[b] & group_pick[b/8] & ~|fetch_wanted[b-1:BASE];
+            end
+        end
+    endgenerate
+
+    assign group_pick  = group_any & ~(groups_below << 1);
+    assign fetch_issue = fetch_pending & ~appended_valid;
+    assign fetch_load  = ~fetch_pending | ~appended_valid;
+    assign fetch_pick  = fetch_first & {NUM_QP{fetch_load}};
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            fetch_pending <= 1'b0;
+        else if (fetch_load)
+            fetch_pending <= |fetch_wanted;
+    end
+
+    always @(posedge clk) begin
+        if (fetch_load)
+            fetch_picked <= fetch_first;
+    end
 
     always @(*) begin
         fetch_index     = 7'd0;
         fetch_issue_tag = 8'd0;
         for (i = 0; i < NUM_QP; i = i + 1) begin
-            fetch_index     = fetch_index | (i[6:0] & {7{fetch_first[i]}});
-            fetch_issue_tag = fetch_issue_tag | (chain_tag[i*8 +: 8] & {8{fetch_first[i]}});
+            fetch_index     = fetch_index | (i[6:0] & {7{fetch_picked[i]}});
+            fetch_issue_tag = fetch_issue_tag | (chain_tag[i*8 +: 8] & {8{fetch_picked[i]}});
         end
     end
 
@@ -823,10 +983,22 @@ module response_tracker #(
     assign entry_parity       = {^tag_map_rdata[32], ^tag_map_rdata[31:24], ^tag_map_rdata[23:16], ^tag_map_rdata[15:8], ^tag_map_rdata[7:0]};
     assign entry_parity_error = return_valid & ((entry_parity != tag_map_rdata[37:33]) | |tag_map_rdata[63:38]);
 
+    // Register the old tail of the queue pair whose fetch returns next
+    // An append taken while the fetch is in flight always goes behind the
+    // chain, so it is the tail that the fetched link is compared with.
+    reg  [7:0] fetch2_tail_tag;
+    wire       fetch2_append;
+
+    assign fetch2_append = appended_valid & (appended_qp == fetch2_qp);
+
     always @(*) begin
-        return_tail_tag = 8'd0;
+        fetch2_tail_tag = 8'd0;
         for (i = 0; i < NUM_QP; i = i + 1)
-            return_tail_tag = return_tail_tag | (tail_tag[i*8 +: 8] & {8{return_select[i]}});
+            fetch2_tail_tag = fetch2_tail_tag | (tail_tag[i*8 +: 8] & {8{fetch2_select[i]}});
+    end
+
+    always @(posedge clk) begin
+        return_tail_tag <= fetch2_append ? appended_tag : fetch2_tail_tag;
     end
 
     assign entry_link_is_tail = entry_link == return_tail_tag;
@@ -838,6 +1010,7 @@ module response_tracker #(
     wire [7:0] load_beats;
     wire       load_last_read;
     wire [7:0] load_link;
+    wire       load_one;
 
     assign load_tag       = return_valid ? return_tag : appended_tag;
     assign load_context   = return_valid ? entry_context : appended_context;
@@ -845,6 +1018,12 @@ module response_tracker #(
     assign load_beats     = return_valid ? entry_beats : appended_beats;
     assign load_last_read = return_valid ? entry_last_read : appended_last_read;
     assign load_link      = return_valid ? entry_link : appended_tag;
+    assign load_one       = return_valid ? entry_beats == 8'd1 : appended_one;
+
+    // Find rsp_ready for the next cycle
+    wire ready_next;
+
+    assign ready_next = ~hold & (fatal | ~|list_short);
 
     // Update each queue pair's list
     // A queue pair can see a piece slot write-back, a stored beat, a fetched
@@ -852,7 +1031,12 @@ module response_tracker #(
     // one cycle. They act in list order: the fetched entry fills the first
     // empty position, the retiring head makes room, the next read is
     // refilled from the tail registers or asked of the tag map, and the
-    // append goes behind whatever is left.
+    // append goes behind whatever is left. A queue pair whose fetch returns
+    // refills its next read one cycle later, so that the fetched link only
+    // sets the chain flag and stays off the register enables. The refill and
+    // append terms are written out for the cases that can meet: a returning
+    // queue pair is still busy and never refills, and an append never meets
+    // a return.
     generate
         for (q = 0; q < NUM_QP; q = q + 1) begin : queue_pair
             wire       stored;
@@ -876,25 +1060,32 @@ module response_tracker #(
             wire       head_from_next;
             wire       next_from_bus;
             wire [7:0] remaining_next;
+            wire       one_next;
+            wire [2:0] head_loaded;
+            wire [2:0] next_loaded;
+            wire [3:0] loaded_beats;
+            wire [2:0] in_flight;
+            wire       short_now;
+            wire       short_after;
 
             assign stored           = lookup_hit[q];
-            assign retire           = stored & beat_last;
-            assign returned         = return_valid & return_select[q];
+            assign retire           = stored & head_one[q];
+            assign returned         = return_select[q];
             assign returned_head    = returned & ~head_valid[q];
             assign returned_next    = returned & head_valid[q];
             assign fetch_open       = fetch_busy[q] & ~returned;
-            assign single           = returned ? entry_link_is_tail : chain_single[q];
+            assign single           = chain_single[q];
             assign head_present     = retire ? next_valid[q] | returned_next : head_valid[q] | returned_head;
             assign next_held        = ~retire & (next_valid[q] | returned_next);
-            assign refill           = head_present & ~next_held & chain_valid[q] & ~fetch_wanted[q] & ~fetch_open;
+            assign refill           = chain_valid[q] & ~fetch_wanted[q] & ~fetch_busy[q] & (retire ? next_valid[q] : head_valid[q] & ~next_valid[q]);
             assign refill_from_tail = refill & single;
             assign refill_fetch     = refill & ~single;
             assign chain_left       = chain_valid[q] & ~refill_from_tail;
             assign next_present     = next_held | refill_from_tail;
-            assign append_head      = appended_select[q] & ~head_present & ~chain_left;
-            assign append_next      = appended_select[q] & head_present & ~next_present & ~chain_left;
+            assign append_head      = appended_select[q] & ~chain_valid[q] & (retire ? ~next_valid[q] : ~head_valid[q]);
+            assign append_next      = appended_select[q] & ~chain_valid[q] & (retire ? next_valid[q] : head_valid[q] & ~next_valid[q]);
             assign append_chain     = appended_select[q] & ~append_head & ~append_next;
-            assign head_from_bus    = returned_head | (retire & returned_next) | append_head;
+            assign head_from_bus    = (returned & (retire | ~head_valid[q])) | append_head;
             assign head_from_next   = retire & next_valid[q];
             assign next_from_bus    = (returned_next & ~retire) | append_next;
 
@@ -914,7 +1105,7 @@ module response_tracker #(
                     fetch_wanted[q]     <= (fetch_wanted[q] | refill_fetch) & ~fetch_pick[q];
                     fetch_busy[q]       <= fetch_open | fetch_pick[q];
                     if (stored)
-                        command_poisoned[q] <= ~(beat_last & head_last_read[q]) & (command_poisoned[q] | beat_poisoned);
+                        command_poisoned[q] <= ~(head_one[q] & head_last_read[q]) & (command_poisoned[q] | beat_poisoned);
                 end
             end
 
@@ -936,9 +1127,15 @@ module response_tracker #(
                                   : stored ? head_remaining[q*8 +: 8] - 8'd1
                                   : head_remaining[q*8 +: 8];
 
+            assign one_next = head_from_bus ? load_one
+                            : head_from_next ? next_one[q]
+                            : head_remaining[q*8 +: 8] == 8'd2;
+
             always @(posedge clk) begin
-                if (head_from_bus || head_from_next || stored)
+                if (head_from_bus || head_from_next || stored) begin
                     head_remaining[q*8 +: 8] <= remaining_next;
+                    head_one[q]              <= one_next;
+                end
                 if (head_from_bus || head_from_next) begin
                     head_offset[q*3 +: 3] <= 3'd0;
                     head_fresh[q]         <= 1'b1;
@@ -961,12 +1158,14 @@ module response_tracker #(
                     next_context[q*8 +: 8] <= load_context;
                     next_slot[q*7 +: 7]    <= load_slot;
                     next_beats[q*8 +: 8]   <= load_beats;
+                    next_one[q]            <= load_one;
                     next_last_read[q]      <= load_last_read;
                 end else if (refill_from_tail) begin
                     next_tag[q*8 +: 8]     <= tail_tag[q*8 +: 8];
                     next_context[q*8 +: 8] <= tail_context[q*8 +: 8];
                     next_slot[q*7 +: 7]    <= tail_slot[q*7 +: 7];
                     next_beats[q*8 +: 8]   <= tail_beats[q*8 +: 8];
+                    next_one[q]            <= tail_one[q];
                     next_last_read[q]      <= tail_last_read[q];
                 end
             end
@@ -976,26 +1175,43 @@ module response_tracker #(
                 if (returned || (append_chain && !chain_left))
                     chain_tag[q*8 +: 8] <= load_link;
                 if (returned || append_chain)
-                    chain_single[q] <= append_chain ? ~chain_left : single;
+                    chain_single[q] <= append_chain ? ~chain_left : entry_link_is_tail;
                 if (append_chain) begin
                     tail_tag[q*8 +: 8]     <= load_tag;
                     tail_context[q*8 +: 8] <= load_context;
                     tail_slot[q*7 +: 7]    <= load_slot;
                     tail_beats[q*8 +: 8]   <= load_beats;
+                    tail_one[q]            <= load_one;
                     tail_last_read[q]      <= load_last_read;
                 end
             end
 
-            // Flag a head that is on its way, or on its last beat with the
-            // next entry still on its way
-            assign head_waiting[q] = ~(head_present | append_head) & (chain_left | append_chain);
-            assign head_at_risk[q] = (head_present | append_head) & ~(next_present | append_next) & (chain_left | append_chain) & (remaining_next == 8'd1);
+            // Flag a list whose loaded beats may run out before its next entry
+            // The flag and rsp_ready are both registered, so a beat taken on
+            // the next ready is looked up four cycles after the list state
+            // used here. The flag counts every beat that can be looked up
+            // before it: this queue pair's beats in the lookup and decode
+            // stages and any beat taken on this and the next ready. With no
+            // beat in flight it asks only for a loaded head, so it can rest
+            // only on a fetch in flight. The next ready is the latest of
+            // them, so it selects last.
+            assign head_loaded  = ~head_valid[q] ? 3'd0 : |head_remaining[q*8+3 +: 5] ? 3'd7 : head_remaining[q*8 +: 3];
+            assign next_loaded  = ~next_valid[q] ? 3'd0 : |next_beats[q*8+3 +: 5] ? 3'd7 : next_beats[q*8 +: 3];
+            assign loaded_beats = {1'b0, head_loaded} + {1'b0, next_loaded};
+            assign in_flight    = {2'd0, response_ready} + {2'd0, beat_select[q]} + {2'd0, west_valid & west_select[q]};
+            assign short_now    = loaded_beats <= {1'b0, in_flight};
+            assign short_after  = loaded_beats <= {1'b0, in_flight} + 4'd1;
+
+            always @(posedge clk) begin
+                if (!reset_n)
+                    list_short[q] <= 1'b0;
+                else
+                    list_short[q] <= chain_valid[q] & (ready_next ? short_after : short_now);
+            end
         end
     endgenerate
 
     // Fatal errors
-    wire response_fatal;
-
     assign response_fatal = cause_qp_parity | cause_no_read | cause_last;
     assign fatal_next     = fatal | response_fatal | fatal_context_parity | fatal_tag_map_parity | entry_parity_error;
 
@@ -1012,16 +1228,14 @@ module response_tracker #(
     end
 
     // Response ready
-    // Drop rsp_ready while a queue pair waits for its next entry from the tag
-    // map and its head has one beat left, and while its head entry is still
-    // on its way. No beat is ever taken for a queue pair whose head is not
-    // loaded, so the lookup never stalls and every beat reaches the fill bus
-    // three cycles after it is taken.
+    // Hold rsp_ready low while any queue pair might look up a beat before its
+    // head entry is loaded, so that the lookup never stalls and every beat
+    // reaches the fill bus a fixed number of cycles after it is taken.
     always @(posedge clk) begin
         if (!reset_n)
             response_ready <= 1'b0;
         else
-            response_ready <= ~hold & (fatal_next | ~|(head_waiting | head_at_risk));
+            response_ready <= ready_next;
     end
 
     // Counters
@@ -1030,14 +1244,20 @@ module response_tracker #(
             parity_error <= 1'b0;
             discarded    <= 1'b0;
         end else begin
-            parity_error <= lookup_store & beat_poisoned;
+            parity_error <= lookup_store & ~fatal & beat_poisoned;
             discarded    <= discard_silent;
         end
     end
 
     // Idle
-    assign idle = ~beat_valid & ~place_valid & ~fill_valid & ~delay1_piece_end
-                & ~delay2_piece_end & ~landed_valid & ~appended_valid & ~fetch1_valid & ~fetch2_valid
-                & ~return_valid & ~|fetch_wanted;
+    // Register the flag so that it leaves the unit from a flop.
+    always @(posedge clk) begin
+        if (!reset_n)
+            idle <= 1'b1;
+        else
+            idle <= ~west_valid & ~beat_valid & ~place_valid & ~fill_valid & ~delay1_piece_end
+                  & ~delay2_piece_end & ~landed_valid & ~appended_valid & ~fetch1_valid & ~fetch2_valid
+                  & ~return_valid & ~fetch_pending & ~|fetch_wanted;
+    end
 
 endmodule
