@@ -94,8 +94,8 @@ The context holds no first slot. A command is served by many reads, and each rea
 grant and kept in the read's tag map entry, where the tracker needs it. A slot field in the context would be
 overwritten by every read and would not fit beside the parity bits.
 
-Per-context state that every cycle may need stays in flops: in use (intake) and the pending-list link and
-first-read slot count (scheduler). The tracker needs no per-command count. The reads of one queue pair land in
+Per-context state that every cycle may need stays in flops: in use (intake) and the pending-list link, which
+also carries the first-read slot count of the command it points to (scheduler). The tracker needs no per-command count. The reads of one queue pair land in
 the order they were sent, and a queue pair's commands are served one after another, so a command is complete
 when the read marked as its last lands. A poisoned flag per queue pair collects the parity errors of the command
 being filled and is cleared when that command completes.
@@ -115,13 +115,16 @@ The grant check takes two cycles:
 
 1. Select. A round-robin arbiter picks one queue pair among those with a head command, a next count, no grant in
    progress and no held state, from flags registered in the previous cycle.
-2. Grant. For the chosen queue pair, with the counters as registered at the start of the cycle, the need is
-   ``min(count, quota)``. The grant passes if the need is at least 1, outstanding reads are below the depth,
-   ``held + need <= quota``, and ``need <= pool``. A need of 0 (quota 0) fails as a quota failure. On a pass, outstanding reads, slots held and the pool level are updated at the end of
+2. Grant. For the chosen queue pair, the need is ``min(count, quota)``. The grant passes if the need is at
+   least 1, outstanding reads are below the depth, ``held + need <= quota``, and ``need <= pool``. A need of 0
+   (quota 0) fails as a quota failure. Each queue pair evaluates its depth and quota terms a cycle ahead into a
+   register, from its own counters and configuration, and only the pool is compared in the grant cycle. On a pass, outstanding reads, slots held and the pool level are updated at the end of
    the cycle, in the same expression as any landing or slot free of that cycle, and a read tag is allocated.
 
-Because the grant stage reads registered counters, a grant in one cycle is seen by the grant stage of the next
-cycle without a bypass. The select stage can pick a queue pair from stale flags; the grant stage then fails it
+The counters of a granted queue pair are updated in the cycle after its grant. Nothing reads them in between,
+because the queue pair stays ineligible until its context is written back. Landings and slot frees are decoded
+by queue pair into registers first, so they reach the counters and the pool a cycle late, which can only delay a
+grant. A depth or quota written over the ring applies to grants from the second cycle after the write. The select stage can pick a queue pair from stale flags; the grant stage then fails it
 and loses one cycle. A queue pair that was selected stays ineligible until its context has been written back.
 Because the flags are registered, the select stage also masks the queue pair that it picked in the previous
 cycle, and the grant stage fails a queue pair whose grant is already in progress, so that one read is never

@@ -30,33 +30,40 @@ module command_intake #(
     output reg          rejected
 );
 
-    // Command register
+    // Command register. A command is checked in its first cycle there and
+    // leaves in a later one, from registered results only.
     reg         command_valid;
+    reg         command_checked;
     reg [159:0] command_data;
     reg [19:0]  command_parity;
+    reg         room;
 
-    wire new_free;
-    wire reject_free;
+    wire command_take;
     wire command_advance;
 
-    assign new_free    = !new_valid || new_ready;
-    assign reject_free = !reject_valid || reject_ready;
-
-    // Take a command only when both outputs can take whatever it becomes,
-    // so that cmd_ready does not wait for the checks.
-    assign cmd_ready = enable && !hold && (!command_valid || (new_free && reject_free));
+    // Take a command when the register will be empty, or when the command
+    // in it is checked and both outputs will be free, so that it leaves
+    assign cmd_ready    = enable && !hold && room;
+    assign command_take = cmd_valid && cmd_ready;
 
     always @(posedge clk) begin
         if (!reset_n)
             command_valid <= 1'b0;
-        else if (cmd_valid && cmd_ready)
+        else if (command_take)
             command_valid <= 1'b1;
         else if (command_advance)
             command_valid <= 1'b0;
     end
 
     always @(posedge clk) begin
-        if (cmd_valid && cmd_ready) begin
+        if (!reset_n)
+            command_checked <= 1'b0;
+        else
+            command_checked <= command_valid && !command_take;
+    end
+
+    always @(posedge clk) begin
+        if (command_take) begin
             command_data   <= cmd_data;
             command_parity <= cmd_parity;
         end
@@ -90,7 +97,10 @@ module command_intake #(
     reg  [255:0] in_use;
     wire         tag_in_use;
 
-    assign tag_in_use = in_use[tag] && !(release_valid && release_tag == tag);
+    reg          marking;
+    reg  [7:0]   marking_tag;
+
+    assign tag_in_use = (in_use[tag] || (marking && marking_tag == tag)) && !(release_valid && release_tag == tag);
 
     // Check range and shape
     wire qp_in_range;
@@ -99,28 +109,62 @@ module command_intake #(
     assign qp_in_range = {25'd0, qp} < NUM_QP;
     assign shape_valid = length != 20'd0 && length[4:0] == 5'd0 && address[4:0] == 5'd0;
 
+    // Register the checks in the command's first cycle
+    reg parity_failed;
+    reg qp_failed;
+    reg tag_failed;
+    reg shape_failed;
+
+    always @(posedge clk) begin
+        if (command_valid && !command_checked) begin
+            parity_failed <= |byte_error;
+            qp_failed     <= !qp_in_range;
+            tag_failed    <= tag_in_use;
+            shape_failed  <= !shape_valid;
+        end
+    end
+
     // Status in the documented order
     reg [3:0] status;
 
     always @(*) begin
-        if (|byte_error)
+        if (parity_failed)
             status = 4'd2;
-        else if (!qp_in_range)
+        else if (qp_failed)
             status = 4'd3;
-        else if (tag_in_use)
+        else if (tag_failed)
             status = 4'd4;
-        else if (!shape_valid)
+        else if (shape_failed)
             status = 4'd5;
         else
             status = 4'd0;
     end
 
+    // Pass a checked command on only to a free output
+    wire failed;
     wire accept;
     wire reject;
 
-    assign command_advance = command_valid && (status == 4'd0 ? new_free : reject_free);
-    assign accept          = command_advance && status == 4'd0;
-    assign reject          = command_advance && status != 4'd0;
+    assign failed          = parity_failed || qp_failed || tag_failed || shape_failed;
+    assign accept          = command_valid && command_checked && !failed && !new_valid;
+    assign reject          = command_valid && command_checked && failed && !reject_valid;
+    assign command_advance = accept || reject;
+
+    // Predict the room for the next cycle
+    wire command_valid_next;
+    wire new_valid_next;
+    wire reject_valid_next;
+
+    assign command_valid_next = command_take || (command_valid && !command_advance);
+    assign new_valid_next     = accept || (new_valid && !new_ready);
+    assign reject_valid_next  = reject || (reject_valid && !reject_ready);
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            room <= 1'b1;
+        else
+            room <= !command_valid_next || (!command_take && !new_valid_next && !reject_valid_next);
+    end
 
     // Slot count of the first read
     wire [14:0] length_beats;
@@ -184,13 +228,26 @@ module command_intake #(
             rejected <= reject;
     end
 
+    // Mark a tag in use a cycle after its command is accepted, to keep the
+    // accept off the tag bits. The check above sees the mark on its way.
+    always @(posedge clk) begin
+        if (!reset_n)
+            marking <= 1'b0;
+        else
+            marking <= accept;
+    end
+
+    always @(posedge clk) begin
+        marking_tag <= tag;
+    end
+
     // Tags in use
     generate
         for (i = 0; i < 256; i = i + 1) begin : tag_state
             always @(posedge clk) begin
                 if (!reset_n)
                     in_use[i] <= 1'b0;
-                else if (accept && tag == i)
+                else if (marking && marking_tag == i)
                     in_use[i] <= 1'b1;
                 else if (release_valid && release_tag == i)
                     in_use[i] <= 1'b0;
@@ -205,7 +262,7 @@ module command_intake #(
         if (!reset_n)
             any_in_use <= 1'b0;
         else
-            any_in_use <= |in_use;
+            any_in_use <= |in_use || marking;
     end
 
     assign contexts_in_use = any_in_use || command_valid || new_valid || reject_valid;

@@ -23,32 +23,32 @@ module completion_queue (
     output wire        idle
 );
 
-    // Pending completions by tag
+    // Pending completions by tag. A tag leaves the pending set when the
+    // search selects it.
     reg  [255:0] pending;
-    reg  [255:0] poisoned;
-    reg  [1791:0] pending_qp;
-    wire [255:0] pending_next;
-
-    // Selected tag, kept out of the search until it leaves
+    reg  [2047:0] completion_word;
+    reg  [7:0]   last_tag;
     reg          selected_valid;
     reg  [7:0]   selected_tag;
-    wire [255:0] selected_onehot;
-    wire         selected_take;
-    wire         select_load;
+    wire         select_room;
     wire         search_found;
     wire [7:0]   search_tag;
+    wire [255:0] search_first;
+
+    // Clear the pending bit of the search result when the selected
+    // register takes it
+    wire select_load;
 
     round_robin_arbiter #(
         .WIDTH      (256),
         .INDEX_BITS (8)
     ) u_search (
-        .request (pending & ~selected_onehot),
-        .last    (selected_tag),
+        .request (pending),
+        .last    (last_tag),
         .found   (search_found),
-        .index   (search_tag)
+        .index   (search_tag),
+        .first   (search_first)
     );
-
-    assign select_load = search_found && (!selected_valid || selected_take);
 
     genvar i;
 
@@ -56,45 +56,91 @@ module completion_queue (
         for (i = 0; i < 256; i = i + 1) begin : tag_state
             localparam [7:0] TAG = i;
 
-            wire set;
-            wire clear;
-
-            assign selected_onehot[i] = selected_valid && selected_tag == TAG;
-            assign set                = complete_valid && complete_tag == TAG;
-            assign clear              = selected_take && selected_onehot[i];
-
-            assign pending_next[i] = set || (pending[i] && !clear);
-
             always @(posedge clk) begin
                 if (!reset_n)
                     pending[i] <= 1'b0;
-                else
-                    pending[i] <= pending_next[i];
+                else if (complete_valid && complete_tag == TAG)
+                    pending[i] <= 1'b1;
+                else if (select_room && search_first[i])
+                    pending[i] <= 1'b0;
             end
 
             always @(posedge clk) begin
-                if (set) begin
-                    poisoned[i]          <= complete_poisoned;
-                    pending_qp[7*i +: 7] <= complete_qp;
-                end
+                if (complete_valid && complete_tag == TAG)
+                    completion_word[8*i +: 8] <= {complete_poisoned, complete_qp};
             end
         end
     endgenerate
 
+    assign select_load = select_room && search_found;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            last_tag <= 8'd0;
+        else if (select_load)
+            last_tag <= search_tag;
+    end
+
+    // Read the selected tag's queue pair and poisoned flag into a register
+    // of its own, then into a queue of two entries. Entry 0 is the oldest.
+    // Every move is decided from registers only, to keep cpl_ready off the
+    // search.
+    reg         fetch_valid;
+    reg  [15:0] fetch_word;
+    reg  [1:0]  fetched_count;
+    reg  [15:0] fetched_word0;
+    reg  [15:0] fetched_word1;
+    wire        fetch_room;
+    wire        fetch_push;
+    wire        fetch_load;
+    wire        fetched_take;
+
+    assign fetch_room  = fetched_count != 2'd2;
+    assign fetch_push  = fetch_valid && fetch_room;
+    assign fetch_load  = !fetch_valid || fetch_room;
+    assign select_room = !selected_valid || fetch_load;
+
     always @(posedge clk) begin
         if (!reset_n)
             selected_valid <= 1'b0;
-        else if (select_load)
-            selected_valid <= 1'b1;
-        else if (selected_take)
-            selected_valid <= 1'b0;
+        else if (select_room)
+            selected_valid <= search_found;
+    end
+
+    always @(posedge clk) begin
+        if (select_load)
+            selected_tag <= search_tag;
     end
 
     always @(posedge clk) begin
         if (!reset_n)
-            selected_tag <= 8'd0;
-        else if (select_load)
-            selected_tag <= search_tag;
+            fetch_valid <= 1'b0;
+        else if (fetch_load)
+            fetch_valid <= selected_valid;
+    end
+
+    always @(posedge clk) begin
+        if (fetch_load && selected_valid)
+            fetch_word <= {completion_word[selected_tag*8 +: 8], selected_tag};
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            fetched_count <= 2'd0;
+        else
+            fetched_count <= fetched_count + {1'b0, fetch_push} - {1'b0, fetched_take};
+    end
+
+    // Choose entry 0's next word from the count alone, so that cpl_ready
+    // only enables the load
+    always @(posedge clk) begin
+        if (fetched_take || (fetch_push && fetched_count == 2'd0))
+            fetched_word0 <= fetched_count == 2'd2 ? fetched_word1 : fetch_word;
+    end
+
+    always @(posedge clk) begin
+        if (fetch_push && fetched_count == 2'd1)
+            fetched_word1 <= fetch_word;
     end
 
     // Rejection FIFO
@@ -132,37 +178,17 @@ module completion_queue (
         end
     end
 
-    // Fetch the selected tag's queue pair and poisoned bit into a register,
-    // because the 256-way read does not fit in the cycle with the output
-    reg         fetched_valid;
-    reg  [15:0] fetched_word;
-    wire        fetched_take;
-
-    assign selected_take = selected_valid && (!fetched_valid || fetched_take);
-
-    always @(posedge clk) begin
-        if (!reset_n)
-            fetched_valid <= 1'b0;
-        else if (selected_take)
-            fetched_valid <= 1'b1;
-        else if (fetched_take)
-            fetched_valid <= 1'b0;
-    end
-
-    always @(posedge clk) begin
-        if (selected_take)
-            fetched_word <= {poisoned[selected_tag], pending_qp[7*selected_tag +: 7], selected_tag};
-    end
-
     // Alternate between executed and rejected commands when both wait
     reg  prefer_reject;
     wire output_load;
+    wire fetched_waiting;
     wire take_reject;
 
-    assign output_load  = !cpl_valid || cpl_ready;
-    assign take_reject  = reject_waiting && (!fetched_valid || prefer_reject);
-    assign reject_take  = output_load && take_reject;
-    assign fetched_take = output_load && fetched_valid && !take_reject;
+    assign output_load     = !cpl_valid || cpl_ready;
+    assign fetched_waiting = fetched_count != 2'd0;
+    assign take_reject     = reject_waiting && (!fetched_waiting || prefer_reject);
+    assign reject_take     = output_load && take_reject;
+    assign fetched_take    = output_load && fetched_waiting && !take_reject;
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -178,14 +204,14 @@ module completion_queue (
     wire [31:0] next_word;
     reg         executed;
 
-    assign executed_word = {12'd0, 3'd0, fetched_word[15], 1'b0, fetched_word[14:0]};
+    assign executed_word = {12'd0, 3'd0, fetched_word0[15], 1'b0, fetched_word0[14:0]};
     assign next_word     = take_reject ? reject_entry[reject_read] : executed_word;
 
     always @(posedge clk) begin
         if (!reset_n)
             cpl_valid <= 1'b0;
         else if (output_load)
-            cpl_valid <= reject_waiting || fetched_valid;
+            cpl_valid <= reject_waiting || fetched_waiting;
     end
 
     always @(posedge clk) begin
@@ -222,6 +248,6 @@ module completion_queue (
             none_pending <= ~|pending && !complete_valid;
     end
 
-    assign idle = none_pending && !selected_valid && !fetched_valid && !cpl_valid && !reject_waiting;
+    assign idle = none_pending && !selected_valid && !fetch_valid && !fetched_waiting && !cpl_valid && !reject_waiting;
 
 endmodule

@@ -112,44 +112,77 @@ module mimas_wdf #(
     // near it, instead of one net across the die. Every unit leaves reset
     // in the same cycle, one cycle after the synchronizer. Keep stops
     // synthesis from merging the copies.
-    (* keep *)
     reg intake_reset_n;
-    (* keep *)
     reg scheduler_reset_n;
-    (* keep *)
     reg tracker_reset_n;
-    (* keep *)
     reg bank0_reset_n;
-    (* keep *)
     reg bank1_reset_n;
-    (* keep *)
     reg bank2_reset_n;
-    (* keep *)
     reg bank3_reset_n;
-    (* keep *)
     reg drain_reset_n;
-    (* keep *)
     reg completion_reset_n;
-    (* keep *)
     reg registers_reset_n;
-    (* keep *)
     reg mbist0_reset_n;
-    (* keep *)
     reg mbist1_reset_n;
 
+    (* keep *)
     always @(posedge core_clk) begin
-        intake_reset_n     <= core_reset_n;
-        scheduler_reset_n  <= core_reset_n;
-        tracker_reset_n    <= core_reset_n;
-        bank0_reset_n      <= core_reset_n;
-        bank1_reset_n      <= core_reset_n;
-        bank2_reset_n      <= core_reset_n;
-        bank3_reset_n      <= core_reset_n;
-        drain_reset_n      <= core_reset_n;
+        intake_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        scheduler_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        tracker_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        bank0_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        bank1_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        bank2_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        bank3_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        drain_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
         completion_reset_n <= core_reset_n;
-        registers_reset_n  <= core_reset_n;
-        mbist0_reset_n     <= core_reset_n;
-        mbist1_reset_n     <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        registers_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        mbist0_reset_n <= core_reset_n;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        mbist1_reset_n <= core_reset_n;
     end
 
     // Configuration and status

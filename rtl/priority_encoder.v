@@ -6,7 +6,8 @@ module priority_encoder #(
 ) (
     input  wire [(1 << INDEX_BITS)-1:0] request,
     output wire                         found,
-    output wire [INDEX_BITS-1:0]        index
+    output wire [INDEX_BITS-1:0]        index,
+    output wire [(1 << INDEX_BITS)-1:0] first
 );
 
     // Merge pairs of subtrees, one index bit per level, so that the depth
@@ -52,5 +53,34 @@ module priority_encoder #(
 
     assign found = tree[INDEX_BITS].node_found[0];
     assign index = tree[INDEX_BITS].node_index[INDEX_BITS-1:0];
+
+    // Mark the chosen request one-hot. A request loses when the preferred
+    // sibling of any subtree that holds it has a request, so the one-hot
+    // output is only an AND-OR behind the tree's found signals.
+    genvar position;
+    genvar depth;
+
+    generate
+        for (position = 0; position < (1 << INDEX_BITS); position = position + 1) begin : choose
+            wire [INDEX_BITS-1:0] blocked;
+
+            for (depth = 1; depth <= INDEX_BITS; depth = depth + 1) begin : subtree
+                localparam SIBLING = (position >> (depth - 1)) ^ 1;
+                localparam UPPER   = (position >> (depth - 1)) & 1;
+
+                if ((HIGHEST != 0) == (UPPER == 0)) begin : competing
+                    if (depth == 1) begin : leaf
+                        assign blocked[depth-1] = request[SIBLING];
+                    end else begin : inner
+                        assign blocked[depth-1] = tree[depth-1].node_found[SIBLING];
+                    end
+                end else begin : preferred
+                    assign blocked[depth-1] = 1'b0;
+                end
+            end
+
+            assign first[position] = request[position] & ~|blocked;
+        end
+    endgenerate
 
 endmodule

@@ -54,9 +54,55 @@ module read_scheduler #(
 
     genvar i;
 
-    wire stopped;
+    // Register the stop conditions, since they arrive from other units. A
+    // grant in the cycle after a fatal error is never appended, so no
+    // descriptor follows it.
+    reg  stopped;
 
-    assign stopped = hold || fatal || fatal_context_parity;
+    always @(posedge clk) begin
+        if (!reset_n)
+            stopped <= 1'b1;
+        else
+            stopped <= hold || fatal || fatal_context_parity;
+    end
+
+    // Register landing and free events, decoded by queue pair. A late
+    // decrement of a counter only delays a grant.
+    reg  [NUM_QP-1:0] landed_onehot;
+    reg  [NUM_QP-1:0] freed_onehot;
+    reg               freed_valid;
+    reg               landed_tag_valid;
+    reg  [7:0]        landed_tag;
+
+    generate
+        for (i = 0; i < NUM_QP; i = i + 1) begin : event_decode
+            localparam [6:0] QP = i;
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    landed_onehot[i] <= 1'b0;
+                    freed_onehot[i]  <= 1'b0;
+                end else begin
+                    landed_onehot[i] <= read_landed_valid && read_landed_qp == QP;
+                    freed_onehot[i]  <= slot_free_valid && slot_free_qp == QP;
+                end
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            freed_valid      <= 1'b0;
+            landed_tag_valid <= 1'b0;
+        end else begin
+            freed_valid      <= slot_free_valid;
+            landed_tag_valid <= read_landed_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        landed_tag <= read_landed_tag;
+    end
 
     // Select stage
 
@@ -65,18 +111,21 @@ module read_scheduler #(
     reg  [6:0]        grant_stage_qp;
     reg  [1:0]        grant_count;
     reg  [NUM_QP-1:0] grant_stage_onehot;
+    reg  [NUM_QP-1:0] pick_mask;
     wire              select_found;
     wire [6:0]        select_qp;
+    wire [NUM_QP-1:0] select_onehot;
     wire              select_valid;
 
     round_robin_arbiter #(
         .WIDTH      (NUM_QP),
         .INDEX_BITS (7)
     ) u_arbiter (
-        .request (eligible & ~grant_stage_onehot),
+        .request (eligible & ~pick_mask),
         .last    (grant_stage_qp),
         .found   (select_found),
-        .index   (select_qp)
+        .index   (select_qp),
+        .first   (select_onehot)
     );
 
     // Pick only when the grant queue has room for this pick and the one
@@ -100,22 +149,22 @@ module read_scheduler #(
 
     // Keep the pick also one-hot, to select the chosen queue pair's state
     // with an AND-OR tree in the grant stage
-    generate
-        for (i = 0; i < NUM_QP; i = i + 1) begin : pick_decode
-            localparam [6:0] QP = i;
+    always @(posedge clk) begin
+        if (!reset_n)
+            grant_stage_onehot <= {NUM_QP{1'b0}};
+        else
+            grant_stage_onehot <= select_valid ? select_onehot : {NUM_QP{1'b0}};
+    end
 
-            always @(posedge clk) begin
-                if (!reset_n)
-                    grant_stage_onehot[i] <= 1'b0;
-                else
-                    grant_stage_onehot[i] <= select_valid && select_qp == QP;
-            end
-        end
-    endgenerate
+    // Keep a copy of the pick without reset for the select stage, so that
+    // the grant stage's copy carries less load
+    always @(posedge clk) begin
+        pick_mask <= select_valid ? select_onehot : {NUM_QP{1'b0}};
+    end
 
     // Grant stage
 
-    localparam RECORD = 30;
+    localparam RECORD = 14;
 
     wire [NUM_QP*RECORD-1:0] record_all;
     wire [NUM_QP*9-1:0]      list_all;
@@ -125,21 +174,16 @@ module read_scheduler #(
     reg        reserved_valid;
     reg  [6:0] reserved_qp;
 
-    wire [4:0] grant_slots;
-    wire [7:0] grant_held;
-    wire [7:0] grant_quota;
+    wire [NUM_QP-1:0] grantable;
+    wire       grant_check_ok;
     wire [4:0] grant_need;
-    wire [7:0] grant_held_next;
-    wire       grant_freed;
     wire [7:0] grant_context;
-    wire       grant_depth_ok;
-    wire       grant_quota_ok;
     wire       grant_pool_ok;
     wire       grant_allowed;
     wire       grant;
     wire       pool_short;
 
-    // Select the chosen queue pair's state
+    // Select the chosen queue pair's own check
     genvar b;
 
     generate
@@ -154,30 +198,29 @@ module read_scheduler #(
         end
     endgenerate
 
-    assign {grant_depth_ok, grant_quota, grant_held, grant_slots, grant_context} = grant_record;
+    assign {grant_check_ok, grant_need, grant_context} = grant_record;
 
-    // Exact check of the chosen queue pair only. The need is the slot count
-    // limited to the quota, so that a quota lowered below a waiting count
-    // still lets a shorter read through. The tests are written on the count
-    // and the quota separately, to keep the minimum off the grant path.
-    assign grant_quota_ok  = grant_quota != 8'd0 && (grant_held == 8'd0 || {1'b0, grant_held} + {4'd0, grant_slots} <= {1'b0, grant_quota});
-    assign grant_pool_ok   = {3'd0, grant_slots} <= pool || grant_quota <= pool;
-    assign grant_need      = grant_quota < {3'd0, grant_slots} ? grant_quota[4:0] : grant_slots;
-    assign grant_freed     = slot_free_valid && slot_free_qp == grant_stage_qp;
-    assign grant_held_next = grant_held + {3'd0, grant_need} - {7'd0, grant_freed};
+    // Every queue pair checks its depth and quota a cycle ahead, and its
+    // need against the pool beside the selection
+    assign grant_pool_ok = |(grantable & grant_stage_onehot);
 
-    // Read tags
+    // Read tags. Each end of the free-tag search keeps a candidate, which
+    // leaves the free set when it is found, so that a grant never waits on
+    // the search. With at most 128 reads outstanding, well over two tags
+    // are free and the two ends never find the same one.
     reg  [255:0] tag_free;
-    wire [255:0] tag_taking;
-    reg          free_low_found;
-    reg          free_high_found;
-    reg  [7:0]   free_low;
-    reg  [7:0]   free_high;
-    reg          use_high;
-    wire         search_low_found;
-    wire         search_high_found;
-    wire [7:0]   search_low;
-    wire [7:0]   search_high;
+    reg          candidate_low_valid;
+    reg          candidate_high_valid;
+    reg  [7:0]   candidate_low;
+    reg  [7:0]   candidate_high;
+    wire         low_found;
+    wire         high_found;
+    wire [7:0]   low_tag;
+    wire [7:0]   high_tag;
+    wire [255:0] low_first;
+    wire [255:0] high_first;
+    wire         load_low;
+    wire         load_high;
     wire         grant_tag_found;
     wire [7:0]   grant_read_tag;
 
@@ -186,8 +229,9 @@ module read_scheduler #(
         .HIGHEST    (0)
     ) u_free_low (
         .request (tag_free),
-        .found   (search_low_found),
-        .index   (search_low)
+        .found   (low_found),
+        .index   (low_tag),
+        .first   (low_first)
     );
 
     priority_encoder #(
@@ -195,81 +239,74 @@ module read_scheduler #(
         .HIGHEST    (1)
     ) u_free_high (
         .request (tag_free),
-        .found   (search_high_found),
-        .index   (search_high)
+        .found   (high_found),
+        .index   (high_tag),
+        .first   (high_first)
     );
 
-    // Keep the lowest and the highest free tag, and use them in turn. A
-    // taken tag stays in the search for two more cycles, but no three grants
-    // come in a row (the grant queue has two places), and with at most 128
-    // reads outstanding the two ends of the search never meet.
+    assign load_low  = !candidate_low_valid && low_found;
+    assign load_high = !candidate_high_valid && high_found;
+
+    // Take the low candidate first, so that the two refill in turn
+    assign grant_tag_found = candidate_low_valid || candidate_high_valid;
+    assign grant_read_tag  = candidate_low_valid ? candidate_low : candidate_high;
+
     always @(posedge clk) begin
         if (!reset_n) begin
-            free_low_found  <= 1'b0;
-            free_high_found <= 1'b0;
+            candidate_low_valid  <= 1'b0;
+            candidate_high_valid <= 1'b0;
         end else begin
-            free_low_found  <= search_low_found;
-            free_high_found <= search_high_found;
+            if (load_low)
+                candidate_low_valid <= 1'b1;
+            else if (grant && candidate_low_valid)
+                candidate_low_valid <= 1'b0;
+
+            if (load_high)
+                candidate_high_valid <= 1'b1;
+            else if (grant && !candidate_low_valid)
+                candidate_high_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        free_low  <= search_low;
-        free_high <= search_high;
+        if (load_low)
+            candidate_low <= low_tag;
+        if (load_high)
+            candidate_high <= high_tag;
     end
 
-    assign grant_tag_found = use_high ? free_high_found : free_low_found;
-    assign grant_read_tag  = use_high ? free_high : free_low;
-
-    // Check the chosen queue pair
-    assign grant_allowed = grant_stage_valid && !stopped && grant_tag_found && (!reserved_valid || reserved_qp == grant_stage_qp);
-    assign grant         = grant_allowed && grant_depth_ok && grant_quota_ok && grant_pool_ok;
-    assign pool_short    = grant_allowed && grant_depth_ok && grant_quota_ok && !grant_pool_ok;
-
-    always @(posedge clk) begin
-        if (!reset_n)
-            use_high <= 1'b0;
-        else if (grant)
-            use_high <= !use_high;
-    end
-
-    // Apply a grant to the queue pair's counters and the tag bits one cycle
-    // later, to keep their wide fan-out off the grant path. The queue pair
-    // is busy by then, so nothing reads the late counters.
-    reg       applied_valid;
-    reg [6:0] applied_qp;
-    reg [7:0] applied_tag;
-    reg [7:0] applied_held;
-
-    always @(posedge clk) begin
-        if (!reset_n)
-            applied_valid <= 1'b0;
-        else
-            applied_valid <= grant;
-    end
-
-    always @(posedge clk) begin
-        applied_qp   <= grant_stage_qp;
-        applied_tag  <= grant_read_tag;
-        applied_held <= grant_held_next;
-    end
-
+    // Free a tag a cycle after its read has landed
     generate
         for (i = 0; i < 256; i = i + 1) begin : read_tag_state
             localparam [7:0] TAG = i;
 
-            assign tag_taking[i] = applied_valid && applied_tag == TAG;
-
             always @(posedge clk) begin
                 if (!reset_n)
                     tag_free[i] <= 1'b1;
-                else if (tag_taking[i])
+                else if ((load_low && low_first[i]) || (load_high && high_first[i]))
                     tag_free[i] <= 1'b0;
-                else if (read_landed_valid && read_landed_tag == TAG)
+                else if (landed_tag_valid && landed_tag == TAG)
                     tag_free[i] <= 1'b1;
             end
         end
     endgenerate
+
+    // Check the chosen queue pair
+    assign grant_allowed = grant_stage_valid && !stopped && grant_tag_found && (!reserved_valid || reserved_qp == grant_stage_qp);
+    assign grant         = grant_allowed && grant_pool_ok;
+    assign pool_short    = grant_allowed && grant_check_ok && !grant_pool_ok;
+
+    // Apply a grant to the queue pair's counters one cycle later, to keep
+    // their fan-out off the grant path. The queue pair is busy by then, so
+    // nothing reads the late counters.
+    reg [NUM_QP-1:0] applied_onehot;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            applied_onehot <= {NUM_QP{1'b0}};
+        else
+            applied_onehot <= grant ? grant_stage_onehot : {NUM_QP{1'b0}};
+    end
 
     // Reserve the pool for a queue pair that lacks only pool slots
     always @(posedge clk) begin
@@ -287,11 +324,12 @@ module read_scheduler #(
     end
 
     // Pool of unreserved slots. Both sums are formed before the grant is
-    // known, so that the grant only selects one.
+    // known, so that the grant only selects one. A freed slot returns a
+    // cycle late, which only delays a grant.
     wire [7:0] pool_freed;
     wire [7:0] pool_granted;
 
-    assign pool_freed   = pool + {7'd0, slot_free_valid};
+    assign pool_freed   = pool + {7'd0, freed_valid};
     assign pool_granted = pool_freed - {3'd0, grant_need};
 
     always @(posedge clk) begin
@@ -350,15 +388,14 @@ module read_scheduler #(
     wire [127:0] ram_wdata;
     wire [127:0] ram_rdata;
 
-    reg          finish_valid;
-    reg          finish_last;
-    reg          finish_parity_error;
+    reg          finish_writeback;
+    reg          writeback_select;
     reg  [7:0]   finish_context_tag;
     reg  [127:0] finish_context;
 
     // The write-back always wins the port, so the pipeline behind the
     // read never stalls. Reads and new commands take turns.
-    assign writeback_request = finish_valid && !finish_last && !finish_parity_error;
+    assign writeback_request = finish_writeback;
     assign read_request      = grant_count != 2'd0 && out_reserved < OUT_DEPTH;
     assign new_ready         = !writeback_request && (!read_request || prefer_intake);
     assign new_write         = new_valid && new_ready;
@@ -375,8 +412,8 @@ module read_scheduler #(
 
     assign ram_ce    = writeback_request || grant_pop || new_write;
     assign ram_we    = writeback_request || new_write;
-    assign ram_addr  = writeback_request ? finish_context_tag : grant_pop ? grant_head[14:7] : new_tag;
-    assign ram_wdata = writeback_request ? finish_context : new_context;
+    assign ram_addr  = writeback_select ? finish_context_tag : grant_pop ? grant_head[14:7] : new_tag;
+    assign ram_wdata = writeback_select ? finish_context : new_context;
 
     sram_256x128 u_context_ram (
         .clk          (clk),
@@ -440,18 +477,22 @@ module read_scheduler #(
     assign context_parity_error   = |context_byte_error;
 
     // Limit the read by the 4 KiB boundary, the granted slots and the
-    // remaining length
-    wire [4:0] read_need;
-    wire [7:0] boundary_beats;
+    // remaining length. The three comparisons run side by side.
     wire [7:0] granted_beats;
-    wire [7:0] limit_beats;
+    wire [7:0] boundary_beats;
+    wire       granted_below_boundary;
+    wire       remaining_below_granted;
+    wire       remaining_below_boundary;
     wire [7:0] read_beats;
 
-    assign read_need      = read_entry3[19:15];
-    assign boundary_beats = 8'd128 - {1'b0, context_address[6:0]};
-    assign granted_beats  = {read_need, 3'b000};
-    assign limit_beats    = granted_beats < boundary_beats ? granted_beats : boundary_beats;
-    assign read_beats     = context_remaining < {7'd0, limit_beats} ? context_remaining[7:0] : limit_beats;
+    assign granted_beats            = {read_entry3[19:15], 3'b000};
+    assign boundary_beats           = 8'd128 - {1'b0, context_address[6:0]};
+    assign granted_below_boundary   = granted_beats < boundary_beats;
+    assign remaining_below_granted  = context_remaining < {7'd0, granted_beats};
+    assign remaining_below_boundary = context_remaining < {7'd0, boundary_beats};
+
+    assign read_beats = granted_below_boundary ? (remaining_below_granted ? context_remaining[7:0] : granted_beats)
+                                               : (remaining_below_boundary ? context_remaining[7:0] : boundary_beats);
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -460,16 +501,60 @@ module read_scheduler #(
             fatal_context_parity <= 1'b1;
     end
 
+    // Stop appends in the cycle after a context parity error, ahead of the
+    // registered offer, with a flop of their own near the append port
+    reg append_stop;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            append_stop <= 1'b0;
+        else
+            append_stop <= read_valid[2] && context_parity_error;
+    end
+
+    // Find the command behind this one while the context is read. A link
+    // is written a cycle after its append, so each stage takes a link that
+    // is still pending for its own context.
+    // The lookup is split over two cycles, four quarters of the contexts
+    // first, then the quarter of this context.
+    reg  [3327:0] link;
+    reg         link_pending_valid;
+    reg  [7:0]  link_pending_slot;
+    reg  [12:0] link_pending_entry;
+    reg  [51:0] link_quarter;
+    wire        pending_to_read;
+    wire        pending_to_check;
+    wire [12:0] check_link;
+
+    assign pending_to_read  = link_pending_valid && link_pending_slot == read_entry2[14:7];
+    assign pending_to_check = link_pending_valid && link_pending_slot == read_entry3[14:7];
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : link_lookup
+            wire [831:0] quarter;
+
+            assign quarter = link[832*i +: 832];
+
+            always @(posedge clk) begin
+                link_quarter[13*i +: 13] <= pending_to_read ? link_pending_entry : quarter[read_entry2[12:7]*13 +: 13];
+            end
+        end
+    endgenerate
+
+    assign check_link = pending_to_check ? link_pending_entry : link_quarter[read_entry3[14:13]*13 +: 13];
+
     reg         build_valid;
     reg         build_parity_error;
     reg  [6:0]  build_qp;
     reg  [7:0]  build_context_tag;
     reg  [7:0]  build_read_tag;
     reg  [58:0] build_address;
+    reg  [51:0] build_address_carried;
     reg  [31:0] build_key;
     reg  [14:0] build_remaining;
     reg  [6:0]  build_context_qp;
     reg  [7:0]  build_beats;
+    reg  [12:0] build_link;
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -478,22 +563,27 @@ module read_scheduler #(
             build_valid <= read_valid[2];
     end
 
+    // Increment the address above the 4 KiB offset ahead of the build
+    // stage, because a read that reaches the boundary carries into it
     always @(posedge clk) begin
         if (read_valid[2]) begin
-            build_parity_error <= context_parity_error;
-            build_qp           <= read_entry3[6:0];
-            build_context_tag  <= read_entry3[14:7];
-            build_read_tag     <= read_entry3[27:20];
-            build_address      <= context_address;
-            build_key          <= context_key;
-            build_remaining    <= context_remaining;
-            build_context_qp   <= context_qp;
-            build_beats        <= read_beats;
+            build_parity_error    <= context_parity_error;
+            build_qp              <= read_entry3[6:0];
+            build_context_tag     <= read_entry3[14:7];
+            build_read_tag        <= read_entry3[27:20];
+            build_address         <= context_address;
+            build_address_carried <= context_address[58:7] + 52'd1;
+            build_key             <= context_key;
+            build_remaining       <= context_remaining;
+            build_context_qp      <= context_qp;
+            build_beats           <= read_beats;
+            build_link            <= check_link;
         end
     end
 
     // Descriptor and advanced context
 
+    wire [7:0]   advanced_offset;
     wire [58:0]  advanced_address;
     wire [14:0]  advanced_remaining;
     wire         build_last;
@@ -502,7 +592,8 @@ module read_scheduler #(
     wire [112:0] advanced_fields;
     wire [13:0]  advanced_parity;
 
-    assign advanced_address   = build_address + {51'd0, build_beats};
+    assign advanced_offset    = {1'b0, build_address[6:0]} + build_beats;
+    assign advanced_address   = {advanced_offset[7] ? build_address_carried : build_address[58:7], advanced_offset[6:0]};
     assign advanced_remaining = build_remaining - {7'd0, build_beats};
     assign build_last         = build_remaining == {7'd0, build_beats};
 
@@ -522,47 +613,86 @@ module read_scheduler #(
         end
     endgenerate
 
-    // Find the command behind this one, taking an append of this cycle
-    // into account
-    reg  [2047:0] link;
-    reg  [1279:0] first_count;
+    // Slot count of the next read, from the advanced context. The counts
+    // to the boundary and of the remaining length are formed side by side,
+    // and the smaller is taken.
+    wire [4:0] boundary_count;
+    wire [4:0] remaining_count;
+    wire       remaining_long;
+    wire [4:0] next_count;
+
+    assign boundary_count  = 5'd16 - {1'b0, advanced_offset[6:3]};
+    assign remaining_count = {1'b0, advanced_remaining[6:3]} + {4'd0, |advanced_remaining[2:0]};
+    assign remaining_long  = |advanced_remaining[14:7];
+    assign next_count      = remaining_long || boundary_count < remaining_count ? boundary_count : remaining_count;
+
+    // A command with a successor is not the tail of its list. An append in
+    // the build cycle is taken in the finish stage, where its link is
+    // pending.
     wire          link_write;
     wire [7:0]    link_write_tag;
-    wire          link_to_build;
+    wire          pending_to_build;
     wire          build_successor_valid;
-    wire [7:0]    build_successor_tag;
+    wire [12:0]   build_successor;
 
-    assign link_to_build         = link_write && link_write_tag == build_context_tag;
-    assign build_successor_valid = list_all[build_qp*9 +: 8] != build_context_tag || link_to_build;
-    assign build_successor_tag   = link_to_build ? new_tag : link[build_context_tag*8 +: 8];
+    assign pending_to_build      = link_pending_valid && link_pending_slot == build_context_tag;
+    assign build_successor_valid = list_all[build_qp*9 +: 8] != build_context_tag;
+    assign build_successor       = pending_to_build ? link_pending_entry : build_link;
 
-    reg  [6:0] finish_qp;
-    reg        finish_successor_valid;
-    reg  [7:0] finish_successor_tag;
+    reg  [6:0]  finish_qp;
+    reg         finish_done;
+    reg         finish_last;
+    reg  [4:0]  finish_next_count;
+    reg         finish_linked;
+    reg  [12:0] finish_link;
+    reg         pending_to_finish;
+    wire        finish_successor_valid;
+    wire [7:0]  finish_successor_tag;
+    wire [4:0]  finish_successor_count;
 
     always @(posedge clk) begin
-        if (!reset_n)
-            finish_valid <= 1'b0;
-        else
-            finish_valid <= build_valid;
+        if (!reset_n) begin
+            finish_done      <= 1'b0;
+            finish_writeback <= 1'b0;
+        end else begin
+            finish_done      <= build_valid && !build_parity_error;
+            finish_writeback <= build_valid && !build_parity_error && !build_last;
+        end
+    end
+
+    // Keep a copy of the write-back request without reset for the RAM
+    // port's multiplexers, so that the request itself carries less load
+    always @(posedge clk) begin
+        writeback_select <= build_valid && !build_parity_error && !build_last;
     end
 
     always @(posedge clk) begin
         if (build_valid) begin
-            finish_parity_error    <= build_parity_error;
             finish_last            <= build_last;
             finish_qp              <= build_qp;
             finish_context_tag     <= build_context_tag;
             finish_context         <= {advanced_fields[112], advanced_parity, advanced_fields};
-            finish_successor_valid <= build_successor_valid;
-            finish_successor_tag   <= build_successor_tag;
+            finish_next_count      <= next_count;
+            finish_linked          <= build_successor_valid;
+            finish_link            <= build_successor;
+            pending_to_finish      <= link_write && link_write_tag == build_context_tag;
         end
     end
 
+    assign finish_successor_valid = finish_linked || pending_to_finish;
+    assign finish_successor_tag   = pending_to_finish ? link_pending_entry[7:0] : finish_link[7:0];
+    assign finish_successor_count = pending_to_finish ? link_pending_entry[12:8] : finish_link[12:8];
+
     // Descriptor queue. Entry 0 is the oldest and drives the desc port. An
     // entry is appended to the tracker before its descriptor is offered.
+    // Both offers come straight from registers.
     reg  [1:0]   out_valid;
     reg  [1:0]   out_appended;
+    reg          desc_open;
+    reg          append_open;
+    reg  [1:0]   out_valid_next;
+    reg  [1:0]   out_appended_next;
+    wire [1:0]   appends_waiting;
     reg  [127:0] out_descriptor0;
     reg  [127:0] out_descriptor1;
     reg  [15:0]  out_parity0;
@@ -582,12 +712,18 @@ module read_scheduler #(
     assign out_drop = build_valid && build_parity_error;
     assign out_pop  = desc_valid && desc_ready;
 
-    assign desc_valid  = out_valid[0] && out_appended[0];
+    assign desc_valid  = desc_open;
     assign desc_data   = out_descriptor0;
     assign desc_parity = out_parity0;
 
     assign append_second     = out_appended[0];
-    assign append_valid      = !fatal && !fatal_context_parity && (append_second ? out_valid[1] && !out_appended[1] : out_valid[0]);
+
+    // Count the entries still to be appended. A pop takes only an appended
+    // entry, so desc_ready does not reach the next append offer.
+    assign appends_waiting[0] = (out_valid[0] && !out_appended[0]) || (out_valid[1] && !out_appended[1]);
+    assign appends_waiting[1] = out_valid[0] && !out_appended[0] && out_valid[1] && !out_appended[1];
+
+    assign append_valid      = append_open && !fatal && !append_stop;
     assign append_take       = append_valid && append_ready;
     assign appended_now      = out_appended | {append_take && append_second, append_take && !append_second};
     assign append_qp         = append_second ? out_descriptor1[115:109] : out_descriptor0[115:109];
@@ -604,47 +740,53 @@ module read_scheduler #(
     assign load0_from_push = out_push && (out_pop ? !out_valid[1] : !out_valid[0]);
     assign load1_from_push = out_push && !load0_from_push;
 
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            out_valid    <= 2'b00;
-            out_appended <= 2'b00;
-        end else begin
-            if (load0_from1) begin
-                out_valid[0]    <= 1'b1;
-                out_appended[0] <= appended_now[1];
-            end else if (load0_from_push) begin
-                out_valid[0]    <= 1'b1;
-                out_appended[0] <= 1'b0;
-            end else if (out_pop) begin
-                out_valid[0]    <= 1'b0;
-                out_appended[0] <= 1'b0;
-            end else begin
-                out_appended[0] <= appended_now[0];
-            end
+    always @(*) begin
+        out_valid_next    = out_valid;
+        out_appended_next = appended_now;
 
-            if (load1_from_push) begin
-                out_valid[1]    <= 1'b1;
-                out_appended[1] <= 1'b0;
-            end else if (out_pop) begin
-                out_valid[1]    <= 1'b0;
-                out_appended[1] <= 1'b0;
-            end else begin
-                out_appended[1] <= appended_now[1];
-            end
+        if (load0_from1) begin
+            out_valid_next[0]    = 1'b1;
+            out_appended_next[0] = appended_now[1];
+        end else if (load0_from_push) begin
+            out_valid_next[0]    = 1'b1;
+            out_appended_next[0] = 1'b0;
+        end else if (out_pop) begin
+            out_valid_next[0]    = 1'b0;
+            out_appended_next[0] = 1'b0;
+        end
+
+        if (load1_from_push) begin
+            out_valid_next[1]    = 1'b1;
+            out_appended_next[1] = 1'b0;
+        end else if (out_pop) begin
+            out_valid_next[1]    = 1'b0;
+            out_appended_next[1] = 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        if (load0_from1) begin
-            out_descriptor0 <= out_descriptor1;
-            out_parity0     <= out_parity1;
-            out_context0    <= out_context1;
-            out_last0       <= out_last1;
-        end else if (load0_from_push) begin
-            out_descriptor0 <= descriptor;
-            out_parity0     <= descriptor_parity;
-            out_context0    <= build_context_tag;
-            out_last0       <= build_last;
+        if (!reset_n) begin
+            out_valid    <= 2'b00;
+            out_appended <= 2'b00;
+            desc_open    <= 1'b0;
+            append_open  <= 1'b0;
+        end else begin
+            out_valid    <= out_valid_next;
+            out_appended <= out_appended_next;
+            desc_open    <= out_valid_next[0] && out_appended_next[0];
+            append_open  <= !fatal_context_parity && (out_push || appends_waiting[1] || (appends_waiting[0] && !append_take));
+        end
+    end
+
+    // Choose entry 0's next value from the queue state alone, so that
+    // desc_ready only enables the load. An empty entry 0 means an empty
+    // entry 1.
+    always @(posedge clk) begin
+        if (load0_from1 || load0_from_push) begin
+            out_descriptor0 <= out_valid[1] ? out_descriptor1 : descriptor;
+            out_parity0     <= out_valid[1] ? out_parity1 : descriptor_parity;
+            out_context0    <= out_valid[1] ? out_context1 : build_context_tag;
+            out_last0       <= out_valid[1] ? out_last1 : build_last;
         end
     end
 
@@ -658,26 +800,16 @@ module read_scheduler #(
     end
 
     // Count reads from the RAM read to the desc port against the queue size
+    wire [1:0] reserved_kept;
+
+    assign reserved_kept = out_reserved + {1'b0, grant_pop} - {1'b0, out_drop};
+
     always @(posedge clk) begin
         if (!reset_n)
             out_reserved <= 2'd0;
         else
-            out_reserved <= out_reserved + {1'b0, grant_pop} - {1'b0, out_pop} - {1'b0, out_drop};
+            out_reserved <= out_pop ? reserved_kept - 2'd1 : reserved_kept;
     end
-
-    // Context finish
-
-    wire [7:0] next_boundary_beats;
-    wire [7:0] next_beats;
-    wire [4:0] next_count;
-    wire [4:0] successor_count;
-    wire       finish_done;
-
-    assign next_boundary_beats = 8'd128 - {1'b0, finish_context[6:0]};
-    assign next_beats          = finish_context[105:91] < {7'd0, next_boundary_beats} ? finish_context[98:91] : next_boundary_beats;
-    assign next_count          = next_beats[7:3] + {4'd0, |next_beats[2:0]};
-    assign successor_count     = first_count[finish_successor_tag*5 +: 5];
-    assign finish_done         = finish_valid && !finish_parity_error;
 
     // Pending lists
 
@@ -693,18 +825,27 @@ module read_scheduler #(
     assign link_write     = new_write && !new_list_empty;
     assign link_write_tag = new_list[7:0];
 
+    // Write a link, with the first slot count of the command it names, a
+    // cycle after the append, to keep the list lookup off the link enables
+    always @(posedge clk) begin
+        if (!reset_n)
+            link_pending_valid <= 1'b0;
+        else
+            link_pending_valid <= link_write;
+    end
+
+    always @(posedge clk) begin
+        link_pending_slot  <= link_write_tag;
+        link_pending_entry <= {new_first_count, new_tag};
+    end
+
     generate
         for (i = 0; i < 256; i = i + 1) begin : context_state
             localparam [7:0] TAG = i;
 
             always @(posedge clk) begin
-                if (link_write && link_write_tag == TAG)
-                    link[8*i +: 8] <= new_tag;
-            end
-
-            always @(posedge clk) begin
-                if (new_write && new_tag == TAG)
-                    first_count[5*i +: 5] <= new_first_count;
+                if (link_pending_valid && link_pending_slot == TAG)
+                    link[13*i +: 13] <= link_pending_entry;
             end
         end
     endgenerate
@@ -722,31 +863,30 @@ module read_scheduler #(
             reg        busy;
             reg  [4:0] outstanding;
             reg  [7:0] held;
+            reg        check_ok;
+            reg  [4:0] check_need;
 
             wire [4:0] depth;
             wire [7:0] quota;
             wire       depth_ok;
             wire       below_quota;
+            wire       quota_ok;
             wire       append;
             wire       append_head;
             wire       finish;
             wire       retire;
             wire       granted;
-            wire       landed;
-            wire       freed;
 
-            assign depth          = qp_depth[5*i +: 5];
-            assign quota          = qp_quota[8*i +: 8];
-            assign depth_ok       = outstanding < depth;
-            assign below_quota    = held < quota;
+            assign depth       = qp_depth[5*i +: 5];
+            assign quota       = qp_quota[8*i +: 8];
+            assign depth_ok    = outstanding < depth;
+            assign below_quota = held < quota;
 
             assign append      = new_write && new_qp == QP;
             assign finish      = finish_done && finish_qp == QP;
             assign retire      = finish && finish_last;
             assign append_head = append && (!nonempty || (retire && !finish_successor_valid));
-            assign granted     = applied_valid && applied_qp == QP;
-            assign landed      = read_landed_valid && read_landed_qp == QP;
-            assign freed       = slot_free_valid && slot_free_qp == QP;
+            assign granted     = applied_onehot[i];
 
             // List ends
             always @(posedge clk) begin
@@ -775,9 +915,9 @@ module read_scheduler #(
                 if (append_head)
                     count <= new_first_count;
                 else if (retire && finish_successor_valid)
-                    count <= successor_count;
+                    count <= finish_successor_count;
                 else if (finish && !finish_last)
-                    count <= next_count;
+                    count <= finish_next_count;
             end
 
             // Busy from the grant until the context is written back
@@ -790,19 +930,48 @@ module read_scheduler #(
                     busy <= 1'b0;
             end
 
-            // Counters, each changed in one expression
+            // Counters, each changed in one expression. Both sums are formed
+            // ahead, so that the late grant only selects one.
+            wire [4:0] outstanding_landed;
+            wire [4:0] outstanding_granted;
+            wire [7:0] held_freed;
+            wire [7:0] held_granted;
+
+            assign outstanding_landed  = outstanding - {4'd0, landed_onehot[i]};
+            assign outstanding_granted = outstanding_landed + 5'd1;
+            assign held_freed          = held - {7'd0, freed_onehot[i]};
+            assign held_granted        = held_freed + {3'd0, check_need};
+
             always @(posedge clk) begin
                 if (!reset_n)
                     outstanding <= 5'd0;
                 else
-                    outstanding <= outstanding + {4'd0, granted} - {4'd0, landed};
+                    outstanding <= granted ? outstanding_granted : outstanding_landed;
             end
 
             always @(posedge clk) begin
                 if (!reset_n)
                     held <= 8'd0;
                 else
-                    held <= (granted ? applied_held : held) - {7'd0, freed};
+                    held <= granted ? held_granted : held_freed;
+            end
+
+            // Check depth and quota a cycle ahead of the grant stage. The need
+            // is the slot count limited to the quota, so that a quota lowered
+            // below a waiting count still lets a shorter read through. The
+            // counters can only have fallen since, because a queue pair is
+            // busy from its grant until its counters have taken it.
+            assign quota_ok = quota != 8'd0 && (held == 8'd0 || {1'b0, held} + {4'd0, count} <= {1'b0, quota});
+
+            always @(posedge clk) begin
+                check_ok <= depth_ok && quota_ok;
+            end
+
+            // Keep the need of a queue pair in the grant stage for its held
+            // count in the next cycle
+            always @(posedge clk) begin
+                if (!grant_stage_onehot[i])
+                    check_need <= quota < {3'd0, count} ? quota[4:0] : count;
             end
 
             // Eligibility for the next select. Below the quota is enough here,
@@ -811,11 +980,13 @@ module read_scheduler #(
                 if (!reset_n)
                     eligible[i] <= 1'b0;
                 else
-                    eligible[i] <= nonempty && !busy && !grant_stage_onehot[i] && !granted && !stopped
+                    eligible[i] <= nonempty && !busy && !pick_mask[i] && !granted && !stopped
                                    && (reserved_valid ? reserved_qp == QP : depth_ok && below_quota);
             end
 
-            assign record_all[RECORD*i +: RECORD] = {depth_ok, quota, held, count, head};
+            assign grantable[i] = check_ok && {3'd0, check_need} <= pool;
+
+            assign record_all[RECORD*i +: RECORD] = {check_ok, check_need, head};
             assign list_all[9*i +: 9]             = {nonempty, tail};
         end
     endgenerate

@@ -8,6 +8,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 
+# Repair setup by sizing, threshold swap and buffering, before the clock tree
+repair_timing -setup -repair_tns 100
+
 # Legalize
 detailed_placement
 optimize_mirroring
