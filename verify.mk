@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/mimas_wdf.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test bench mutants early model signoff-function
+.PHONY: test test-parts bench early model signoff-function
 
 # Run the bench on the RTL, as sign-off does
 bench:
@@ -21,5 +21,8 @@ early: $(FLOW_DIR)/scan_stitch.odb
 model:
 	$(MAKE) -C model
 
-# Everything that CI runs
-test: signoff-function ci-place early
+# Everything that CI runs: the function checks beside the flow
+test:
+	$(MAKE) -j2 SIGNOFF_JOBS=6 test-parts
+
+test-parts: signoff-function ci-place early

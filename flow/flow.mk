@@ -1,5 +1,6 @@
 # Mimas-WDF flow configuration for make
 export FLOW_DIR ?= build/flow
+export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 OPENROAD_THREADS ?= 8
 YOSYS ?= yosys
