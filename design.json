@@ -79,7 +79,9 @@
       "+test=errors +seed=6",
       "+test=fatal +seed=7",
       "+test=resets +seed=8",
-      "+test=mbist +seed=9"
+      "+test=mbist +seed=9",
+      "+test=models +seed=10",
+      "+test=pending +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

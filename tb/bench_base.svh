@@ -146,6 +146,7 @@
   int qp_slots_freed [128];
   int qp_descriptors [128];
   longint qp_first_descriptor [128];
+  longint qp_last_descriptor [128];
   int pool_granted = 0;
   int pool_freed = 0;
 
@@ -189,6 +190,7 @@
 
   // Traffic counts
   longint fill_beats = 0;
+  longint last_fill_cycle = -1;
   longint drain_beats = 0;
   int completions = 0;
 
@@ -204,6 +206,7 @@
       qp_slots_freed[q] = 0;
       qp_descriptors[q] = 0;
       qp_first_descriptor[q] = -1;
+      qp_last_descriptor[q] = -1;
     end
     for (int t = 0; t < 256; t++) begin
       tag_owner[t] = -1;

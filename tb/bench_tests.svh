@@ -869,6 +869,57 @@
     finish_test(30000);
   endtask
 
+  // In scan test mode the core and ring resets bypass their synchronizers,
+  // so the ready outputs follow the reset pins on the test clock
+  task automatic test_mode_resets();
+    note("resets: core and ring reset pins in test mode");
+    ring_idle();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n = 1'b0;
+    model_core_reset();
+    @(posedge ring_clk);
+    #0.9;
+    ring_rst_n = 1'b0;
+    ring_reset_agent();
+    #20.0;
+    test_mode = 1'b1;
+
+    // Release both resets between tck edges
+    repeat (3)
+      @(posedge tck);
+    #2.7;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (3)
+      @(posedge tck);
+    #1.0;
+    if (!rsp_ready || !ring_in_ready)
+      fail($sformatf("rsp_ready %b ring_in_ready %b three tck cycles after the resets ended in test mode",
+                     rsp_ready, ring_in_ready));
+
+    // Assert both again, which must lower the ready outputs at once
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    model_core_reset();
+    #0.05;
+    if (rsp_ready || ring_in_ready)
+      fail("ready outputs high while the resets are asserted in test mode");
+    #20.0;
+    test_mode = 1'b0;
+
+    // Release in functional mode
+    repeat (4)
+      @(posedge clk);
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    @(posedge ring_clk);
+    #1.3;
+    ring_rst_n = 1'b1;
+    wait_cycles(12);
+    register_expect(REG_STATUS, 32'h13F, 32'h100, "STATUS after test mode");
+  endtask
+
   // Each reset alone, between and during ring accesses, in mid-traffic
   task automatic test_resets();
     int tag;
@@ -1025,8 +1076,15 @@
     rsp_hold_allowed = 1'b0;
     register_expect(REG_STATUS, 32'h200, 32'h0, "STATUS MBIST request after a TAP reset");
     wait_cycles(400);
-
     stop_background();
+    wait_traffic_done(40000);
+
+    // Test mode, then traffic again after a functional reset
+    test_mode_resets();
+    configure_qps(0, 7, 8, 16);
+    set_enable(1'b1);
+    for (int i = 0; i < 24; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 32), tag);
     finish_test(40000);
   endtask
 

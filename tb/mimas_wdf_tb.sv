@@ -118,6 +118,7 @@ module mimas_wdf_tb;
   `include "ring_agent.svh"
   `include "tap_agent.svh"
   `include "bench_tests.svh"
+  `include "model_tests.svh"
 
   // Clock generators with unrelated phases
   real clk_period_ns = 0.8888;
@@ -179,6 +180,8 @@ module mimas_wdf_tb;
       "fatal": test_fatal();
       "resets": test_resets();
       "mbist": test_mbist();
+      "models": test_models();
+      "pending": test_pending();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

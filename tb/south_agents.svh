@@ -241,6 +241,7 @@
     qp_responses[qp].push_back(r);
     qp_outstanding[qp]++;
     qp_descriptors[qp]++;
+    qp_last_descriptor[qp] = cycle;
     if (qp_first_descriptor[qp] < 0)
       qp_first_descriptor[qp] = cycle;
 

@@ -53,6 +53,7 @@
     piece_t piece;
 
     fill_beats++;
+    last_fill_cycle = cycle;
     r = beat_on_bus.read;
 
     if (beat_on_bus.raw) begin
