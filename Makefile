@@ -44,10 +44,13 @@ $(FLOW_DIR)/scan_stitch.odb: flow/scripts/scan_stitch.tcl $(SETTINGS) $(FLOW_DIR
 $(FLOW_DIR)/placed.odb: flow/scripts/detail_place.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/scan_stitch.odb
 	$(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/detail_place.log
 
-# CI: through global placement and scan stitching, then the floorplan and scan targets
-ci-place: $(FLOW_DIR)/scan_stitch.odb
-	CHECK_DB=$(FLOW_DIR)/scan_stitch.odb CHECK_UTILIZATION=1 CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
-	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_global_place.log
+# CI: utilization at the floorplan with scan flops, then the placed design against the floorplan and scan
+# targets; the keep-out is judged after legalization, since global placement may leave cells on a blockage
+ci-place: $(FLOW_DIR)/placed.odb
+	CHECK_DB=$(FLOW_DIR)/scan_swap.odb CHECK_UTILIZATION=1 \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
+	CHECK_DB=$(FLOW_DIR)/placed.odb CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt \
+	    $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_place.log
 
 # Floorplan and scan targets on the placed design
 check-place: $(FLOW_DIR)/placed.odb

@@ -13,9 +13,9 @@ bench:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
 
-# Judge constraints and taps on the globally placed and stitched database
-early: $(FLOW_DIR)/scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/scan_stitch.odb --out build/signoff/early
+# Judge constraints and taps on the placed and stitched database
+early: $(FLOW_DIR)/placed.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_DIR)/placed.odb --out build/signoff/early
 
 # Model-check the read-tracking protocol (outside CI)
 model:

@@ -18,10 +18,19 @@ proc size {master} {
 }
 
 proc utilization {} {
+    global flop_cell scan_flop_cell
     set block [ord::get_db_block]
+    set scan_area [area [[ord::get_db] findMaster $scan_flop_cell]]
     set used 0.0
+
+    # Count every flop as the scan flop that will replace it
     foreach inst [$block getInsts] {
-        set used [expr {$used + [area [$inst getMaster]]}]
+        set master [$inst getMaster]
+        if {[$master getName] eq $flop_cell} {
+            set used [expr {$used + $scan_area}]
+        } else {
+            set used [expr {$used + [area $master]}]
+        }
     }
     set core [$block getCoreArea]
     set dbu [$block getDbUnitsPerMicron]
