@@ -191,6 +191,8 @@ for {set attempt 0} {1} {incr attempt} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $tap_cell} {
             odb::dbInst_destroy $inst
+        } elseif {[[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus NONE
         }
     }
     foreach blockage [$block getBlockages] {
