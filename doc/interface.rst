@@ -189,7 +189,7 @@ into staging, and to drain them east tagged with ``tag``.
      - Reserved
 
 ``cmd_ready`` is high only while the functional enable (register ``CONTROL``) is set, no MBIST request is
-raised, and the block can take the command. A command is checked in this order, and the first failing check
+raised, and the block can take the command. The block takes at most one command every two cycles. A command is checked in this order, and the first failing check
 gives its completion status without executing it:
 
 1. ``cmd_parity`` fails on any byte: status 2.

@@ -118,14 +118,17 @@ The grant check takes two cycles:
 2. Grant. For the chosen queue pair, the need is ``min(count, quota)``. The grant passes if the need is at
    least 1, outstanding reads are below the depth, ``held + need <= quota``, and ``need <= pool``. A need of 0
    (quota 0) fails as a quota failure. Each queue pair evaluates its depth and quota terms a cycle ahead into a
-   register, from its own counters and configuration, and only the pool is compared in the grant cycle. On a pass, outstanding reads, slots held and the pool level are updated at the end of
-   the cycle, in the same expression as any landing or slot free of that cycle, and a read tag is allocated.
+   register, from its own counters and configuration, and only the pool is compared in the grant cycle. On a
+   pass, a read tag is allocated and the pool level drops by the need.
 
-The counters of a granted queue pair are updated in the cycle after its grant. Nothing reads them in between,
-because the queue pair stays ineligible until its context is written back. Landings and slot frees are decoded
-by queue pair into registers first, so they reach the counters and the pool a cycle late, which can only delay a
-grant. A depth or quota written over the ring applies to grants from the second cycle after the write. The select stage can pick a queue pair from stale flags; the grant stage then fails it
-and loses one cycle. A queue pair that was selected stays ineligible until its context has been written back.
+The outstanding reads and slots held of a granted queue pair are updated in the cycle after its grant. Nothing
+reads them in between, because a queue pair stays ineligible from its selection until its context has been
+written back. Landings and slot frees are decoded by queue pair into registers first, so they reach the
+counters and the pool a cycle late, which can only delay a grant. Each counter applies its increments and
+decrements of one cycle in one expression. A depth or quota written over the ring applies to grants from the
+second cycle after the write.
+
+The select stage can pick a queue pair from stale flags. The grant stage then fails it and loses one cycle.
 Because the flags are registered, the select stage also masks the queue pair that it picked in the previous
 cycle, and the grant stage fails a queue pair whose grant is already in progress, so that one read is never
 granted twice.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow in ``build/flow`` at ``NUM_QP`` = 64. Slack is at SS with the kit's
+Each row is one run of the flow, the first four at ``NUM_QP`` = 64 and the rest at 32. Slack is at SS with the kit's
 placement wire estimate, scan flops, clock gates, 5% derates and uncertainty, and ideal clocks. The
 fakeram macros have a typical view only, so every figure that crosses a macro is an estimate. Hold,
 overflow and DRC count need clock trees and routing, which these runs do not reach.
@@ -63,3 +63,21 @@ overflow and DRC count need clock trees and routing, which these runs do not rea
      - not run
      - 36,284 placed, 55% of the core
      - placement.rst
+   * - ``NUM_QP`` = 32, RTL before the timing work
+     - Placed and stitched, ``func`` mode
+     - -482.9
+     - -595.6
+     - +24.4 (ideal clocks)
+     - not run
+     - not run
+     - 32,479 placed, 55% of the core, 90,857 cells
+     - timing_closure.rst
+   * - Pipelined RTL, ``repair_timing`` before the clock tree
+     - Placed and stitched, ``func`` mode
+     - -2.5
+     - -0.01
+     - +43.5 (ideal clocks)
+     - not run
+     - not run
+     - 33,165 placed, 54% of the core, 98,911 cells
+     - timing_closure.rst

@@ -103,3 +103,48 @@ allowed at placement. By unit, from each failing endpoint's worst path:
 
 The worst path runs from ``u_tracker.complete_qp`` to the per-queue-pair outstanding counts in
 ``u_scheduler.qp_state``. These are RTL paths, and no placement setting recovers them.
+
+Synthesis at NUM_QP = 32
+------------------------
+
+``NUM_QP`` was then set to 32, the least that the requirements accept, because every larger value moves the
+count further from the planned 50,000 cells. The netlist of the pipelined RTL has 98,911 cells, of which 28,844
+are flops and 1,050 inferred clock gates, and 29,767 um\ :sup:`2` with the macros (15,020 um\ :sup:`2` of
+standard cells). The count misses the plan by about a factor of two while the area is close to the plan's
+estimate, because ASAP7 cells are small and most of the cells are flops with their enables. The count by unit,
+before flattening, in Yosys's generic cells (each unit without its wrappers and small helper modules):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Generic cells
+     - Flops
+   * - ``u_scheduler``
+     - 29,209
+     - 6,062
+   * - ``u_tracker``
+     - 24,875
+     - 5,613
+   * - ``u_drain``
+     - 19,566
+     - 6,848
+   * - ``u_completion``
+     - 6,296
+     - 2,490
+   * - ``u_intake``
+     - 3,493
+     - 614
+   * - ``u_registers``
+     - 2,774
+     - 655
+   * - ``u_bank0`` to ``u_bank3``, each
+     - 2,746
+     - 907
+   * - Whole design
+     - 118,245
+     - 29,131
+
+Most of the flops hold per-tag state (pending-list links, completion bits and queue pairs for 256 tags), the
+per-queue-pair read lists of the tracker, the drain's landed-slot queue of 128 entries, and the 288-bit
+registers of the fill and drain pipelines and bank write queues.

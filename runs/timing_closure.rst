@@ -53,13 +53,13 @@ Result
      - After (ps)
    * - ``u_tracker`` to ``u_tracker``
      - -289.5
-     - -17.2
+     - -0.4
    * - ``u_scheduler`` to ``u_scheduler``
      - -331.8
-     - -1.6
+     - -2.5
    * - ``u_completion`` to ``u_completion``
      - -315.3
-     - -2.2
+     - -2.1
    * - ``u_intake`` to ``u_intake``
      - -397.2
      - met
@@ -68,7 +68,10 @@ Result
      - met
    * - Whole design, WNS
      - -482.9
-     - -17.2
+     - -2.5
+   * - Whole design, TNS (ns)
+     - -595.6
+     - -0.01
 
 The target at placement was a WNS of about -44 ps (5% of the period). The remaining misses are left to the
 repair after the clock tree. Not run: clock tree, hold repair, routing and extraction, so every figure here uses
