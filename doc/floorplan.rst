@@ -164,3 +164,23 @@ Each stage reads the checkpoint of the one before and depends on its own script,
 flow from the first stage whose inputs changed. Global placement runs without timing weights unless you
 set ``PLACE_TIMING_DRIVEN=1``, because the placer's rebuffering takes hours while the netlist misses
 the period by a nanosecond.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.tcl`` holds a database and the flow's settings to the floorplan and scan targets:
+outline ratio, utilization, the keep-out (no cells, a placement blockage and M1 to M4 blockages), pin sides and
+layers, signal and supply layers, legal macros in their planned arrangement, and the scan chains (count, lengths
+within 1%, each traced through the netlist from ``scan_in`` to ``scan_out``). It prints one line for each item
+and exits with an error if any fails. ``make ci-place`` runs it on the scan-swapped database for utilization and
+on the placed database for the rest, and ``make check-place`` on the placed database.
+
+Two bad inputs in ``tests/cases/`` show it failing. ``keepout_violation.def`` with ``wrong_settings.tcl`` fails
+14 items, and ``short_chains.txt`` against the placed database fails the chain count, lengths and trace:
+
+.. code-block:: text
+
+   CHECK_DB=tests/cases/keepout_violation.def CHECK_SETTINGS=tests/cases/wrong_settings.tcl \
+       openroad -exit scripts/check_floorplan.tcl
+   CHECK_DB=build/flow/placed.odb CHECK_CHAINS=tests/cases/short_chains.txt \
+       openroad -exit scripts/check_floorplan.tcl
