@@ -18,23 +18,24 @@ the top or bottom of the core have their M4 pins on track. Well taps are then in
 taps and macros together fill more than 54% of the core, the core is grown by the taps' share and built
 again.
 
-.. list-table:: Outline at the netlist of 117,964 cells
+.. list-table:: Outline at the netlist of 98,911 cells (``NUM_QP`` = 32)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Standard cells (scan flops counted)
-     - 20,087 um\ :sup:`2`
+     - 17,423 um\ :sup:`2`
    * - Macros (9 x 256x128, 1 x 256x64, 4 x 256x32)
      - 14,747 um\ :sup:`2` (LEF outlines)
    * - Core at 54%
-     - 64,507 um\ :sup:`2`, built as 281.880 x 233.280 um (65,757 um\ :sup:`2`)
+     - 59,573 um\ :sup:`2`, first built as 268.704 x 222.480 um; with taps that gave 54.34%, so the core was
+       grown once and built as 271.512 x 224.640 um (60,992 um\ :sup:`2`)
    * - Die
-     - 290.520 x 241.920 um
-   * - Utilization with taps, before scan swap
-     - 49.93%
+     - 280.152 x 233.280 um
+   * - Utilization with taps and scan flops
+     - 53.27%
    * - Northeast keep-out
-     - 72.630 um square
+     - 70.200 um square
 
 The keep-out for the process and voltage monitor is a square a quarter of the die width, rounded up to
 a whole row height, in the northeast corner. It carries a hard placement blockage and routing blockages
