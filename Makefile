@@ -11,7 +11,7 @@ export RTL_FILES
 SETTINGS := flow/settings.tcl flow/scripts/load.tcl flow/flow.mk
 SDC := $(wildcard flow/constraints/*.sdc)
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place clock_gates clock_tree clock_balance post_cts global_route detail_route finish gds congestion-image ci-place check-place report-timing image clean-flow
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place clock_gates clock_tree clock_balance post_cts_setup post_cts global_route detail_route finish gds congestion-image ci-place check-place report-timing image clean-flow
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -23,6 +23,7 @@ place: $(FLOW_DIR)/placed.odb
 clock_gates: $(FLOW_DIR)/clock_gates.odb
 clock_tree: $(FLOW_DIR)/clock_tree.odb
 clock_balance: $(FLOW_DIR)/clock_balanced.odb
+post_cts_setup: $(FLOW_DIR)/post_cts_setup.odb
 post_cts: $(FLOW_DIR)/post_cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
 detail_route: $(FLOW_DIR)/routed.odb
@@ -55,16 +56,19 @@ $(FLOW_DIR)/placed.odb: flow/scripts/detail_place.tcl flow/scripts/constraints.t
 $(FLOW_DIR)/clock_gates.odb: flow/scripts/clock_gate_split.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/placed.odb
 	$(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/clock_gate_split.log
 
-$(FLOW_DIR)/clock_tree.odb: flow/scripts/clock_tree.tcl flow/scripts/load_corners.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/clock_gates.odb
+$(FLOW_DIR)/clock_tree.odb: flow/scripts/clock_tree.tcl flow/scripts/load_corners.tcl flow/scripts/fast_libs.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/clock_gates.odb
 	$(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/clock_tree.log
 
-$(FLOW_DIR)/clock_balanced.odb: flow/scripts/clock_balance.tcl flow/scripts/balance_trunks.tcl flow/scripts/balance_ports.tcl flow/scripts/load_corners.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/clock_tree.odb
+$(FLOW_DIR)/clock_balanced.odb: flow/scripts/clock_balance.tcl flow/scripts/balance_trunks.tcl flow/scripts/balance_ports.tcl flow/scripts/load_corners.tcl flow/scripts/fast_libs.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/clock_tree.odb
 	$(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/clock_balance.log
 
-$(FLOW_DIR)/post_cts.odb: flow/scripts/post_cts.tcl flow/scripts/load_corners.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/clock_balanced.odb
+$(FLOW_DIR)/post_cts_setup.odb: flow/scripts/post_cts_setup.tcl flow/scripts/load.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/clock_balanced.odb
+	$(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/post_cts_setup.log
+
+$(FLOW_DIR)/post_cts.odb: flow/scripts/post_cts.tcl flow/scripts/load_fast.tcl flow/scripts/fast_libs.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/post_cts_setup.odb
 	$(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/post_cts.log
 
-$(FLOW_DIR)/global_route.odb: flow/scripts/global_route.tcl flow/scripts/load_corners.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/post_cts.odb
+$(FLOW_DIR)/global_route.odb: flow/scripts/global_route.tcl flow/scripts/load.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC) $(FLOW_DIR)/post_cts.odb
 	$(OPENROAD) $< 2>&1 | tee $(FLOW_DIR)/logs/global_route.log
 
 $(FLOW_DIR)/routed.odb: flow/scripts/detail_route.tcl $(SETTINGS) $(FLOW_DIR)/global_route.odb

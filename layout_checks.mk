@@ -72,3 +72,17 @@ $(LAYOUT_BAD_TARGETS): check-final-bad-%:
 	    echo "check-final-bad: $* failed [$$failed] with exit status $$status, expected [$$expected]; see $$log"; \
 	    exit 1; \
 	fi
+
+# Scan test setup (STIL) and scan order, written from the chain report into doc/scan
+.PHONY: test-setup test-setup-bad
+test-setup: $(CHECK_CHAINS) scripts/test_setup.py
+	$(PYTHON_EXE) scripts/test_setup.py --chains $(CHECK_CHAINS) --stil doc/scan/mimas_wdf.stil \
+	    --order doc/scan/scan_order.txt
+
+# A chain report with a gap in a chain must stop it
+test-setup-bad:
+	mkdir -p $(LAYOUT_CHECK_DIR)
+	@if $(PYTHON_EXE) scripts/test_setup.py --chains $(LAYOUT_CASES)/scan_chains_gap.txt \
+	    --stil $(LAYOUT_CHECK_DIR)/bad.stil --order $(LAYOUT_CHECK_DIR)/bad_order.txt; then \
+	    echo "test-setup-bad: a chain report with a gap passed"; exit 1; \
+	else echo "test-setup-bad: the chain report with a gap failed, as expected"; fi

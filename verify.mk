@@ -25,7 +25,7 @@ model:
 test:
 	$(MAKE) -j2 SIGNOFF_JOBS=6 test-parts
 
-test-parts: signoff-function ci-place early check-final-bad
+test-parts: signoff-function ci-place early check-final-bad test-setup-bad
 
 # Every stage to GDS, the whole sign-off and the project's own checks; both halves run before the verdict
 signoff: $(FLOW_DIR)/final.gds

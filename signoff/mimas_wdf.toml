@@ -1,5 +1,7 @@
 include = ["signoff/mimas_wdf.limits.toml", "signoff/mimas_wdf.coverage.toml", "signoff/mimas_wdf.power.toml"]
 design = "design.json"
+# A flat block of about 110,000 cells: every tool's time-out is multiplied by four
+patience = 4
 
 [files]
 synth = "build/flow/synth.v"

@@ -55,6 +55,7 @@ proc early_port_registers {limit} {
         dict set latency [string map {\\ ""} [sta::get_full_name $pin]] [dict get $corners slow]
     }
     set early {}
+    set late {}
     set worst 0.0
     set count 0
     dict for {inst port} [port_registers] {
@@ -66,9 +67,17 @@ proc early_port_registers {limit} {
         if {$offset < -$limit} {
             dict set early $inst $offset
         }
+        if {$offset > $limit} {
+            dict set late $inst $offset
+        }
     }
     puts [format "balance_ports: %d clk port registers, worst %.1f ps from the mean, %d more than %.0f ps early" \
         $count $worst [dict size $early] $limit]
+    # Late registers cannot be delayed onto the mean; name them
+    dict for {inst offset} $late {
+        puts [format "balance_ports: late by %.1f ps: %s on %s" $offset $inst \
+            [[[[[ord::get_db_block] findInst $inst] findITerm CLK] getNet] getName]]
+    }
     return $early
 }
 

@@ -7,15 +7,7 @@ set_thread_count $thread_count
 suppress_message STA 1212
 
 # Collect the fast views
-set fast_libs {}
-foreach tag $vt_tags {
-    set vt [string map {R RVT L LVT S SLVT} $tag]
-    foreach group {AO OA SIMPLE} {
-        lappend fast_libs $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
-    }
-    lappend fast_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-    lappend fast_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
+source flow/scripts/fast_libs.tcl
 
 # Read the kit in place
 read_lef $tech_lef
