@@ -1,6 +1,5 @@
-# Global routing and repair on routed parasitics, at the slow corner alone
-# Hold was repaired at the fast corner in post_cts.tcl; a session with both corners loaded did not finish a
-# repair pass at this size.
+# Global routing and slew repair on routed parasitics, timed at the slow corner alone
+# Hold was repaired at the fast corner in post_cts.tcl, setup at the slow corner in post_cts_setup.tcl.
 source flow/scripts/load.tcl
 read_db $out/post_cts.odb
 set ::clock_tree_built 1
@@ -28,7 +27,8 @@ puts "global_route: non-default rule taken off $cleared gated clock nets"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
 # Route
-pin_access
+# Detailed routing computes pin access itself, so it is not run here (21.6 minutes at eight threads once the
+# hold buffers were in).
 # Route with the overflow left in place, for the congestion report alone
 if {$route_allow_congestion} {
     global_route -congestion_iterations $route_iterations -congestion_report_file $reports/congestion.rpt \
@@ -53,12 +53,9 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
-# Repair setup at the slow corner on the worst fifth of the failing endpoints
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -repair_tns 20 -skip_last_gasp
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
+# No setup repair here: repair_timing on global-route parasitics stopped this stage after 10 minutes with a
+# FastRoute edge overflow inside its incremental routing (GRT-0228, usage 65535 on one edge), and setup was
+# already repaired at SS after the trees.
 
 # Report timing at the slow corner
 estimate_parasitics -global_routing

@@ -72,7 +72,8 @@ starts from the frozen RTL. The outline that 54% utilization gives at 1.2:1 is d
 | `make test` | Everything CI runs (the test command): sign-off of the lock, design, bench, coverage and mutants; the flow through placement with its floorplan checks; `signoff run --early` on that database; the layout check's bad inputs |
 | `make bench` | The testbench on the RTL, as sign-off runs it |
 | `make place` | Synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement into `build/flow/` |
-| `make clock_balance`, `make post_cts`, `make global_route`, `make detail_route`, `make finish`, `make gds` | The later stages, each from the database of the one before: clock gate split, clock trees, balance, hold repair, routing, fill and the GDS (`REPAIR_HOLD=0` skips hold repair) |
+| `make clock_balance`, `make post_cts_setup`, `make post_cts`, `make global_route`, `make detail_route`, `make finish`, `make gds` | The later stages, each from the database of the one before: clock gate split, clock trees with a buffer for each macro, balance, setup repair at SS, hold repair at FF, global routing with slew and setup repair, detailed routing, fill and the GDS (`REPAIR_HOLD=0` skips hold repair) |
+| `make test-setup` | The scan order and a STIL test setup (`doc/scan/`), written from the flow's chain report by `scripts/test_setup.py`; `make test-setup-bad` shows it stop on a chain with a gap |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/mimas_wdf.toml` and `make own-checks` |
 | `make own-checks` | `check-final`, `scan-shift`, `reset-x` and `power-mbist` on the final database and netlist, each beside its bad input |
 | `make check-place`, `make report-timing`, `make image` | Floorplan and scan checks, placed timing by unit, the layout picture |
