@@ -5,7 +5,7 @@ SIM_THREADS ?= 4
 export SIM_THREADS
 
 # Netlist and chain order under test, set for these targets alone since other targets take other netlists
-scan-shift scan-shift-bad: NETLIST ?= $(FLOW_DIR)/placed.v
+scan-shift scan-shift-bad: NETLIST ?= $(FLOW_DIR)/final.v
 scan-shift scan-shift-bad: CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 
 # One bench build for each netlist name, so that the placed and final netlists keep their own

@@ -138,3 +138,25 @@ edge overflow (GRT-0228, usage 65535 on one horizontal edge), so no database was
 
 The stage now repairs slew only, and leaves out the separate pin access, which detailed routing computes
 again in any case.
+
+The second run, with those two changes, routed in 7 min 51 s with no overflow after 9 extra iterations
+(1,532,096 um of wire, 28.02% of the tracks; M3 the fullest at 42.53%). With global-route parasitics setup read
+-212.6 ps (TNS -62.8 ns) at SS; ``repair_design`` mended 283 nets with 597 buffers, after which setup read
+-211.5 ps, TNS -71.4 ns, and the cells 37,161 um\ :sup:`2`, 61% of the core. The worst endpoints are the
+enables of the ``desc_ready`` and ``cmd_valid`` clock gates, for example:
+
+::
+
+   Startpoint: desc_ready (input port clocked by clk)
+   Endpoint: _159851__group6 (rising clock gating-check end-point clocked by clk)
+    734.8 1089.8   clock network delay (reference pin), 355.0 input external delay
+     36.5 1131.7 v hold14536/Y (BUFx2_ASAP7_75t_R)
+     24.7 1156.4 v input183/Y (BUFx12f_ASAP7_75t_L)
+    ... AND3x1, AO21x1, NOR2x1 and three wire buffers ...
+          1496.4   data arrival time
+    486.0 1374.8   clock network delay (propagated) at the gate
+          1284.8   data required time (25.0 uncertainty, 65.0 setup)
+         -211.5   slack (VIOLATED)
+
+The gate is clocked 249 ps ahead of the mean register arrival that the port budget counts from, and a hold
+buffer of the fast-corner repair sits on the port itself (36.5 ps at SS).

@@ -128,3 +128,39 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - not run
      - 1,537,090 um of wire
      - routing.rst
+   * - Frozen RTL: macros on their own clock buffers, setup repair at SS alone
+     - Setup repair after the trees
+     - -157.6 (-297.4 before)
+     - -21.0 (-70.4 before)
+     - not repaired
+     - not reached
+     - not run
+     - 35,568, 58% of the core
+     - frozen_pass.rst
+   * - Frozen RTL: hold repair at FF alone, two rounds
+     - Hold repair after the trees
+     - not timed (fast corner only)
+     - not timed
+     - -0.1 (-72.8 before), 20,689 buffers
+     - not reached
+     - not run
+     - 37,077, 61% of the core
+     - frozen_pass.rst
+   * - Frozen RTL: global route with pin access and setup repair
+     - Global routing; stopped in setup repair (GRT-0228)
+     - -349.8 before repair
+     - -65.8 before repair
+     - not timed
+     - 0 after 10 extra iterations
+     - not run
+     - no database written
+     - frozen_pass.rst
+   * - Frozen RTL: global route, slew repair only
+     - Global routing, no overflow
+     - -211.5 (-212.6 before ``repair_design``)
+     - -71.4
+     - not timed
+     - 0 after 9 extra iterations
+     - not run
+     - 37,161, 61% of the core; 1,532,096 um of wire
+     - frozen_pass.rst

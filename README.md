@@ -18,9 +18,9 @@ detailed-routed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS with OCV, every mode | at least 0 | after the clock trees, flow SDC: WNS -252.5 ps, TNS -82.1 ns over 2,189 endpoints, placement wire estimate (**not met**); not routed | `runs/clock_tree.rst` |
-| Hold slack at FF | at least 0 | -141.0 ps over 14,368 endpoints after the clock trees (**not met**): hold repair did not finish | `runs/clock_tree.rst` |
-| Port registers on balanced leaves | within 5% of the period (44 ps) of the mean | farthest of 975 `clk` port registers 29.4 ps from the mean, slow corner, placement estimate | `make clock_balance` |
+| Setup slack at SS with OCV, every mode | at least 0 | frozen RTL, flow SDC: -157.6 ps (TNS -21.0 ns) after setup repair at SS with the placement estimate; -211.5 ps (TNS -71.4 ns) at global route after `repair_design` (**not met**); the worst endpoints are clock gate enables from `desc_ready` and `cmd_valid` | `runs/frozen_pass.rst` |
+| Hold slack at FF | at least 0 | -0.1 ps after two rounds of repair at FF with the placement estimate (20,689 buffers, mostly on scan inputs); not yet timed on routed wires | `runs/frozen_pass.rst` |
+| Port registers on balanced leaves | within 5% of the period (44 ps) of the mean | 974 of 975 `clk` port registers within 30 ps; `u_intake.command_data[47]_reg` 56.0 ps late (**not met**), slow corner, placement estimate | `runs/frozen_pass.rst` |
 | Clock-pin slew at TT | at most 60 ps | not measured (needs extracted routing) | |
 | SLVT share of cells | at most 28% | 0% (RVT 91.4%, LVT 8.6% of 112,728 cells after the clock trees and balance) | `make check-final` on `clock_balanced.odb` |
 | Static IR drop at 1.25 times the worse workload | at most 3% per rail | MBIST draws 0.77 times the workload (65.2 against 84.4 mW); 1.25 times MBIST drops 1.48% (VDD) and 1.18% (VSS); placement parasitics, not routed | `make power-mbist` on the clock tree database |
@@ -33,36 +33,37 @@ detailed-routed.
 | Size | about 50,000 cells | 98,875 cells at `NUM_QP` = 32 (frozen RTL), the least accepted; 29,768 um2 with macros (**not met**) | `make synth` at 381e7ec |
 | Outline | 1.2:1, 54% utilization | 280.2 x 233.3 um (1.201:1), 53.3% at the floorplan; 58.4% after the clock trees and balance | `make check-final` |
 | Northeast keep-out | no cells, no routing below M5 | no cells after the clock trees; routing not yet checked | `make check-final` |
-| Global routing overflow | none before detailed routing | none after 11 extra iterations (1,537,090 um of wire, 28.3% of the tracks), without hold repair; setup -274.4 ps (TNS -144.1 ns) and hold -121.2 ps with global-route parasitics after `repair_design` | `runs/routing.rst` |
+| Global routing overflow | none before detailed routing | none after 9 extra iterations (1,532,096 um of wire, 28.0% of the tracks), frozen RTL with hold buffers | `runs/frozen_pass.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with bump columns at 50 um | `flow/settings.tcl` |
 | Sign-off | SIGNOFF PASS | not run in full (no routed database); `--only lock,design,bench,coverage,mutants` and `--early` pass but for the listed mutants | `make test` |
 
 ## Status
 
-The RTL, the testbench, the models and the flow through the clock trees and global routing are complete at
-full size. It is not signed off: detailed routing, GDS and the whole `signoff run` have not been done, and
-setup and hold are not met after the clock trees.
+The RTL, the testbench, the models and the flow through global routing are complete at full size, and the
+frozen RTL has been taken through the clock trees, setup repair at SS, hold repair at FF and global routing. It
+is not signed off: detailed routing of the frozen RTL's layout was running when these figures were written, and
+the GDS and the whole `signoff run` have not been made. Setup is not met.
 
 | | |
 |---|---|
-| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage; constraints for the five modes; synthesis, floorplan, power grid, scan swap, placement, scan stitching; clock gate split, clock trees for `clk`, `ring_clk` and `tck` with macros on register leaves, gate and port balance; global routing without overflow; the project's own checks (layout rules, scan shift on a netlist, four-state reset, MBIST power and IR), each seen to fail on its bad input |
-| Open | Setup and hold after the clock trees and at global route (repair does not finish at this size); detailed routing, fill and GDS; the whole sign-off run; mutants (24 of 30 caught over all modules against 26); the cell count |
+| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage; constraints for the five modes; synthesis, floorplan, power grid, scan swap, placement, scan stitching; clock gate split, clock trees for `clk`, `ring_clk` and `tck` with a clock buffer for each macro, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; the scan order and STIL test setup generator; the project's own checks (layout rules, scan shift on a netlist, four-state reset, MBIST power and IR), each seen to fail on its bad input |
+| Open | Setup (-211.5 ps at global route); one port register 56 ps late; detailed routing, fill and GDS; the whole sign-off run; the own checks on the final database and netlist; mutants (24 of 30 caught over all modules against 26); the cell count |
 
-Figures come from the flow in `build/flow` at commit 7cb297e (clock trees, balance and the checks run on
-their databases), built from the RTL of commit ce46e11, and from that commit for synthesis and placement.
-Global routing figures come from `global_route.tcl` at commit b2f4a52 on that clock tree database. The
-bench, coverage and mutants come from `signoff run --only lock,design,bench,coverage,mutants` at commit d2299ed.
-Paths through a macro rest on the kit's fakeram views, which have a typical corner only and are derated by 10%,
-so those figures are estimates.
+Figures for the frozen RTL come from the flow in `build/flow` at commit 947c76a (`runs/frozen_pass.rst`):
+synthesis and placement from the stages of commit 59fac42's scripts, which are those of ce46e11 for those
+stages. Scan chain, SLVT, IR and MBIST power figures still come from the earlier pass on the RTL before the
+freeze, at commit 7cb297e. The bench, coverage and mutants come from `signoff run --only
+lock,design,bench,coverage,mutants` at commit d2299ed. Paths through a macro rest on the kit's fakeram views,
+which have a typical corner only and are derated by 10%, so those figures are estimates.
 
 ## RTL freeze
 
 The RTL is frozen at commit 381e7ec: `rtl/` has not changed since. Its last two changes came from these runs:
 the drain output's last and tag parity bits now reset (`make reset-x` found them unknown), and a poisoned beat
 takes no error injection (review finding D1, covered in `test=errors`). Any later RTL change needs a reason from
-a timing or sign-off report, a review finding or a failing test. The layout figures above were made from the
-RTL before those two changes, which add two reset terms and one enable term, and the next pass of the flow
-starts from the frozen RTL. The outline that 54% utilization gives at 1.2:1 is derived in
+a timing or sign-off report, a review finding or a failing test. The timing and routing figures above come
+from the frozen RTL; the scan, SLVT, IR and MBIST power figures from the RTL before those two changes, which add
+two reset terms and one enable term. The outline that 54% utilization gives at 1.2:1 is derived in
 `doc/specification.rst` (Outline).
 
 ## Using the repository
@@ -79,7 +80,7 @@ starts from the frozen RTL. The outline that 54% utilization gives at 1.2:1 is d
 | `make check-place`, `make report-timing`, `make image` | Floorplan and scan checks, placed timing by unit, the layout picture |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`, which took 28 minutes on 15 cores from a clean checkout with an empty HOME at commit a8d6ec6, above the 20-minute aim: the mutants and `signoff run --early` take about 12 and 15 minutes side by side.
+`.ci/run` installs what is missing and calls `make test`, which took 31 minutes on 15 cores from a clean checkout with an empty HOME at commit 59fac42 (while a flow stage ran beside it), above the 20-minute aim: the mutants and `signoff run --early` take about 12 and 15 minutes side by side.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
