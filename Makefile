@@ -11,7 +11,7 @@ export RTL_FILES
 SETTINGS := flow/settings.tcl flow/scripts/load.tcl flow/flow.mk
 SDC := $(wildcard flow/constraints/*.sdc)
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place clock_gates clock_tree clock_balance post_cts_setup post_cts global_route detail_route finish gds congestion-image ci-place check-place report-timing image clean-flow
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place clock_gates clock_tree clock_balance post_cts_setup post_cts global_route detail_route finish gds congestion-image ci-place check-place report-timing image routed-image clean-flow
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -113,6 +113,7 @@ report-timing: $(FLOW_DIR)/placed.odb flow/scripts/report_timing.tcl
 	done
 
 image: doc/images/placed.png
+routed-image: doc/images/routed.png
 
 # Global routing with the overflow left in place, and its picture with the overflowing tiles
 congestion-image: $(FLOW_DIR)/post_cts.odb
@@ -124,6 +125,11 @@ congestion-image: $(FLOW_DIR)/post_cts.odb
 doc/images/placed.png: flow/scripts/image.py $(FLOW_DIR)/placed.odb
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/image.py -rd source=$(FLOW_DIR)/placed.def -rd picture=$@
+
+doc/images/routed.png: flow/scripts/image.py $(FLOW_DIR)/final.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/scripts/image.py -rd source=$(FLOW_DIR)/final.def -rd routed=1 \
+	    -rd picture=$@
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -160,3 +160,13 @@ enables of the ``desc_ready`` and ``cmd_valid`` clock gates, for example:
 
 The gate is clocked 249 ps ahead of the mean register arrival that the port budget counts from, and a hold
 buffer of the fast-corner repair sits on the port itself (36.5 ps at SS).
+
+Detailed routing
+----------------
+
+``detail_route.tcl`` on 12 threads: pin access with 482 unique instance patterns, then iteration 0 over the
+whole die in 48 min 15 s, which ended with 59,586 violations at a peak of 47.8 GB (the machine has 47 GB; a
+24 GB swap file on the build disk kept the run alive). Iteration 1 went at about 5 minutes for each tenth of the
+die, so each further iteration would take about 50 minutes, and the count has to fall to none. The run was
+stopped in iteration 1 and started again with ``ROUTE_END_ITERATION=1``, iteration 0 alone, so that the
+layout reaches fill, GDS and sign-off with its violations counted there.

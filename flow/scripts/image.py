@@ -1,5 +1,5 @@
-# Placed layout picture
-# Run as: klayout -zz -r flow/scripts/image.py -rd source=PLACED.def -rd picture=PLACED.png
+# Layout picture
+# Run as: klayout -zz -r flow/scripts/image.py -rd source=PLACED.def -rd picture=PLACED.png [-rd routed=1]
 import os
 import pya
 
@@ -42,6 +42,13 @@ if congestion:
 # Show cells, macros, the keep-out and pins, at about 800 pixels wide
 colors = {"OUTLINE": 0xffffff, "M4.BLK": 0x4080ff, "PLACEMENT_BLK": 0xff4040,
           "M4.PIN": 0xffc000, "M5.PIN": 0xffc000, "M1": 0x40c040, "OVERFLOW": 0xff00ff}
+# A routed DEF (-rd routed=1): signal wires by layer, hatched so that the layers below show through
+routed_layers = {}
+if globals().get("routed", ""):
+    routed_layers = {"M2": 0x3060ff, "M3": 0x20c0c0, "M4": 0xc0c000, "M5": 0xff8000, "M6": 0xff40ff,
+                     "M7": 0xe0e0e0}
+    del colors["M1"]
+    colors.update(routed_layers)
 layout = view.active_cellview().layout()
 layer = view.begin_layers()
 while not layer.at_end():
@@ -52,7 +59,7 @@ while not layer.at_end():
         properties.fill_color = colors[name]
         properties.frame_color = colors[name]
         # Draw outlines hollow and everything else solid
-        properties.dither_pattern = 1 if name == "OUTLINE" else 0
+        properties.dither_pattern = 1 if name == "OUTLINE" else (5 if name in routed_layers else 0)
     view.set_layer_properties(layer, properties)
     layer.next()
 view.set_config("background-color", "#000000")
