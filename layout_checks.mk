@@ -76,6 +76,7 @@ $(LAYOUT_BAD_TARGETS): check-final-bad-%:
 # Scan test setup (STIL) and scan order, written from the chain report into doc/scan
 .PHONY: test-setup test-setup-bad
 test-setup: $(CHECK_CHAINS) scripts/test_setup.py
+	mkdir -p doc/scan
 	$(PYTHON_EXE) scripts/test_setup.py --chains $(CHECK_CHAINS) --stil doc/scan/mimas_wdf.stil \
 	    --order doc/scan/scan_order.txt
 

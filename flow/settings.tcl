@@ -89,6 +89,8 @@ set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE
 set route_allow_congestion [expr {[info exists ::env(ROUTE_ALLOW_CONGESTION)] ? $::env(ROUTE_ALLOW_CONGESTION) : 0}]
 set route_threads 12
 set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # Hold repair is single-threaded and slow at this size; REPAIR_HOLD=0 routes without it
 set repair_hold [expr {[info exists ::env(REPAIR_HOLD)] ? $::env(REPAIR_HOLD) : 1}]

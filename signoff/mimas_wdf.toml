@@ -1,4 +1,5 @@
-include = ["signoff/mimas_wdf.limits.toml", "signoff/mimas_wdf.coverage.toml", "signoff/mimas_wdf.power.toml"]
+include = ["signoff/mimas_wdf.limits.toml", "signoff/mimas_wdf.coverage.toml", "signoff/mimas_wdf.power.toml",
+    "signoff/mimas_wdf.crossings.toml"]
 design = "design.json"
 # A flat block of about 110,000 cells: every tool's time-out is multiplied by four
 patience = 4
@@ -80,6 +81,22 @@ name = "ring_out_*"
 modes = ["shift", "capture"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[allow]]
+what = "constant_output"
+names = [
+    "cpl_parity[3]", "cpl_data[15]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]", "cpl_data[22]",
+    "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]", "cpl_data[27]", "cpl_data[28]",
+    "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "Reserved completion bits (15 and 31 to 20) and their parity bit 3 are driven low, and status bit 19 is always 0 since the highest status is 5"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "desc_data[0]", "desc_data[1]", "desc_data[2]", "desc_data[3]", "desc_data[4]", "desc_data[96]",
+    "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[124]", "desc_data[125]",
+    "desc_data[126]", "desc_data[127]"]
+reason = "Commands whose address or length is not a multiple of 32 bytes are rejected, so a descriptor's address bits 4 to 0 and length bits 100 to 96 are always 0; bits 127 to 124 are reserved and driven low"
 
 [[allow]]
 what = "latch"
