@@ -1,11 +1,15 @@
 Frozen RTL to GDS
 =================
 
-The first pass from the frozen RTL (commit 381e7ec) through every stage, in ``build/flow`` (made as
-``FLOW_DIR=build/flow_freeze`` and moved there). Synthesis, floorplan and placement are the stages of
-``runs/placement.rst`` unchanged; the figures here start at the clock trees. Timing is from the flow SDC
-(``test_mode`` and ``scan_en`` free), setup at SS and hold at FF, with the placement wire estimate up to global
-routing, unless a line says otherwise.
+The first pass from the frozen RTL (commit 381e7ec) through every stage. It was first made stage by stage in
+``build/flow_freeze``, and then rebuilt in one run from an empty ``build/`` with the scripts of commit b60069c
+(``make global_route`` on eight threads, then ``ROUTE_END_ITERATION=1 make OPENROAD_THREADS=12 gds``). The
+rebuild gave the same figures as the first run at every stage up to global routing (37,077 um\ :sup:`2` and
+-0.1 ps hold after hold repair, -211.5 ps setup and 37,161 um\ :sup:`2` after global routing), and its database
+is the one that was signed off. Synthesis, floorplan and placement are the stages of ``runs/placement.rst``
+unchanged; the figures here start at the clock trees. Timing is from the flow SDC (``test_mode`` and
+``scan_en`` free), setup at SS and hold at FF, with the placement wire estimate up to global routing, unless a
+line says otherwise.
 
 Macro clocks
 ------------
@@ -167,6 +171,119 @@ Detailed routing
 ``detail_route.tcl`` on 12 threads: pin access with 482 unique instance patterns, then iteration 0 over the
 whole die in 48 min 15 s, which ended with 59,586 violations at a peak of 47.8 GB (the machine has 47 GB; a
 24 GB swap file on the build disk kept the run alive). Iteration 1 went at about 5 minutes for each tenth of the
-die, so each further iteration would take about 50 minutes, and the count has to fall to none. The run was
-stopped in iteration 1 and started again with ``ROUTE_END_ITERATION=1``, iteration 0 alone, so that the
-layout reaches fill, GDS and sign-off with its violations counted there.
+die. The run was stopped in iteration 1 and started again with ``ROUTE_END_ITERATION=1``, which caps the
+router's search-and-repair at iterations 0 and 1, so that the layout reaches fill, GDS and sign-off with its
+violations counted there. The rebuild routed in 1 h 34 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations after
+     - Most common (layer)
+   * - 0
+     - 45 min 7 s
+     - 59,593
+     - end-of-line keep-out 16,161 (M2), recheck 6,790 (M2), short 5,849 (M2)
+   * - 1
+     - 49 min 22 s
+     - 12,290
+     - end-of-line keep-out 3,261 (M2), 1,346 (M4); metal spacing 894 (M3); short 642 (M2)
+
+The router left 1,291,239 um of wire. The violations after iteration 1 cluster in two places. In a grid of
+28 x 23.3 um tiles, the tiles at x = 140 to 224 um, y = 163 to 210 um (below the north macros, beside the
+keep-out) hold about 4,700, and those at x = 224 to 252 um, y = 23 to 93 um (east edge, above the south
+macros) about 1,500; the rest of the die has fewer than 500 a tile. Each further iteration takes about
+45 minutes at this count, so the router needs either a session of its own or less crowding at those two
+places (lower global-route capacity there, or a soft blockage).
+
+Fill and GDS
+------------
+
+The first ``finish.tcl`` stopped at once:
+
+::
+
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+The fill list had RVT decaps and fillers only, and the 8% of cells that are LVT sit on the LVT implant. With
+the LVT decaps and fillers added to ``fill_cells`` in ``flow/settings.tcl``, 142,459 fill cells went in and the
+GDS was streamed with the platform's layer map. Only the fill stage changed, so the earlier stages were not
+rerun.
+
+Sign-off
+--------
+
+``signoff run signoff/mimas_wdf.toml -j 12 --out build/signoff/full --record`` on that database took 1 h 45 min
+and ended in ``SIGNOFF FAIL``: 19 checks passed, nine failed and the mutants are open. The function checks pass
+(bench, coverage, gatesim, equivalence with the synthesized netlist and the RTL), and so do the grid, the
+macros, the corners, the parasitics, the power check, the SDC, constraint and exception checks and the
+throughput goals. These fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+   * - ``slack``
+     - Setup at SS -195.6 ps (``desc_ready`` to ``_159851__group3/ENA``), 2,148 of 61,032 endpoints
+       (270 clock gate enables, 1,878 register inputs, 1,351 of them in ``u_tracker``; 111 worse than
+       -100 ps), -82.6 ns; at TT -17.1 ps. Hold -98.1 ps at SS (61 endpoints), -66.7 ps at TT (158), -50.5 ps
+       at FF (446: 301 scan inputs, 76 data inputs, 69 macro write-data and address pins). Output setup to
+       ``rsp_ready`` -86.5 ps at SS
+     - Clock gates clocked early against port budgets; setup repaired only before routing; hold repaired at FF
+       alone with the placement estimate, and not at SS or TT
+   * - ``electrical``
+     - 592 pins over the 320 ps slew limit at SS (worst 592 ps, ``_112433_/D``), 189 at FF
+     - Slew repaired last at global routing; not yet read pin by pin
+   * - ``drc``
+     - 15 rules fail in the 140 of 696 windows that the deck ran on (M4.S.2 268, M6.W.2 312, M4.AUX.3 107,
+       M4.S.1 94, M5.S.2 46 and ten with fewer), at the router's violation clusters
+     - Detailed routing stopped after iteration 1
+   * - ``lvs``
+     - 714 shorts, one of them joining VDD and VSS through signal nets
+     - Router shorts left after iteration 1
+   * - ``routing``
+     - The router's own check on the final database: 1,308 shorts and 35 rules broken, most of them end-of-line
+       keep-out (3,261 on M2, 1,346 on M4, 925 on M3), metal spacing (873 on M3) and cut spacing (364 on V3)
+     - Detailed routing stopped after iteration 1
+   * - ``clocks``
+     - ``clk`` port registers 97.0 ps from the mean at SS (258 of 975 over 44.4 ps), 63.7 ps at TT (109) and
+       60.4 ps at FF (10); clock-pin slew at TT 173.0 ps at ``u_scheduler.out_descriptor1[123]_reg`` (104 of
+       28,910 pins over 60 ps)
+     - Ports balanced with the placement estimate alone; the routed clock nets not yet read
+   * - ``ir``
+     - 3.27% on VDD (20.6 mV at the north edge, x = 42.6 um) and 4.47% on VSS (28.2 mV at a clock buffer at
+       115.2, 169.6 um), against 2.4%
+     - Rail drop on routed power; not yet diagnosed
+   * - ``crossings``
+     - No ``[[crossing]]`` entry in the configuration
+     - Mended after the run (below)
+   * - ``structure``
+     - 29 constant outputs not listed
+     - Mended after the run (below)
+   * - ``mutants``
+     - 24 of 30 caught (80%, at least 85%)
+     - Listed in ``signoff/pending``
+
+The configuration then got ``signoff/mimas_wdf.crossings.toml`` (two-stage synchronizers for the ring
+handshake, the TAP's MBIST request and the status bits; qualified data for the ring's request and read data;
+the three reset synchronizers; the reset bypass in capture mode; and ``scan_out``, which the tester reads only
+in shift mode), and an ``[[allow]]`` for the 29 constant outputs: reserved completion bits and their parity
+bit, status bit 19, which no status reaches, and the descriptor's address and length bits below 32 bytes and
+its reserved bits. ``signoff run --only structure,crossings --out build/signoff/config_fix`` on the same
+database then passed both (crossings 19 of 19 items in 361 s, structure 7 of 7).
+
+A reset-domain hazard lies outside the crossing check: a short core reset after the core has executed a ring
+request but before the ring node has seen the acknowledge lets ``lost`` rise in the same ``clk`` cycle as the
+acknowledge, and ``u_ring`` samples ``access_lost`` and ``access_rdata`` on its first synchronized acknowledge
+(``rtl/register_file.v`` and ``rtl/ring_node.v``). No bench run yet resets the core in that window.
+
+The project's own checks (``make -k own-checks``) pass on the final database and netlist: SLVT 0 of 134,050
+cells (RVT 91.84%, LVT 8.16%); utilization 53.27% at the floorplan and 60.93% final, without fill and decap;
+no cell, signal wire or special wire below M5 in the keep-out; 16 chains of 1,801 to 1,802 flops with one
+lockup latch, traced in the database and shifted through in a Verilator simulation of ``final.v``; no control
+output unknown after each reset in three orders; MBIST 65.66 mW (group 0) against 86.58 mW for the workload,
+a ratio of 0.758, with extracted parasitics at SS. Each check failed on its bad input in the same run.

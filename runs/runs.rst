@@ -164,3 +164,21 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - not run
      - 37,161, 61% of the core; 1,532,096 um of wire
      - frozen_pass.rst
+   * - Frozen RTL rebuilt from an empty build folder at b60069c, same figures to global routing
+     - Detailed routing, iterations 0 and 1
+     - not timed by the flow
+     - not timed by the flow
+     - not timed by the flow
+     - 0
+     - 59,593 after iteration 0, 12,290 after iteration 1
+     - 1,291,239 um of wire
+     - frozen_pass.rst
+   * - Same database after fill (LVT fillers added) and GDS
+     - Sign-off, ``signoff run`` in full
+     - -195.6 at SS, -17.1 at TT (extracted)
+     - -82.6 at SS
+     - -50.5 at FF, -98.1 at SS
+     - 0
+     - 714 LVS shorts; 15 deck rules in 140 of 696 windows
+     - 60.93% of the core without fill
+     - frozen_pass.rst

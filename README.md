@@ -6,64 +6,65 @@ places the interleaved read responses into a 32 KiB SEC-DED protected staging st
 complete once its data has landed, and drains the data east with byte parity. It is one flat ASAP7 block at
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-<img src="doc/images/global_route.png" width="400" alt="Globally routed layout">
+<img src="doc/images/routed.png" width="400" alt="Routed layout">
 
-The design after the clock trees, globally routed with three congestion iterations (as `make congestion-image` makes it,
-on the database of commit 7cb297e): macros in white (context RAM, tag map and banks 0 and 1 along the south edge,
-banks 2 and 3 along the north edge), standard-cell rows in green, the monitor keep-out in red, and the 32 tiles
-that still overflowed then in magenta, drawn larger than they are. The full global route clears them. It is not
-detailed-routed.
+The frozen RTL after detailed routing, fill and GDS (as `make routed-image` makes it from `build/flow/final.def`):
+signal wires on M2 (blue), M3 (teal), M4 (olive), M5 (orange), M6 (magenta) and M7 (grey), macro blockages
+in blue, and the monitor keep-out in red. The router was stopped after its second iteration with 12,290
+violations left, so this layout is not clean.
 
 ## Targets
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS with OCV, every mode | at least 0 | frozen RTL, flow SDC: -157.6 ps (TNS -21.0 ns) after setup repair at SS with the placement estimate; -211.5 ps (TNS -71.4 ns) at global route after `repair_design` (**not met**); the worst endpoints are clock gate enables from `desc_ready` and `cmd_valid` | `runs/frozen_pass.rst` |
-| Hold slack at FF | at least 0 | -0.1 ps after two rounds of repair at FF with the placement estimate (20,689 buffers, mostly on scan inputs); not yet timed on routed wires | `runs/frozen_pass.rst` |
-| Port registers on balanced leaves | within 5% of the period (44 ps) of the mean | 974 of 975 `clk` port registers within 30 ps; `u_intake.command_data[47]_reg` 56.0 ps late (**not met**), slow corner, placement estimate | `runs/frozen_pass.rst` |
-| Clock-pin slew at TT | at most 60 ps | not measured (needs extracted routing) | |
-| SLVT share of cells | at most 28% | 0% (RVT 91.4%, LVT 8.6% of 112,728 cells after the clock trees and balance) | `make check-final` on `clock_balanced.odb` |
-| Static IR drop at 1.25 times the worse workload | at most 3% per rail | MBIST draws 0.77 times the workload (65.2 against 84.4 mW); 1.25 times MBIST drops 1.48% (VDD) and 1.18% (VSS); placement parasitics, not routed | `make power-mbist` on the clock tree database |
-| Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops, one DLLx1 lockup latch; every chain shifts on the placed netlist | `make check-place`, `make scan-shift` |
+| Setup slack at SS with OCV, every mode | at least 0 | -195.6 ps at SS in `func`, `tap` and `mbist` (2,148 of 61,032 endpoints, TNS -82.6 ns), -17.1 ps at TT, with extracted parasitics (**not met**); the worst are clock gate enables from `desc_ready` and `cmd_valid`, then `u_tracker` registers; output setup to `rsp_ready` -86.5 ps | `runs/frozen_pass.rst` (Sign-off) |
+| Hold slack at FF | at least 0 | -50.5 ps at FF (446 endpoints: scan inputs, data inputs and macro write-data pins), -98.1 ps at SS (61), with extracted parasitics (**not met**); hold was repaired at FF alone, before routing | `runs/frozen_pass.rst` (Sign-off) |
+| Port registers on balanced leaves | within 5% of the period (44.4 ps) of the mean | `clk` port registers up to 97.0 ps from the mean at SS (258 of 975 over), 63.7 ps at TT (109), 60.4 ps at FF (10), with extracted parasitics (**not met**); `ring_clk` and `tck` within their limits | `runs/frozen_pass.rst` (Sign-off) |
+| Clock-pin slew at TT | at most 60 ps | 173.0 ps at `u_scheduler.out_descriptor1[123]_reg`, 104 of 28,910 clock pins over (**not met**) | `runs/frozen_pass.rst` (Sign-off) |
+| SLVT share of cells | at most 28% | 0% (RVT 91.84%, LVT 8.16% of 134,050 cells, fill and decap left out) | `make check-final` on `final.odb` |
+| Static IR drop at 1.25 times the worse workload | at most 3% per rail | the workload is the worse (MBIST 65.66 mW against 86.58 mW, 0.758, extracted parasitics at SS); sign-off reads 3.27% on VDD and 4.47% on VSS at the workload against 2.4%, so 1.25 times the workload is also over 3% (**not met**) | `signoff` `ir`, `make power-mbist` on `final.odb` |
+| Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops, one DLLx1 lockup latch, none ending on a synchronizer; every chain shifts in a simulation of `final.v`; order and STIL setup in `doc/scan/` | `make check-final`, `make scan-shift`, `make test-setup` |
 | No control output unknown after reset | none | none unknown after `rst_n`, `ring_rst_n` or `trst_n`, in three reset orders (RTL at 381e7ec) | `make reset-x` |
-| Code coverage | 90% of lines and branches | 100% of both (1,533 lines, 822 branches), two exclusions with reasons | `signoff run --only coverage` |
-| March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL and on the clock tree netlist | `test=mbist`, `make power-mbist` |
+| Code coverage | 90% of lines and branches | 100% of both (1,533 lines, 822 branches), two exclusions with reasons | `signoff` `coverage` in the full run |
+| March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL and in a simulation of the final netlist | `test=mbist`, `make power-mbist` on `final.v` |
 | Fill and drain throughput, sustained workload | above 0.9 beats per cycle | fill 1.000, drain 0.9995 | `test=workload` |
 | Response beat to staging write | at most 10 cycles | 6, at most 9 with bank conflicts | `doc/specification.rst` |
 | Size | about 50,000 cells | 98,875 cells at `NUM_QP` = 32 (frozen RTL), the least accepted; 29,768 um2 with macros (**not met**) | `make synth` at 381e7ec |
-| Outline | 1.2:1, 54% utilization | 280.2 x 233.3 um (1.201:1), 53.3% at the floorplan; 58.4% after the clock trees and balance | `make check-final` |
-| Northeast keep-out | no cells, no routing below M5 | no cells after the clock trees; routing not yet checked | `make check-final` |
+| Outline | 1.2:1, 54% utilization | 280.2 x 233.3 um (1.201:1), 53.27% at the floorplan; 60.93% in the final database, without fill and decap | `make check-final` |
+| Northeast keep-out | no cells, no routing below M5 | no cells, no signal or special wire below M5 in the routed database | `make check-final` on `final.odb` |
 | Global routing overflow | none before detailed routing | none after 9 extra iterations (1,532,096 um of wire, 28.0% of the tracks), frozen RTL with hold buffers | `runs/frozen_pass.rst` |
+| Detailed routing | no violations | 12,290 after iteration 1, when the router was stopped (**not met**); 1,291,239 um of wire | `runs/frozen_pass.rst` (Detailed routing) |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with bump columns at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | not run in full (no routed database); `--only lock,design,bench,coverage,mutants` and `--early` pass but for the listed mutants | `make test` |
+| Sign-off | SIGNOFF PASS | `SIGNOFF FAIL` on the routed database: 19 checks pass; `slack`, `clocks`, `electrical` (592 pins over the slew limit at SS), `routing` and `drc` (router violations), `lvs` (714 shorts) and `ir` fail, and the mutants are open; `crossings` and `structure` failed for want of configuration and pass since | `runs/frozen_pass.rst` (Sign-off) |
 
 ## Status
 
-The RTL, the testbench, the models and the flow through global routing are complete at full size, and the
-frozen RTL has been taken through the clock trees, setup repair at SS, hold repair at FF and global routing. It
-is not signed off: detailed routing of the frozen RTL's layout was running when these figures were written, and
-the GDS and the whole `signoff run` have not been made. Setup is not met.
+The frozen RTL has been taken through every stage to a filled GDS and through the whole `signoff run`. It is
+not signed off. Detailed routing was stopped after its second iteration with 12,290 violations, which the DRC
+and LVS checks see as rule breaks and shorts. Setup misses by 195.6 ps at SS, hold by 50.5 ps at FF and 98.1 ps
+at SS, `clk` port registers spread 97 ps at SS, 592 pins break the slew limit at SS, and static IR drop is over
+its limit on both rails.
 
 | | |
 |---|---|
-| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage; constraints for the five modes; synthesis, floorplan, power grid, scan swap, placement, scan stitching; clock gate split, clock trees for `clk`, `ring_clk` and `tck` with a clock buffer for each macro, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; the scan order and STIL test setup generator; the project's own checks (layout rules, scan shift on a netlist, four-state reset, MBIST power and IR), each seen to fail on its bad input |
-| Open | Setup (-211.5 ps at global route); one port register 56 ps late; detailed routing, fill and GDS; the whole sign-off run; the own checks on the final database and netlist; mutants (24 of 30 caught over all modules against 26); the cell count |
+| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage; constraints for the five modes; synthesis, floorplan, power grid, scan swap, placement, scan stitching; clock gate split, clock trees for `clk`, `ring_clk` and `tck` with a clock buffer for each macro, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; fill and GDS; the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks on the final database and netlist (layout rules, scan shift, four-state reset, MBIST power), each seen to fail on its bad input |
+| Open | Detailed routing to no violations (12,290 left), and with it DRC and LVS; setup (-195.6 ps at SS); hold at FF and at SS; slew at 592 pins; clock-pin slew (173 ps at TT) and `clk` port register spread (97 ps at SS); static IR drop (3.27% VDD, 4.47% VSS against 2.4%); mutants (24 of 30 caught over all modules against 26); the cell count; a bench run that resets the core between a ring request and its acknowledge |
 
-Figures for the frozen RTL come from the flow in `build/flow` at commit 947c76a (`runs/frozen_pass.rst`):
-synthesis and placement from the stages of commit 59fac42's scripts, which are those of ce46e11 for those
-stages. Scan chain, SLVT, IR and MBIST power figures still come from the earlier pass on the RTL before the
-freeze, at commit 7cb297e. The bench, coverage and mutants come from `signoff run --only
-lock,design,bench,coverage,mutants` at commit d2299ed. Paths through a macro rest on the kit's fakeram views,
-which have a typical corner only and are derated by 10%, so those figures are estimates.
+Figures for the frozen RTL come from one rebuild of every stage from an empty `build/` with the scripts of
+commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
+579aaa0; the sign-off figures come from `signoff run signoff/mimas_wdf.toml -j 12 --out build/signoff/full
+--record` on that database (recorded in `runs/signoff.csv`), and the crossing and structure results from
+`signoff run --only structure,crossings` at commit 579aaa0. The own checks ran as `make -k own-checks` on the
+same database. Paths through a macro rest on the kit's fakeram views, which have a typical corner only and are
+derated by 10%, so those figures are estimates.
 
 ## RTL freeze
 
 The RTL is frozen at commit 381e7ec: `rtl/` has not changed since. Its last two changes came from these runs:
 the drain output's last and tag parity bits now reset (`make reset-x` found them unknown), and a poisoned beat
 takes no error injection (review finding D1, covered in `test=errors`). Any later RTL change needs a reason from
-a timing or sign-off report, a review finding or a failing test. The timing and routing figures above come
-from the frozen RTL; the scan, SLVT, IR and MBIST power figures from the RTL before those two changes, which add
-two reset terms and one enable term. The outline that 54% utilization gives at 1.2:1 is derived in
+a timing or sign-off report, a review finding or a failing test. Every figure above comes from the frozen
+RTL. The outline that 54% utilization gives at 1.2:1 is derived in
 `doc/specification.rst` (Outline).
 
 ## Using the repository
@@ -80,7 +81,7 @@ two reset terms and one enable term. The outline that 54% utilization gives at 1
 | `make check-place`, `make report-timing`, `make image` | Floorplan and scan checks, placed timing by unit, the layout picture |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`, which took 31 minutes on 15 cores from a clean checkout with an empty HOME at commit 59fac42 (while a flow stage ran beside it), above the 20-minute aim: the mutants and `signoff run --early` take about 12 and 15 minutes side by side.
+`.ci/run` installs what is missing and calls `make test`, which took 22 minutes on 15 cores from a clean checkout with an empty HOME at commit b60069c, on a newly installed machine and beside a flow run of eight threads; the mutants and `signoff run --early` take about 12 and 15 minutes side by side.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
