@@ -237,7 +237,9 @@ throughput goals. These fail:
        alone with the placement estimate, and not at SS or TT
    * - ``electrical``
      - 592 pins over the 320 ps slew limit at SS (worst 592 ps, ``_112433_/D``), 189 at FF
-     - Slew repaired last at global routing; not yet read pin by pin
+     - Slew repaired last at global routing. 146 of the 592 pins at SS are scan enable pins of clock gates
+       and flops, and the worst at TT are the clock gates' ``SE`` pins and the reset synchronizers' set and
+       data pins, which the test-mode reset bypass drives; the rest are logic inputs in the crowded tiles
    * - ``drc``
      - 15 rules fail in the 140 of 696 windows that the deck ran on (M4.S.2 268, M6.W.2 312, M4.AUX.3 107,
        M4.S.1 94, M5.S.2 46 and ten with fewer), at the router's violation clusters
@@ -257,7 +259,11 @@ throughput goals. These fail:
    * - ``ir``
      - 3.27% on VDD (20.6 mV at the north edge, x = 42.6 um) and 4.47% on VSS (28.2 mV at a clock buffer at
        115.2, 169.6 um), against 2.4%
-     - Rail drop on routed power; not yet diagnosed
+     - Distance from the bumps. Each rail's bump columns stand 100 um apart (VDD at x = 10.9, 110.9 and
+       210.9 um, VSS at 60.9, 160.9 and 260.9 um), and the worst VSS drop, 16 to 28 mV, runs the whole height
+       of the band x = 84 to 140 um, midway between two VSS columns; VDD peaks at 20 mV between its columns.
+       The drop follows the distance from a rail's bump column, which points at the grid's sideways
+       resistance at the routed workload's 86.6 mW
    * - ``crossings``
      - No ``[[crossing]]`` entry in the configuration
      - Mended after the run (below)
