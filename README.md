@@ -81,7 +81,7 @@ RTL. The outline that 54% utilization gives at 1.2:1 is derived in
 | `make check-place`, `make report-timing`, `make image` | Floorplan and scan checks, placed timing by unit, the layout picture |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`, which took 22 minutes on 15 cores from a clean checkout with an empty HOME at commit b60069c, on a newly installed machine and beside a flow run of eight threads; the mutants and `signoff run --early` take about 12 and 15 minutes side by side.
+`.ci/run` installs what is missing and calls `make test`, which took 22 minutes on 15 cores from a clean checkout with an empty HOME at commit b60069c (on a newly installed machine, beside a flow run of eight threads) and 28 minutes at commit b97bda5; the mutants and `signoff run --early` take about 12 and 15 minutes side by side.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
