@@ -198,6 +198,13 @@ macros) about 1,500; the rest of the die has fewer than 500 a tile. Each further
 45 minutes at this count, so the router needs either a session of its own or less crowding at those two
 places (lower global-route capacity there, or a soft blockage).
 
+A second ``detailed_route`` call on ``routed.odb`` (same layers, 12 threads, ``-droute_end_iter 1``) was tried
+as a way to go on from a capped run. It ran pin access again (about 15 minutes), then track assignment over
+every net's guides (662,284 vertical and 513,048 horizontal wires), and its iteration 0 reached 10% of the die
+with no violations after 3 min 46 s, as the first run's did after 2 min 44 s. It was routing again from the
+guides rather than repairing the routed wires, and was stopped there. Routing to no violations therefore needs
+one uninterrupted run, or a database written by the router part-way through.
+
 Fill and GDS
 ------------
 
