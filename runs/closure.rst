@@ -155,6 +155,46 @@ The incremental routes kept the design free of overflow. One path is left beyond
 At 2.6% of the period this database is the start for the detailed route. It is kept as
 ``build/flow/global_route.odb``.
 
-Not run: detailed routing to its end, fill, GDS, sign-off and the project's own checks on this layout, the
-ECO stage (hold at every corner and slew on the routed database, not yet written), and timing at FF and TT
-after the tree.
+Detailed routing
+----------------
+
+``make detail_route`` routed ``build/flow/global_route.odb`` without an iteration cap, on ten threads, in one
+run of 3 hours 10 minutes (pin access 13 minutes, the router 2 hours 55 minutes). It ended with no
+violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time (minutes)
+   * - 0
+     - 52,966
+     - 56
+   * - 1
+     - 9,803
+     - 60
+   * - 2
+     - 8,047
+     - 38
+   * - 3
+     - 296
+     - 18
+   * - 4
+     - 8
+     - 1.5
+   * - 5 (guide tiles)
+     - 4
+     - 0.1
+   * - 6 (stubborn tiles)
+     - 0
+     - 2
+
+The first pass of the frozen RTL left 59,593 violations after iteration 0 and 12,290 after iteration 1, with
+20,689 hold buffers against 7,785 here. Most violations after iteration 0 were on M2 (end-of-line keep-out,
+15,090 of 52,966). The run peaked at 48.9 GB resident (``/usr/bin/time``), against 47 GB of memory, and
+swapped about 2 GB during iterations 1 and 2; twelve threads, as in the first pass, would not fit. The
+routed design has 1,246,550 um of wire, down from 1,479,473 um in the global route's estimate. The database
+is ``build/flow/routed.odb``; the script pins ten threads (``flow/scripts/detail_route.tcl``).
+
+Not run yet: the ECO stage, fill, GDS, sign-off and the project's own checks on this layout.

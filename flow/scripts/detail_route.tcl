@@ -1,6 +1,9 @@
 # Detailed routing
 source flow/scripts/load.tcl
 read_db $out/global_route.odb
+# The router's memory grows with its threads: the first pass peaked at 47.8 GB on 12 threads, against 47 GB of
+# memory, and swapped. Ten threads keep it within memory; the count is pinned so that the route repeats exactly.
+set route_threads 10
 set_thread_count $route_threads
 
 # Route on M2 to M7 with M1 pin access
