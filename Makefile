@@ -22,7 +22,7 @@ $(STAMPS)/%.md5: FORCE
 FORCE:
 .PHONY: FORCE
 
-.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place clock_gates clock_tree clock_balance post_cts_setup post_cts global_route detail_route finish gds congestion-image ci-place check-place clock-report report-timing image routed-image clean-flow
+.PHONY: synth floorplan pdn scan_swap global_place scan_stitch place clock_gates clock_tree clock_balance post_cts_setup post_cts global_route detail_route eco finish gds congestion-image ci-place check-place clock-report report-timing image routed-image clean-flow
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -38,6 +38,7 @@ post_cts_setup: $(FLOW_DIR)/post_cts_setup.odb
 post_cts: $(FLOW_DIR)/post_cts.odb
 global_route: $(FLOW_DIR)/global_route.odb
 detail_route: $(FLOW_DIR)/routed.odb
+eco: $(FLOW_DIR)/eco_routed.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -85,7 +86,24 @@ $(FLOW_DIR)/global_route.odb: $(call stamps,flow/scripts/global_route.tcl flow/s
 $(FLOW_DIR)/routed.odb: $(call stamps,flow/scripts/detail_route.tcl $(SETTINGS)) $(FLOW_DIR)/global_route.odb
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/detail_route.log
 
-$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/routed.odb
+# Timing ECO on the routed database, one corner a session: hold at FF, then at TT, then slew, setup and hold at
+# SS; the changed nets are routed once at the end
+ECO_INPUTS = $(call stamps,flow/scripts/eco.tcl flow/scripts/load_corner.tcl flow/scripts/fast_libs.tcl \
+    flow/scripts/extract.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC))
+
+$(FLOW_DIR)/eco_ff.odb: $(ECO_INPUTS) $(FLOW_DIR)/routed.odb
+	ECO_CORNER=FF ECO_IN=routed ECO_OUT=eco_ff $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_ff.log
+
+$(FLOW_DIR)/eco_tt.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_ff.odb
+	ECO_CORNER=TT ECO_IN=eco_ff ECO_OUT=eco_tt $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_tt.log
+
+$(FLOW_DIR)/eco_ss.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_tt.odb
+	ECO_CORNER=SS ECO_IN=eco_tt ECO_OUT=eco_ss $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_ss.log
+
+$(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_ss.odb
+	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log
+
+$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/eco_routed.odb
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/finish.log
 
 # Stream the GDS with the platform's layer map; the LEF paths in the technology file count from the DEF's folder
