@@ -62,12 +62,40 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
 }
 
-# Repair
-# Hold repair leaves a few endpoints in one call (RSZ-0064), so it runs up to three rounds while each gains.
+# Legalize the new and resized cells alone
+proc legalize_changes {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set name [$inst getName]
+        if {[dict exists $::cells_before $name] &&
+                [lindex [dict get $::cells_before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Repair slew, capacitance and setup at the slow corner
+# Each repair runs in its own incremental routing session with its cells legalized, as in global_route.tcl:
+# setup repair on unlegalized slew buffers stopped with GRT-0703.
 if {$corner eq "SS"} {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    legalize_changes
+    global_route -end_incremental
+    global_route -start_incremental
     repair_timing -setup -repair_tns 100 -skip_last_gasp
+    legalize_changes
+    global_route -end_incremental
+    global_route -start_incremental
 }
+
+# Repair hold
+# Hold repair leaves a few endpoints in one call (RSZ-0064), so it runs up to three rounds while each gains.
 set eco_hold_margin 5
 for {set round 1} {$round <= 3} {incr round} {
     set before [sta::total_negative_slack_cmd min]
@@ -78,28 +106,20 @@ for {set round 1} {$round <= 3} {incr round} {
         [expr {$before * 1e9}] [expr {$after * 1e9}]]
     if {$after >= 0 || $after < 0.9 * $before} break
 }
+legalize_changes
+check_placement -verbose
 
-# Legalize the new and resized cells alone
-set locked {}
+# Count the new and resized cells
 set added [dict create]
 set resized 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
     if {![dict exists $cells_before $name]} {
         dict incr added [[$inst getMaster] getName]
     } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
-    } else {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 puts "$tag: [tcl::mathop::+ 0 {*}[dict values $added]] cells added ($added), $resized resized"
 
 # Clear the wires of every net whose pins changed or moved
