@@ -170,3 +170,4 @@ include verify.mk
 include layout_checks.mk
 include sims.mk
 include power.mk
+include final_test.mk

@@ -546,6 +546,63 @@ The contents of staging, the context RAM and the tag map are lost across MBIST. 
 aborts the test (busy and done clear) but keeps the hold: the request is in the ``tck`` domain, and a request
 that is still raised when the core reset ends does not start a new test.
 
+MBIST test sequence
+-------------------
+
+You test each group in turn with the scans below, each starting and ending in Run-Test/Idle after a TAP
+reset. The ``tck`` counts are those of the shortest path through the TAP states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Scan
+     - ``tck`` cycles
+   * - Select the control register
+     - IR scan of 0b1000 (``MBIST_CONTROL``)
+     - 10
+   * - Request the group
+     - DR scan of ``{group, 1}``
+     - 7
+   * - Wait for the test
+     - Run-Test/Idle
+     - 240
+   * - Select the status register
+     - IR scan of 0b1001 (``MBIST_STATUS``)
+     - 10
+   * - Read the result
+     - DR scan of 12 bits
+     - 17
+   * - End the test
+     - IR scan of 0b1000, then DR scan of ``{group, 0}``
+     - 17
+
+The request is raised on the ``tck`` edge that leaves Update-DR, and a status scan captures on its third edge.
+With ``tck`` at 100 MHz and ``clk`` at 1.125 GHz, done was first captured 237 ``tck`` cycles (2,669 ``clk``
+cycles) after the request in simulation of the RTL and of the final netlist, while a capture 8 ``tck`` cycles
+earlier still read busy. The wait of 240 cycles puts the capture 253 cycles after the request, so a group takes
+301 ``tck`` cycles in all. The test itself runs on ``clk``, so at other clock rates you scale the wait by the
+ratio of the periods. If busy still reads 1, you repeat the status scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MBIST_STATUS``
+     - Group 0
+     - Group 1
+   * - Pass: done, no fail
+     - 0x802
+     - 0x80A
+   * - Fail: done, with a fail bit for each failing macro
+     - 0x802 with bits 10:4 set (0x812 for bank 0 data low)
+     - 0x80A with bits 10:4 set (0x90A for bank 3 data high)
+   * - Still running
+     - 0x801
+     - 0x809
+   * - Refused, because the core was not idle
+     - 0x804
+     - 0x80C
+
 Resets
 ------
 

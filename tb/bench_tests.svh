@@ -1479,11 +1479,184 @@
     mbist_control(group, 1'b0);
   endtask
 
+  // MBIST with one macro bit stuck
+  // Selected by +mbist_fault on the mbist run. The stuck bit is chosen by
+  // +fault_group, +fault_macro (the fail bit), +fault_row, +fault_bit and
+  // +fault_value, and each group's sequence is timed at the ports.
+  function automatic int fault_place(int group, int macro);
+    if (macro == 6)
+      return group == 0 ? fakeram_faults::CONTEXT_RAM : fakeram_faults::TAG_MAP;
+    return fakeram_faults::staging_place(2 * group + macro / 3, macro % 3);
+  endfunction
+
+  function automatic int fault_width(int group, int macro);
+    if (macro == 6)
+      return group == 0 ? 128 : 64;
+    return macro % 3 == 2 ? 32 : 128;
+  endfunction
+
+  function automatic logic [11:0] mbist_pass_status(int group);
+    return 12'h802 | (12'(group & 1) << 3);
+  endfunction
+
+  // Request a group, then poll busy, done and refused until done
+  // Every count starts at the request's Update-DR edge. The polls are 3-bit
+  // scans of MBIST_STATUS, which capture at their third tck edge.
+  task automatic mbist_timed(int group, string what, output logic [11:0] status);
+    logic [63:0] captured;
+    bit busy;
+    bit done;
+    bit refused;
+    bit unused;
+    int tck_count;
+    longint request_cycle;
+    int capture_tck;
+    longint capture_cycle;
+    int polls;
+
+    rsp_hold_allowed = 1'b1;
+    tap_instruction(IR_MBIST_CONTROL);
+    tap_data(2, {62'h0, group[0], 1'b1}, captured);
+    request_cycle = cycle;
+    tap_instruction(IR_MBIST_STATUS);
+    tck_count = 10;
+
+    // Poll with short scans
+    polls = 0;
+    done = 1'b0;
+    while (!done) begin
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      capture_tck = tck_count + 3;
+      capture_cycle = cycle - request_cycle;
+      tap_step(1'b0, 1'b0, busy);
+      tap_step(1'b0, 1'b0, done);
+      tap_step(1'b1, 1'b0, refused);
+      tap_step(1'b1, 1'b0, unused);
+      tap_step(1'b0, 1'b0, unused);
+      tck_count += 8;
+      polls++;
+      if (refused) begin
+        fail($sformatf("MBIST of group %0d refused on the idle core", group));
+        break;
+      end
+      if (polls > 100) begin
+        fail($sformatf("MBIST of group %0d not done %0d tck after the request", group, capture_tck));
+        break;
+      end
+      if (!done && !busy && polls > 1)
+        fail($sformatf("MBIST of group %0d neither busy nor done %0d tck after the request", group, capture_tck));
+    end
+    note($sformatf("mbist_fault: group %0d %s: done first captured %0d tck and %0d clk cycles after the request, busy at the capture 8 tck before",
+                   group, what, capture_tck, capture_cycle));
+
+    // Read the whole register
+    tap_data(12, 64'h0, captured);
+    status = captured[11:0];
+    note($sformatf("mbist_fault: group %0d %s: MBIST_STATUS 0x%03h", group, what, status));
+  endtask
+
+  task automatic test_mbist_fault();
+    int group;
+    int macro;
+    int row;
+    int position;
+    int value;
+    int place;
+    int reads_before;
+    int tag;
+    logic [11:0] status;
+    logic [11:0] expected;
+    logic [63:0] captured;
+    watchdog_us = 80.0;
+
+    // Fault from the plusargs
+    if (!$value$plusargs("fault_group=%d", group))
+      group = 0;
+    if (!$value$plusargs("fault_macro=%d", macro))
+      macro = 6;
+    if (!$value$plusargs("fault_row=%d", row))
+      row = 44;
+    if (!$value$plusargs("fault_bit=%d", position))
+      position = 93;
+    if (!$value$plusargs("fault_value=%d", value))
+      value = 0;
+    if (group < 0 || group > 1 || macro < 0 || macro > 6 || row < 0 || row > 255 || value < 0 || value > 1 ||
+        position < 0 || position >= fault_width(group, macro)) begin
+      fail($sformatf("no such fault: group %0d macro %0d row %0d bit %0d value %0d", group, macro, row, position, value));
+      return;
+    end
+    place = fault_place(group, macro);
+
+    bring_up();
+    #4.1;
+    trst_n = 1'b1;
+    tap_reset();
+    for (int p = 0; p < fakeram_faults::PLACES; p++)
+      if (fakeram_faults::models_found[p] != 1)
+        fail($sformatf("macro model place %0d found %0d times", p, fakeram_faults::models_found[p]));
+
+    // Both groups clean
+    for (int g = 0; g < 2; g++) begin
+      mbist_timed(g, "clean", status);
+      if (status != mbist_pass_status(g))
+        fail($sformatf("MBIST_STATUS 0x%03h of group %0d with no fault, expected 0x%03h", status, g,
+                       mbist_pass_status(g)));
+      mbist_control(g, 1'b0);
+    end
+
+    // Stick one bit and test its group
+    note($sformatf("mbist_fault: row %0d bit %0d of group %0d macro %0d (model place %0d) stuck at %0d",
+                   row, position, group, macro, place, value));
+    fakeram_faults::stick(place, value[0], row, position);
+    reads_before = fakeram_faults::stuck_reads[place];
+    mbist_timed(group, "faulted", status);
+    expected = mbist_pass_status(group) | (12'h010 << macro);
+    if (status != expected)
+      fail($sformatf("MBIST_STATUS 0x%03h with the stuck bit, expected 0x%03h (fail bit %0d alone)", status,
+                     expected, macro));
+    note($sformatf("mbist_fault: the stuck word was read %0d times", fakeram_faults::stuck_reads[place] - reads_before));
+    if (fakeram_faults::stuck_reads[place] == reads_before)
+      fail("the macro model never read the stuck word");
+    mbist_control(group, 1'b0);
+    mbist_status(status);
+    if (status[11] || !status[1] || status[10:4] != expected[10:4])
+      fail($sformatf("MBIST_STATUS 0x%03h after the request is withdrawn, expected done and fail bits %b", status,
+                     expected[10:4]));
+
+    // The other group passes beside the fault
+    mbist_timed(1 - group, "other", status);
+    if (status != mbist_pass_status(1 - group))
+      fail($sformatf("MBIST_STATUS 0x%03h of group %0d beside the stuck bit, expected 0x%03h", status, 1 - group,
+                     mbist_pass_status(1 - group)));
+    mbist_control(1 - group, 1'b0);
+
+    // Release the bit, and the next test of its group passes
+    fakeram_faults::release_stuck();
+    mbist_timed(group, "released", status);
+    if (status != mbist_pass_status(group))
+      fail($sformatf("MBIST_STATUS 0x%03h of group %0d after the stuck bit is released, expected 0x%03h", status,
+                     group, mbist_pass_status(group)));
+    mbist_control(group, 1'b0);
+
+    // Traffic afterwards
+    configure_qps(0, 7, 8, 16);
+    set_enable(1'b1);
+    for (int i = 0; i < 16; i++)
+      submit(i % 8, random_address(), 32 * random_range(1, 64), tag);
+    finish_test(20000);
+  endtask
+
   task automatic test_mbist();
     int tag;
     logic [63:0] captured;
     logic [11:0] status;
     logic [31:0] value;
+    if ($test$plusargs("mbist_fault")) begin
+      test_mbist_fault();
+      return;
+    end
     watchdog_us = 120.0;
     bring_up();
     #4.1;

@@ -16,6 +16,8 @@ package fakeram_faults;
   // Fault kinds
   localparam int STORED = 1;
   localparam int NEXT_READ = 2;
+  localparam int STUCK_AT_0 = 3;
+  localparam int STUCK_AT_1 = 4;
 
   typedef struct {
     int place;
@@ -32,6 +34,10 @@ package fakeram_faults;
   // Faults waiting for their model, and those it has applied
   fault_t armed [$];
   int applied [PLACES] = '{default: 0};
+
+  // Stuck bits stay until released, and count the reads of their words
+  fault_t stuck [$];
+  int stuck_reads [PLACES] = '{default: 0};
 
   function automatic int staging_place(int bank, int macro);
     return 3 * bank + macro;
@@ -115,6 +121,31 @@ package fakeram_faults;
         return position;
       end
     return -1;
+  endfunction
+
+  function automatic void stick(int place, bit value, int address, int position);
+    fault_t fault;
+    fault.place = place;
+    fault.kind = value ? STUCK_AT_1 : STUCK_AT_0;
+    fault.address = address;
+    fault.position = position;
+    stuck.push_back(fault);
+  endfunction
+
+  function automatic void release_stuck();
+    stuck.delete();
+  endfunction
+
+  // Mask and value of the stuck bits of a place at one address
+  function automatic void stuck_bits(int place, int address, output logic [127:0] mask, output logic [127:0] value);
+    mask = '0;
+    value = '0;
+    foreach (stuck[i])
+      if (stuck[i].place == place && stuck[i].address == address) begin
+        mask[stuck[i].position] = 1'b1;
+        value[stuck[i].position] = stuck[i].kind == STUCK_AT_1;
+        stuck_reads[place]++;
+      end
   endfunction
 
 endpackage

@@ -4,7 +4,8 @@
 
 // Array of the three masters
 // A write replaces the word, where the kit's model ORs it into the old one.
-// Faults armed in fakeram_faults for this macro's place are applied here.
+// Faults armed in fakeram_faults for this macro's place are applied here,
+// and its stuck bits read as their stuck values until released.
 module fakeram_array #(
   parameter int BITS = 128
 ) (
@@ -30,6 +31,8 @@ module fakeram_array #(
     int address;
     int position;
     logic [BITS-1:0] word;
+    logic [127:0] stuck_mask;
+    logic [127:0] stuck_value;
 
     // Invert a stored bit
     if (place >= 0 && fakeram_faults::take_stored(place, address, position))
@@ -55,6 +58,12 @@ module fakeram_array #(
         position = fakeram_faults::take_read(place, int'(addr_in));
         if (position >= 0)
           word[position] = ~word[position];
+      end
+
+      // Hold the stuck bits of this word
+      if (place >= 0 && we_in === 1'b0 && fakeram_faults::stuck.size() > 0) begin
+        fakeram_faults::stuck_bits(place, int'(addr_in), stuck_mask, stuck_value);
+        word = (word & ~stuck_mask[BITS-1:0]) | (stuck_value[BITS-1:0] & stuck_mask[BITS-1:0]);
       end
       rd_out <= word;
     end else begin
