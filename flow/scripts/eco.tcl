@@ -33,10 +33,9 @@ proc eco_figures {label} {
 }
 
 # Time the routed wires
-# Nets that the repair changes are estimated from their placement until they are routed again.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-global_route -start_incremental
+# Nets that the repair changes are estimated from their placement until they are routed again. No routing
+# session is open here: setup repair inside one stopped with GRT-0703 on this database, so eco_route.tcl
+# routes globally again before the detailed route.
 estimate_parasitics -placement
 extract_routed $out/${tag}_before.spef
 lassign [eco_figures before] hold_tns setup_tns electrical
@@ -47,7 +46,6 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap} -digits 1 
 set work [expr {$hold_tns < 0 || ($corner eq "SS" && ($setup_tns < 0 || $electrical > 0))}]
 if {!$work} {
     puts "$tag: nothing to repair at $corner"
-    global_route -end_incremental
     write_db $out/$eco_out.odb
     exit
 }
@@ -81,17 +79,10 @@ proc legalize_changes {} {
 }
 
 # Repair slew, capacitance and setup at the slow corner
-# Each repair runs in its own incremental routing session with its cells legalized, as in global_route.tcl:
-# setup repair on unlegalized slew buffers stopped with GRT-0703.
 if {$corner eq "SS"} {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
     legalize_changes
-    global_route -end_incremental
-    global_route -start_incremental
     repair_timing -setup -repair_tns 100 -skip_last_gasp
-    legalize_changes
-    global_route -end_incremental
-    global_route -start_incremental
 }
 
 # Repair hold
@@ -151,7 +142,6 @@ dict for {name net} $changed {
     }
 }
 puts "$tag: wires of $cleared of [dict size $changed] changed nets cleared"
-global_route -end_incremental -congestion_report_file $reports/${tag}_congestion.rpt
 
 # Time the repair, with the changed nets estimated from their placement
 eco_figures after

@@ -1,8 +1,13 @@
-# Detailed routing of the nets that the timing ECO changed
+# Routing of the nets that the timing ECO changed
 source flow/scripts/load.tcl
 read_db $out/eco_ss.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Route globally again for guides of the changed nets
+# The routed wires stay; the detailed router keeps them and routes the nets that have none.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_iterations $route_iterations -congestion_report_file $reports/eco_congestion.rpt -verbose
 
 # Route with ten threads, as detail_route.tcl does
 # The router can stop on a pin that has no access point (DRT-1231) on a net that was not touched: clear the
