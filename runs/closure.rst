@@ -197,4 +197,56 @@ swapped about 2 GB during iterations 1 and 2; twelve threads, as in the first pa
 routed design has 1,246,550 um of wire, down from 1,479,473 um in the global route's estimate. The database
 is ``build/flow/routed.odb``; the script pins ten threads (``flow/scripts/detail_route.tcl``).
 
-Not run yet: the ECO stage, fill, GDS, sign-off and the project's own checks on this layout.
+ECO on the routed database
+--------------------------
+
+``make eco`` times the routed database with extracted wires (the kit's extraction rules and sign-off's cut
+resistances, ``flow/scripts/extract.tcl``), one corner a session, on the flow constraints
+(``flow/constraints/flow.sdc``, which leaves ``scan_en`` and ``test_mode`` free so that shift and functional
+paths are timed together). Each session repairs, legalizes only its new and resized cells, and clears the
+wires of the nets it changed; ``eco_route.tcl`` then routes those nets. The FF session's figure before repair
+(-29.9 ps) compares with -50.5 ps that sign-off read at FF on the first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Before
+     - Repair
+     - After (changed nets on placement estimates)
+   * - FF
+     - hold -29.9 ps, 227 endpoints, TNS -1.99 ns; setup +177.9 ps; 87 slew or capacitance violations
+     - 507 hold buffers (BUFx2) in two rounds
+     - hold -16.5 ps at one endpoint; setup +177.9 ps
+   * - TT
+     - hold +10.3 ps; setup +112.7 ps; 61 slew or capacitance violations
+     - none (the TT session repairs hold only)
+     - unchanged
+   * - SS
+     - hold +8.8 ps; setup -54.5 ps, 167 endpoints, TNS -2.39 ns; 152 slew or capacitance violations
+     - 271 buffers in 209 nets for slew and capacitance; setup repair inserted 10 buffers, removed 3 and
+       resized 76 cells (39 of them to LVT)
+     - hold +0.5 ps; setup -20.8 ps at one endpoint (TNS -0.02 ns); 44 slew or capacitance violations
+
+The hold endpoint left at FF is a shift path with no cell between the flops, which hold repair did not buffer
+(RSZ-0064)::
+
+   Startpoint: u_tracker.read_landed_tag[3]_reg   Endpoint: u_bank1.u_data1.ram_wdata[113]_reg/SI   -16.5
+
+The setup endpoint left at SS is the one that global routing left (``beat_hit_last`` and ``beat_hit_more``
+into ``complete_valid``). Its data runs 823 ps through five wire buffers (170 ps) and a tree of OR4, OR4 and
+OR5 gates, and its capture clock arrives 74 ps before the launch clock, so both logic depth and the tree
+cost it::
+
+   Startpoint: u_tracker.beat_hit_last[22]_reg   Endpoint: u_tracker.complete_valid_reg   -20.8
+
+The first SS session stopped with GRT-0703 ("No segment was found in the routing that connects to the pin
+position") in setup repair, inside the incremental routing session that the first version of the script
+opened; legalizing the slew buffers and reopening the session before setup repair (commit e9d74fa) stopped
+the same way. The script of commit 04c7b3f opens no routing session in the corner sessions and routes
+globally again in ``eco_route.tcl`` before the detailed route. The FF and TT sessions of this run used the
+script of commit 3b29a68, which kept an incremental routing session open during hold repair, and the SS
+session and the route that of 04c7b3f. A rebuild from 04c7b3f runs every session with the later script, and
+its FF repair may differ from this one.
+
+Not run yet: fill, GDS, sign-off and the project's own checks on this layout.

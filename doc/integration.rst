@@ -1,0 +1,466 @@
+Mimas-WDF integration
+=====================
+
+Mimas-WDF is the DPU's NVMe-over-RDMA write-data fetcher, a flat ASAP7 hard block with a die of
+280.152 x 233.280 um. It runs its core at 1.125 GHz, its register ring node at 250 MHz and its TAP and scan
+at 100 MHz, and it takes one supply pair from bumps on its own M9 straps. The DPU carries two instances, one
+for each 200 GbE port.
+
+The block is not signed off.
+
+Every miss known today is listed under Known misses with its figure and the run that gave it. Each figure
+below names its run record in ``runs/`` and the commit it was made at. The last whole sign-off run is the
+first pass of the frozen RTL (commit b97bda5). The closure run (RTL of f6687eb, scripts of
+7322eda) has a new clock tree and power grid and has reached global routing, so sign-off has not judged it.
+
+Placement in the DPU
+--------------------
+
+The Mimas-WDF requirements (first paragraph) give the two instances as one for each 200 GbE port, and
+nothing more. Neither they nor the plan set an orientation, a mirror, a spacing between the instances or
+the neighbour that each edge faces, so these are yours to choose within what the block fixes.
+
+Data flows through the block from west to east. Read responses enter on the West edge, commands enter and
+RDMA Read descriptors leave on the South edge, drained data and completions leave on the East edge toward
+the storage path, and the register ring, TAP and scan pins are on the North edge. Every instance carries
+the monitor keep-out in its own northeast corner.
+
+The bump array has six columns and five rows, so a mirror across the vertical axis moves every bump by an
+odd number of columns and swaps the net at each bump position, while a mirror across the horizontal axis
+keeps it.
+
+.. list-table:: Effect of the instance's orientation
+   :header-rows: 1
+
+   * - Orientation
+     - ``rsp_*`` pins
+     - ``cmd_*`` and ``desc_*`` pins
+     - Keep-out
+     - Nets at the bump positions
+   * - R0
+     - West
+     - South
+     - Northeast
+     - As the bump map below
+   * - MY
+     - East
+     - South
+     - Northwest
+     - VDD and VSS swapped
+   * - MX
+     - West
+     - North
+     - Southeast
+     - As the bump map
+   * - R180
+     - East
+     - North
+     - Southwest
+     - VDD and VSS swapped
+
+Each instance must sit with its bump positions on the DPU's 50 um bump grid. If the DPU's array is one
+checkerboard, two instances in the same orientation must stand a whole number of bump pitches apart in each
+direction, and the two counts must add up to an even number, to avoid swapping the nets under one of them.
+
+Pins
+----
+
+Pins are placed by side at the floorplan and again after a first global placement, so that each pin sits
+next to its logic within its side. The allowed span comes from ``flow/scripts/pin_sides.tcl``, and the
+placed span is that of the closure run's placed layout. Coordinates are from the southwest corner of the
+die.
+
+.. list-table:: Pins by side
+   :header-rows: 1
+
+   * - Side
+     - Layer
+     - Port groups
+     - Pins
+     - Allowed span (um)
+     - Placed span (um)
+   * - West
+     - M4
+     - ``rsp_valid``, ``rsp_ready``, ``rsp_data``, ``rsp_parity``, ``rsp_qp``, ``rsp_last``,
+       ``rsp_qp_parity``
+     - 299
+     - y = 0 to 233.280
+     - y = 129.1 to 204.1
+   * - South
+     - M5
+     - ``cmd_*`` (160-bit command in), ``desc_*`` (128-bit descriptor out), ``clk``, ``rst_n``
+     - 330
+     - x = 0 to 168.091
+     - x = 0.8 to 168.0
+   * - East
+     - M4
+     - ``drain_*`` (256-bit data out with tag and last), ``cpl_*`` (32-bit completion out)
+     - 338
+     - y = 0 to 161.080
+     - y = 90.4 to 161.0
+   * - North
+     - M5
+     - ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``, ``tck``, ``tms``, ``tdi``, ``tdo``,
+       ``trst_n``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 81
+     - x = 0 to 207.952
+     - x = 17.5 to 207.9
+   * - Top
+     - M9
+     - ``VDD``, ``VSS``
+     - 2
+     - Bumps, see Power
+     -
+
+The East and North spans stop 2 um short of the keep-out. ``clk`` and ``rst_n`` stand next to each other on
+the South edge (x = 160.3 and 160.1 um in the closure run), and ``ring_clk`` and ``tck`` on the North edge
+(x = 160.5 and 160.7 um). Every port, its width and its protocol are given in the Mimas-WDF interface
+document (Ports).
+
+Clocks
+------
+
+``clk`` enters on the South edge, where a BUFx24 beside the pin drives the core clock multiplexer. With
+``test_mode`` high the multiplexer selects ``tck``, which enters on the North edge and clocks the TAP and,
+in scan modes, every flop. ``ring_clk`` has its own multiplexer and tree. The three clocks are asynchronous
+to each other.
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock pin. To use
+them as given, you clock the block's pin earlier than your own interface registers by the insertion delay.
+The timing models carry it in their arcs.
+
+.. list-table:: Clock tree of the closure run (SS, placement parasitics, ps)
+   :header-rows: 1
+
+   * - Clock
+     - Mean at the registers
+     - Port registers
+     - Run
+   * - ``clk``
+     - 408.6
+     - 1,001 registers, mean 412.5, from 384.8 to 430.8, at most 23.8 from the register mean
+     - ``make clock-report`` after the clock balance, tree of commit c145402 (``runs/closure.rst``)
+   * - ``ring_clk``
+     - 289.0 gated (77 registers), 279.1 ungated (17)
+     - Not reported
+     - ``make clock_balance`` log of the same run
+   * - ``tck``
+     - Not measured
+     - Not measured
+     -
+
+TT and FF are not measured on this tree for any clock, and neither is any corner with extracted
+parasitics. The only figures at every corner come from sign-off of the first pass, whose tree has since
+been replaced. Its mean for ``clk`` at SS, extracted, was 635.6 ps against the 737.0 ps that the flow's
+placement estimate gave for the same tree, so expect the closure figures to move once that layout is routed
+and extracted.
+
+.. list-table:: First pass, sign-off ``clocks`` check, extracted (ps, commit b97bda5, ``runs/frozen_pass.rst``)
+   :header-rows: 1
+
+   * - Clock (modes)
+     - Port registers
+     - SS (mean, farthest)
+     - TT
+     - FF
+   * - ``clk`` (func, tap, mbist)
+     - 975
+     - 635.6, 97.0
+     - 446.4, 63.7
+     - 340.8, 60.4
+   * - ``ring_clk`` (func, tap, mbist)
+     - 88
+     - 328.0, 16.3
+     - 221.2, 10.8
+     - 162.5, 7.7
+   * - ``tck`` (func, tap, mbist)
+     - 22
+     - 799.0, 110.5
+     - 568.3, 51.7
+     - 437.7, 28.2
+   * - ``tck`` (shift, capture)
+     - 1,114
+     - 725.9, 183.6
+     - 516.7, 103.3
+     - 397.4, 68.5
+
+Resets
+------
+
+``rst_n`` (core), ``ring_rst_n`` (ring node) and ``trst_n`` (TAP) are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own domain, so that domain's clock must
+be running when you release it. Every valid and ready output of a domain is forced low from the moment its
+reset is asserted, and a port may transfer in the first cycle after its reset ends. The specification sets
+no order among the three releases.
+
+After ``rst_n`` every queue pair has a depth and quota of 0 and the functional enable in ``CONTROL`` is
+clear, so ``cmd_ready`` stays low until you have written ``QP_CONFIG`` and ``CONTROL`` over the ring. In
+functional use you hold ``test_mode`` and ``scan_en`` low, and ``trst_n`` low unless you use the TAP. The
+TAP leaves Test-Logic-Reset no earlier than the third rising edge of ``tck`` after ``trst_n`` rises, so you
+hold ``tms`` high for the first two edges.
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Clears every command, read, slot and completion, the registers and the fatal bits. Staging and RAM
+       contents stay but are never read before they are written again. The ring node and the TAP are
+       unchanged. A ring access in progress is answered with its error bit set and is not executed. A running
+       MBIST test is aborted, and a raised MBIST request keeps intake closed.
+   * - ``ring_rst_n``
+     - Clears the ring node and drops any packet in it. Core state and registers are unchanged. The node
+       starts no new access until the core has finished the last one.
+   * - ``trst_n``
+     - Clears the TAP and lowers the MBIST request, which ends a test and releases the hold on intake. Core
+       state is otherwise unchanged.
+
+Read responses for reads issued before a core reset may still arrive after it. They are discarded without
+error while their queue pair's quota is 0, so you must let them end, or flush the queue pair, before you give
+it a quota. One case is not yet safe. A short core reset that ends within a ``ring_clk`` cycle of the ring
+node's sample of the acknowledge can change the lost flag while it is sampled. To avoid it, do not reset the
+core alone while a ring access is outstanding. The full behaviour is in the Mimas-WDF interface document
+(Resets, Register ring).
+
+Port budgets
+------------
+
+Each figure is the delay outside the block, for inputs and outputs alike, counted from the mean clock
+arrival at the registers (see Clocks). Minimum delays are 0. The constraints assume a BUFx2 driving every
+input and 4 fF on every output, with 25 ps of setup and 8 ps of hold uncertainty on every clock
+(``flow/constraints/mimas_wdf.sdc``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Share of the period
+   * - West, ``rsp_*``
+     - ``clk`` (888.8 ps)
+     - 400 ps
+     - 0.450
+   * - South, ``cmd_*`` and ``desc_*``
+     - ``clk``
+     - 355 ps
+     - 0.399
+   * - East, ``drain_*`` and ``cpl_*``
+     - ``clk``
+     - 445 ps
+     - 0.501
+   * - North, ``ring_in_*`` and ``ring_out_*``
+     - ``ring_clk`` (4 ns)
+     - 1.6 ns
+     - 0.40
+   * - North, ``tms``, ``tdi``, ``tdo``, ``scan_*``, ``test_mode``
+     - ``tck`` (10 ns)
+     - 4.0 ns
+     - 0.40
+   * - Every functional port in shift and capture
+     - ``tck``
+     - 4.0 ns
+     - 0.40
+
+The West and East budgets cover the ready signal that runs against the data as well. The resets are
+asynchronous inputs. Inside the block each is bounded by one period of its own clock from the pin and has no
+hold check, so you can assert and release them at any time. Outside scan modes the scan inputs are bounded
+by a ``tck`` period into the functional domains, because they change only while those clocks are stopped.
+
+Monitor keep-out
+----------------
+
+The keep-out for the DPU's process and voltage monitor is a 70.200 um square in the northeast corner of
+the die, from x = 209.952 um and y = 163.080 um to the die's corner. It is a quarter of the die width,
+rounded up to a whole row. The block places no cell there and routes nothing below M5 there, and its rows
+and its M1 and M2 rails stop at the square's edge. The monitor may use M1 to M4 inside the square and
+reach it on those layers across the block's North and East edges. Above M4 the square belongs to the block,
+whose M5 supply straps cross it at 10 um for each net, and whose signal routes on M5 to M7 and mesh on M8
+and M9 may cross it. The block has no supply pin for the monitor. In the first pass the final database
+held no cell, signal wire or supply shape below M5 inside the square (``make check-final``,
+``runs/frozen_pass.rst``).
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with no other domain. Thirty bumps, 16 um square, stand in six
+columns and five rows at a 50 um pitch, centred on the die, so the southwest bump is at (15.076, 16.640) um
+and the northeast one at (265.076, 216.640) um. A bump is VDD where its column and row, counted from 0 at the
+southwest, add up to an even number, which gives 15 bumps to each net in a checkerboard. Each pad covers two
+M9 straps of its own net, 1.56 and 4.69 um from its centre. The centres of the four northeast bumps lie
+over the keep-out.
+
+.. list-table:: Rails
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch for each net
+   * - M9
+     - Vertical
+     - 2.0 um
+     - 6.25 um, VDD and VSS alternating, 1.125 um apart
+   * - M8
+     - Horizontal
+     - 2.0 um
+     - 6.25 um, as M9
+   * - M5
+     - Vertical
+     - 0.12 um
+     - 10 um, and 5 um over the north bank row
+
+The first pass's routed netlist drew the power below at SS (0.63 V) with extracted parasitics, and the
+current is that power over 0.63 V. The macros take about 44 mW of it. The kit's fakeram views, which have a
+typical corner only, charge each macro 2.69 pJ a cycle, so every figure here is an estimate. The closure
+run's power has not been measured.
+
+.. list-table:: Supply current
+   :header-rows: 1
+
+   * - Case
+     - Power
+     - Current
+     - Run
+   * - Sustained workload, sign-off ``power`` check
+     - 85.0 mW
+     - 135 mA
+     - ``runs/power_grid.rst``, commit b97bda5
+   * - Sustained workload, ``make power-mbist``
+     - 86.58 mW (macros 44.38 mW)
+     - 137 mA, about 9 mA for each bump of a net
+     - ``runs/frozen_pass.rst`` (Sign-off)
+   * - MBIST, group 0 (group 1)
+     - 65.66 mW (65.45 mW)
+     - 104 mA
+     - The same run
+   * - 1.25 times the worse case, the IR drop's design point
+     - 108.2 mW
+     - 172 mA
+     - Derived from the workload's 86.58 mW
+
+The block's share of the DPU's IR drop is the Mimas-WDF requirements' limit (Targets), 3% per rail at
+1.25 times the worse of the sustained workload and MBIST, counted from the block's bumps. The workload is the
+worse case, so sign-off holds the drop to 2.4% (15.1 mV) at the measured power. Any drop between the DPU's
+supply and the bumps adds to it. The requirements do not state the DPU's total, so the rest of the budget is
+set at the DPU's level. The present grid reads 1.26% on VDD and 1.46% on VSS, solved on the first pass's
+routed placement with only the grid rebuilt (``runs/power_grid.rst``). The first pass as signed off, with
+the earlier grid, read 3.27% and 4.47%.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/flow/views/``, and ``make check-views`` checks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Content
+   * - Layout
+     - ``views/mimas_wdf.gds``
+     - The full layout
+   * - Abstract
+     - ``views/mimas_wdf.lef``
+     - Outline, signal pins, obstructions on M1 to M7 except M1 to M4 over the keep-out, and M9 supply pins
+       at the bumps
+   * - Timing models
+     - ``views/mimas_wdf_SS.lib``, ``views/mimas_wdf_FF.lib``
+     - One corner each
+   * - Netlists
+     - ``views/mimas_wdf.v``, ``views/mimas_wdf_pwr.v``
+     - Without and with supply pins
+   * - Parasitics
+     - ``views/mimas_wdf_<corner>.spef``
+     - SS, TT and FF
+   * - Constraints
+     - ``views/mimas_wdf_<mode>.sdc``
+     - ``func``, ``tap``, ``mbist``, ``shift`` and ``capture``
+
+Each timing model is written in a session that loads its corner alone, from constraints without
+``set_driving_cell``. With both corners loaded, the fast model takes the slow clock-to-output and hides hold
+at the DPU's level, and a driving cell in the constraints is counted into every arc. You therefore drive the
+block's inputs in your own constraints. Your signals cannot cross the block on M1 to M7, except on M1 to M4
+into the keep-out, and M8 and M9 hold its mesh. The scan order and the STIL test setup are in
+``doc/scan/``, and the TAP and MBIST registers are in the Mimas-WDF interface document (Test access port,
+MBIST). Paths through a macro rest on the kit's typical-only fakeram views derated by 10%, so their figures
+are estimates.
+
+Known misses
+------------
+
+Required figures are those of the specification's limits. Each row but the last also stands in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Required
+     - Best figure
+     - Run
+   * - Setup, every mode
+     - At least 0 at SS with OCV
+     - First pass -195.6 ps at SS in ``func``, ``tap`` and ``mbist`` (2,148 endpoints, TNS -82.6 ns) and
+       -17.1 ps at TT, extracted. Closure run -23.0 ps at SS after global routing (TNS -0.08 ns), not routed
+       in detail
+     - ``runs/frozen_pass.rst`` (b97bda5), ``runs/closure.rst`` (7322eda)
+   * - Hold
+     - At least 0
+     - First pass -50.5 ps at FF (446 endpoints), -66.7 ps at TT (158) and -98.1 ps at SS (61), extracted.
+       Closure run repaired at FF before routing only (7,785 buffers). Repair at every corner on the routed
+       database is not written yet
+     - ``runs/frozen_pass.rst``, ``runs/closure.rst``
+   * - Port registers near the mean
+     - Within 44.4 ps at every corner
+     - First pass 97.0 ps at SS (258 of 975 over), 63.7 ps at TT, 60.4 ps at FF. Closure run 23.8 ps at SS
+       with placement parasitics
+     - ``runs/frozen_pass.rst``, ``runs/closure.rst``
+   * - Clock-pin slew
+     - At most 60 ps at TT
+     - First pass 173.0 ps (104 of 28,910 pins over). Not measured on the closure run
+     - ``runs/frozen_pass.rst``
+   * - Slew
+     - At most 320 ps
+     - First pass 592 pins over at SS (worst 592 ps), 189 at FF, among them scan enables and the reset
+       synchronizers' bypass nets
+     - ``runs/frozen_pass.rst``
+   * - Detailed routing
+     - No violations
+     - First pass 12,290 after iteration 1, when the router was stopped. The closure run is not routed yet
+     - ``runs/frozen_pass.rst``
+   * - DRC
+     - No class of error beyond a stock block's
+     - First pass 15 rules fail in 140 of 696 sampled windows, at the router's violation clusters
+     - ``runs/frozen_pass.rst``
+   * - LVS
+     - Clean
+     - First pass 714 shorts, one joining VDD and VSS
+     - ``runs/frozen_pass.rst``
+   * - Router's own check
+     - Clean
+     - First pass 1,308 shorts and 35 rules broken
+     - ``runs/frozen_pass.rst``
+   * - Static IR drop
+     - At most 2.4% per rail at the measured workload
+     - First pass 3.27% on VDD and 4.47% on VSS. The present grid reads 1.26% and 1.46% on the first pass's
+       placement, and has not been judged on a layout of its own
+     - ``runs/frozen_pass.rst``, ``runs/power_grid.rst``
+   * - Enables of copied clock gates
+     - At least 0 setup slack
+     - Copies of one gate spread over up to 231 um, and the path to ``_159846_`` read -228 ps before repair.
+       Not fixed
+     - Design review table, K2
+   * - Ring reset window
+     - No access lost or invented
+     - A short core reset ending within a ``ring_clk`` cycle of the ring node's sample of the acknowledge
+       can change the lost flag while it is sampled. A zero-delay simulation cannot show it, and the fix is
+       not applied
+     - ``signoff/pending`` (the bench run ``test=resets`` passes)
+   * - Sign-off
+     - SIGNOFF PASS
+     - First pass SIGNOFF FAIL, with ``slack``, ``clocks``, ``electrical``, ``routing``, ``drc``, ``lvs``
+       and ``ir`` failing. The closure run has not reached sign-off
+     - ``runs/frozen_pass.rst`` (Sign-off), ``runs/signoff.csv``

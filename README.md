@@ -113,6 +113,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs D
 | `doc/specification.rst` | Structure, formats, pipelines, protection, clocks, modes, resets, test |
 | `doc/interface.rst` | Every port, format and register, and the outcome where requests meet |
 | `doc/floorplan.rst` | Outline, macros, pins and power grid, with their derivation |
+| `doc/integration.rst` | Placing and connecting the block in the DPU: pins, clocks, resets, port budgets, keep-out, power, views and known misses |
 | `doc/design_review.rst` | Review findings and the tests that cover them |
 | `doc/model_checking.rst` | Murphi models of read tracking and what they found |
 | `tb/plan.rst` | Testbench runs and what each covers |
