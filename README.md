@@ -6,9 +6,9 @@ places the interleaved read responses into a 32 KiB SEC-DED protected staging st
 complete once its data has landed, and drains the data east with byte parity. It is one flat ASAP7 block at
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-The block is not signed off. The last whole `signoff run` (commit b97bda5) gave SIGNOFF FAIL, and the closure
-work since then has been judged up to global routing; every open item is listed under Status and in
-`signoff/pending`.
+The block is not signed off. The last whole `signoff run` (commit b97bda5) gave SIGNOFF FAIL. The closure
+layout since then has been routed in detail with no violation and repaired at FF, TT and SS on its extracted
+wires, but sign-off has not judged it yet; every open item is listed under Status and in `signoff/pending`.
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -22,13 +22,15 @@ violations left, so this layout is not clean.
 
 Two layouts give the figures. The first pass of the frozen RTL was routed, filled and signed off at commit
 b97bda5 (`runs/frozen_pass.rst`). The closure run rebuilt the RTL of commit f6687eb with the clock tree,
-power grid and global routing of commit 7322eda from synthesis to global routing (`runs/closure.rst`); it has not been routed in detail, so
-sign-off has not judged it.
+power grid and global routing of commit 7322eda from synthesis to global routing, routed it in detail with the
+script of commit 1a3bb40, and ran the ECO sessions of commits 3b29a68 (FF, TT) and 04c7b3f (SS)
+(`runs/closure.rst`). The ECO figures time the flow constraints with extracted wires; sign-off has not judged
+this layout.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS in `func`, `tap` and `mbist` (2,148 endpoints, TNS -82.6 ns), -17.1 ps at TT, extracted (**not met**). Closure run: -23.0 ps at SS after global routing and setup repair there (TNS -0.08 ns, flow SDC, global-route parasitics; one path in `u_tracker` beyond 5 ps); not signed off | `runs/frozen_pass.rst` (Sign-off), `runs/closure.rst` |
-| Hold slack at FF | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS, extracted (**not met**). Closure run: 5,771 endpoints (TNS -18.1 ns) repaired at FF before routing with 7,785 buffers, against 20,689 in the first pass; repair at every corner on the routed database is still to be written | as above |
+| Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS in `func`, `tap` and `mbist` (2,148 endpoints, TNS -82.6 ns), -17.1 ps at TT, extracted (**not met**). Closure run, routed and extracted, flow constraints: -54.5 ps at SS (167 endpoints, TNS -2.39 ns) before the ECO, -20.8 ps at one endpoint in `u_tracker` after it, with the changed nets on placement estimates (**not met**); +112.7 ps at TT; not signed off | `runs/frozen_pass.rst` (Sign-off), `runs/closure.rst` (ECO) |
+| Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS, extracted (**not met**). Closure run, routed and extracted, flow constraints: -29.9 ps at FF (227 endpoints) before the ECO and -16.5 ps at one shift endpoint after 507 buffers (**not met**); +10.3 ps at TT; +0.5 ps at SS after its repair; 7,785 hold buffers before routing against 20,689 in the first pass | `runs/closure.rst` (ECO) |
 | Port registers on balanced leaves | within 5% of the period (44.4 ps) of the mean | First pass: 97.0 ps at SS, extracted (**not met**). Closure run: 23.8 ps at SS after the clock balance, placement parasitics | `runs/frozen_pass.rst` (Sign-off), `make clock-report` |
 | `clk` insertion delay | (plan: about 300 to 400 ps at SS) | 408.6 ps mean at SS in the closure run (737 ps in the first pass); gated registers within 38.1 ps of the mean, macros 45 ps ahead of it on average | `make clock-report` |
 | Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps, 104 of 28,910 clock pins over (**not met**); not measured on the closure run | `runs/frozen_pass.rst` (Sign-off) |
@@ -46,7 +48,7 @@ sign-off has not judged it.
 | Outline | 1.2:1, 54% utilization, die 65,300 to 65,400 um2 | 280.152 x 233.280 um (65,354 um2, 1.201:1), 53.36% at the floorplan | `make floorplan` |
 | Northeast keep-out | no cells, no routing below M5 | First pass: no cells, no signal or special wire below M5 in the routed database | `make check-final` on `final.odb` |
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. Closure run: none (27.2% of the tracks, 1,479,473 um of wire) | `runs/frozen_pass.rst`, `runs/closure.rst` |
-| Detailed routing | no violations | First pass: 12,290 after iteration 1, when the router was stopped (**not met**); the closure run is not routed yet | `runs/frozen_pass.rst` (Detailed routing) |
+| Detailed routing | no violations | First pass: 12,290 after iteration 1, when the router was stopped (**not met**). Closure run: 0 violations after 7 iterations (2 h 55 min on ten threads, 48.9 GB peak) | `runs/closure.rst` (Detailed routing) |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
 | Sign-off | SIGNOFF PASS | First pass: `SIGNOFF FAIL`; 19 checks pass, and `slack`, `clocks`, `electrical`, `routing`, `drc`, `lvs` and `ir` fail. The closure run has not reached sign-off | `runs/frozen_pass.rst` (Sign-off) |
 
@@ -58,20 +60,23 @@ DRC, LVS and the router's own check) and static IR drop. The closure work since 
 that the first pass showed before routing: input ports no longer reach clock-gate enables, `rsp_ready` leaves a
 register at its pin, the clock tree was designed again (409 ps of insertion against 737 ps), and the power grid
 and bump map were rebuilt (1.26% and 1.46% against 2.4% on the old placement). The closure run reached global
-routing without overflow at -23.0 ps at SS, and its detailed route, the ECO stage and sign-off are still to
-come.
+routing without overflow at -23.0 ps at SS, and its detailed route ended with no violation. The ECO stage
+then timed the routed wires one corner a session and left one hold endpoint at FF (-16.5 ps, a shift path)
+and one setup endpoint at SS (-20.8 ps, `u_tracker`). Its routing of the changed nets, fill, GDS and sign-off
+of this layout are still to come.
 
 | | |
 |---|---|
-| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; fill and GDS; the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | Detailed routing of the closure run to no violations, and with it DRC, LVS and the router's check; sign-off of the closure run; hold repair at every corner and slew repair on the routed database (an ECO stage still to be written); setup at SS after routing; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the hand-off views, final-netlist tests and release |
+| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; an ECO stage on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
+| Open | Sign-off of the closure layout after its ECO (DRC, LVS, the router's check, timing, clocks, electrical and IR on it); one hold endpoint at FF and one setup endpoint at SS left by the ECO, and 44 slew or capacitance violations on its estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the hand-off views and the release. `make final-test` (scan and MBIST on the final netlist) passes on the first pass's netlist and has not run on the closure layout |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
 579aaa0; its sign-off figures come from `signoff run signoff/mimas_wdf.toml -j 12 --out build/signoff/full
 --record` on that database (`runs/signoff.csv`). Figures of the closure run come from `make global_route` with the
 RTL of f6687eb and the scripts of 7322eda: synthesis to the gate split from an empty flow folder on eight threads,
-the clock tree to hold repair on six, and global routing on eight (`runs/closure.rst`). Paths through a
+the clock tree to hold repair on six, and global routing on eight; then `make detail_route` (1a3bb40, ten
+threads) and the ECO sessions of 3b29a68 and 04c7b3f (`runs/closure.rst`). Paths through a
 macro rest on the kit's fakeram views, which have a typical corner only and are derated by 10%, so those figures
 are estimates.
 
@@ -91,7 +96,8 @@ the freeze (`doc/specification.rst`, Outline) is kept.
 | `make test` | Everything CI runs (the test command): sign-off of the lock, design, bench, coverage and mutants; the flow through placement with its floorplan checks; `signoff run --early` on that database; the clock-gate enable check and the bad inputs of the project's checks |
 | `make bench` | The testbench on the RTL, as sign-off runs it |
 | `make place` | Synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement into `build/flow/` |
-| `make clock_balance`, `make post_cts_setup`, `make post_cts`, `make global_route`, `make detail_route`, `make finish`, `make gds` | The later stages, each from the database of the one before: clock gate split, clock trees with a buffer for each macro, balance, setup repair at SS, hold repair at FF, global routing with slew and setup repair, detailed routing, fill and the GDS (`REPAIR_HOLD=0` skips hold repair) |
+| `make clock_balance`, `make post_cts_setup`, `make post_cts`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | The later stages, each from the database of the one before: clock gate split, clock trees with a buffer for each macro, balance, setup repair at SS, hold repair at FF, global routing with slew and setup repair, detailed routing, the ECO on extracted wires (hold at FF and TT, then slew, setup and hold at SS, then routing of the changed nets), fill and the GDS (`REPAIR_HOLD=0` skips hold repair before routing) |
+| `make final-test` | On the final netlist: the scan order and test setup, lockup latches, shift through all 16 chains, and MBIST of both groups through the TAP, clean and with a stuck macro bit that must read fail; `make final-test-bad` shows it refuse a chain without its lockup latch and a pass expected from the fault |
 | `make test-setup` | The scan order and a STIL test setup (`doc/scan/`), written from the flow's chain report by `scripts/test_setup.py`; `make test-setup-bad` shows it stop on a chain with a gap |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/mimas_wdf.toml` and `make own-checks` |
 | `make own-checks` | `check-final`, `scan-shift`, `reset-x` and `power-mbist` on the final database and netlist, each beside its bad input |
