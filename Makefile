@@ -87,7 +87,8 @@ $(FLOW_DIR)/routed.odb: $(call stamps,flow/scripts/detail_route.tcl $(SETTINGS))
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/detail_route.log
 
 # Timing ECO on the routed database, one corner a session: hold at FF, then at TT, then slew, setup and hold at
-# SS; the changed nets are routed once at the end
+# SS; the changed nets are routed once at the end. The final database does not take it yet: its detailed route
+# after a new global route reported over two million violations halfway through iteration 0.
 ECO_INPUTS = $(call stamps,flow/scripts/eco.tcl flow/scripts/load_corner.tcl flow/scripts/fast_libs.tcl \
     flow/scripts/extract.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC))
 
@@ -103,7 +104,7 @@ $(FLOW_DIR)/eco_ss.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_tt.odb
 $(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_ss.odb
 	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log
 
-$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/eco_routed.odb
+$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/routed.odb
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/finish.log
 
 # Stream the GDS with the platform's layer map; the LEF paths in the technology file count from the DEF's folder
