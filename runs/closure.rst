@@ -249,4 +249,13 @@ script of commit 3b29a68, which kept an incremental routing session open during 
 session and the route that of 04c7b3f. A rebuild from 04c7b3f runs every session with the later script, and
 its FF repair may differ from this one.
 
-Not run yet: fill, GDS, sign-off and the project's own checks on this layout.
+The route of the changed nets failed. ``eco_route.tcl`` routed globally again in 7 minutes (the routed nets
+kept their wires), and the detailed route then counted 2,356,105 violations at 30% of iteration 0, 45 GB
+resident, and was stopped at 50% after 26 minutes. The global route saw only the nets without wires (1.3% of M2's
+tracks in use, 22,530 vias, no clock net) and so laid their guides without regard to the routed wires; how
+that turned into two million violations was not found. The final database of this run is therefore the routed database without the ECO, filled
+by ``finish.tcl`` (commit 3c96c66), and sign-off judges it with the hold and setup misses that the ECO's
+figures before repair show. A route of only the changed nets, on the guides that incremental global routing
+writes in the corner sessions, is the next attempt.
+
+Not run yet: sign-off and the project's own checks on this layout.
