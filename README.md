@@ -12,11 +12,10 @@ wires, but sign-off has not judged it yet; every open item is listed under Statu
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
-The first pass of the frozen RTL after detailed routing, fill and GDS, at commit b97bda5 (as `make routed-image`
-makes it from `build/flow/final.def`):
-signal wires on M2 (blue), M3 (teal), M4 (olive), M5 (orange), M6 (magenta) and M7 (grey), macro blockages
-in blue, and the monitor keep-out in red. The router was stopped after its second iteration with 12,290
-violations left, so this layout is not clean.
+The closure layout after detailed routing with no violation and fill, at commit 3c96c66 (as `make routed-image`
+makes it from `build/flow/final.def`): signal wires on M2 (blue), M3 (teal), M4 (olive), M5 (orange), M6
+(magenta) and M7 (grey), macro blockages in blue, and the monitor keep-out in red. The ECO's repairs are not
+in it.
 
 ## Targets
 
