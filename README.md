@@ -7,8 +7,9 @@ complete once its data has landed, and drains the data east with byte parity. It
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
 The block is not signed off. The last whole `signoff run` (commit b97bda5) gave SIGNOFF FAIL. The closure
-layout since then has been routed in detail with no violation and repaired at FF, TT and SS on its extracted
-wires, but sign-off has not judged it yet; every open item is listed under Status and in `signoff/pending`.
+layout since then has been routed in detail with no violation and filled; an ECO stage repairs it at FF, TT
+and SS on its extracted wires, but its route of the changed nets fails, so the final database is the routed
+one without the repairs; every open item is listed under Status and in `signoff/pending`.
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -61,13 +62,14 @@ register at its pin, the clock tree was designed again (409 ps of insertion agai
 and bump map were rebuilt (1.26% and 1.46% against 2.4% on the old placement). The closure run reached global
 routing without overflow at -23.0 ps at SS, and its detailed route ended with no violation. The ECO stage
 then timed the routed wires one corner a session and left one hold endpoint at FF (-16.5 ps, a shift path)
-and one setup endpoint at SS (-20.8 ps, `u_tracker`). Its routing of the changed nets, fill, GDS and sign-off
-of this layout are still to come.
+and one setup endpoint at SS (-20.8 ps, `u_tracker`). Its route of the changed nets failed (over two million
+violations halfway through the first iteration), so the final database fills the routed one without the
+ECO's repairs.
 
 | | |
 |---|---|
-| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; an ECO stage on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | Sign-off of the closure layout after its ECO (DRC, LVS, the router's check, timing, clocks, electrical and IR on it); one hold endpoint at FF and one setup endpoint at SS left by the ECO, and 44 slew or capacitance violations on its estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the hand-off views and the release. `make final-test` (scan and MBIST on the final netlist) passes on the first pass's netlist and has not run on the closure layout |
+| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
+| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off of the closure layout; one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the hand-off views and the release. `make final-test` (scan and MBIST on the final netlist) passes on the first pass's netlist and has not run on the closure layout |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
