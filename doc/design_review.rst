@@ -162,23 +162,27 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
      - Hold was repaired at FF alone with the placement estimate, and sign-off reads -50.5 ps at FF, -66.7 ps at
        TT and -98.1 ps at SS.
      - high
-     - The cause is cut by F1 (11,125 hold buffers in trial 2 against 20,689). Repair at every corner on the
-       routed database with extracted parasitics is still to be written as the ECO stage.
+     - The cause is cut by F1 (7,785 hold buffers in the closure run against 20,689). The ECO stage
+       (``make eco``) repairs hold at FF, then TT, then SS on the routed database with extracted wires, one
+       corner a session: 507 buffers took FF from -29.9 ps to -16.5 ps at one shift endpoint. Its route of the
+       changed nets fails, so the final database does not hold the repair yet.
      - Open: ``signoff/pending`` (slack)
    * - F5
      - 592 pins break the 320 ps slew limit at SS, among them the scan enable pins of flops and gates and the
        nets behind the test-mode reset bypass.
      - medium
-     - Slew and capacitance are repaired with 20% margins at placement, at the gate split and at global routing.
-       Repair on the routed database is still to be written as the ECO stage.
+     - Slew and capacitance are repaired with 20% margins at placement, at the gate split and at global routing,
+       and at SS in the ECO stage on extracted wires (152 violations to 44 on the flow constraints). The ECO's
+       route fails, so the final database does not hold the repair yet.
      - Open: ``signoff/pending`` (electrical)
    * - F6
      - Detailed routing of iteration 0 left 59,593 violations at a peak of 47.8 GB on 12 threads, clustered below
        the north macros and at the east edge.
      - high
-     - Fewer cells from F1 (about 2,400 um\ :sup:`2` less area at global routing in trial 1). A full route
-       without a cap is still to be run.
-     - Open: ``signoff/pending`` (detailed routing, drc, lvs, routing)
+     - Fewer cells from F1 (7,785 hold buffers against 20,689) and ten router threads, which keep the run
+       near memory (48.9 GB peak, 2 GB swapped). The closure layout routed to no violation in seven
+       iterations and 2 hours 55 minutes (52,966 violations after iteration 0, 9,803 after iteration 1).
+     - ``runs/closure.rst`` (Detailed routing); sign-off ``drc``, ``lvs`` and ``routing`` on it
    * - F7
      - Static IR drop reads 3.27% on VDD and 4.47% on VSS against 2.4%. With bumps assigned by column, each net's
        bumps stand 100 um apart, the rail of the row next to each macro has no via to M5, and the only VSS strap
