@@ -171,4 +171,5 @@ include verify.mk
 include layout_checks.mk
 include sims.mk
 include power.mk
+include views.mk
 include final_test.mk

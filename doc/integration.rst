@@ -370,7 +370,7 @@ Views
      - ``views/mimas_wdf_SS.lib``, ``views/mimas_wdf_FF.lib``
      - One corner each
    * - Netlists
-     - ``views/mimas_wdf.v``, ``views/mimas_wdf_pwr.v``
+     - ``views/mimas_wdf.v``, ``views/mimas_wdf_pg.v``
      - Without and with supply pins
    * - Parasitics
      - ``views/mimas_wdf_<corner>.spef``
@@ -380,9 +380,17 @@ Views
      - ``func``, ``tap``, ``mbist``, ``shift`` and ``capture``
 
 Each timing model is written in a session that loads its corner alone, from constraints without
-``set_driving_cell``. With both corners loaded, the fast model takes the slow clock-to-output and hides hold
-at the DPU's level, and a driving cell in the constraints is counted into every arc. You therefore drive the
-block's inputs in your own constraints. Your signals cannot cross the block on M1 to M7, except on M1 to M4
+``set_driving_cell`` and ``set_load``. With both corners loaded, the fast model takes the slow clock-to-output
+and hides hold at the DPU's level, a driving cell in the constraints is counted into every arc, and an output
+load is counted twice. You therefore drive the block's inputs and load its outputs in your own constraints,
+and time the DPU with propagated clocks, since the models carry the block's clock latency in their arcs.
+``make check-views`` compares each model's input setup, input hold and latest clock-to-output with flat
+timing of the routed block at the same corner, without derates, and holds them within 1 ps. The models have
+one clock-to-output for each output and no derate, so two limits apply. Output hold must not be taken from
+them: on the first pass the earliest flat arrival of a valid or ready output came 235 ps (SS) and 144 ps (FF)
+before the model's figure, and 49 ps and 23 ps for data outputs. With the 5% derates of sign-off, flat input
+timing was up to 56 ps (SS) and 30 ps (FF) less favourable than the models, so keep that margin or set a 5%
+derate on the instance. Your signals cannot cross the block on M1 to M7, except on M1 to M4
 into the keep-out, and M8 and M9 hold its mesh. The scan order and the STIL test setup are in
 ``doc/scan/``, and the TAP and MBIST registers are in the Mimas-WDF interface document (Test access port,
 MBIST). Paths through a macro rest on the kit's typical-only fakeram views derated by 10%, so their figures
