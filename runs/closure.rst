@@ -258,4 +258,56 @@ by ``finish.tcl`` (commit 3c96c66), and sign-off judges it with the hold and set
 figures before repair show. A route of only the changed nets, on the guides that incremental global routing
 writes in the corner sessions, is the next attempt.
 
-Not run yet: sign-off and the project's own checks on this layout.
+Sign-off
+--------
+
+``signoff run signoff/mimas_wdf.toml -j 12 --out build/signoff/closure --record`` ran on the filled routed
+database of commit 3c96c66 (no ECO repairs), beside the CI check and, later, the view and final-netlist
+runs. Compared with the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass (b97bda5)
+     - Closure layout (3c96c66)
+   * - lvs
+     - 714 shorts, one joining VDD and VSS
+     - passes (failed only on its stale pending row, since removed)
+   * - drc
+     - 15 rules fail in 140 windows
+     - passes (stale pending row removed); 74,263 markers in 18 rules that stock blocks break too
+   * - routing
+     - 1,308 shorts, 35 rules
+     - passes (stale pending row removed)
+   * - structure, crossings
+     - fail
+     - pass
+   * - slack
+     - setup -195.6 ps at SS (2,148 endpoints); hold -50.5 ps at FF, -98.1 ps at SS
+     - setup -55.1 ps at SS (169 endpoints, TNS -2.47 ns); output setup -7.5 ps at ``cpl_data[3]``; hold
+       -29.9 ps at FF (231 endpoints), -19.1 ps at TT (17), -13.8 ps at SS (9)
+   * - electrical
+     - 592 slew pins at SS, 189 at FF
+     - 158 at SS, 65 at TT, 87 at FF; worst the ring reset synchronizer's SETN pins, 519 ps at SS
+   * - ir
+     - VDD 3.27%, VSS 4.47%
+     - VDD passes; VSS 3.21% at 15 pins of one row end beside a macro at (164.1, 88.0) um
+   * - rtl
+     - passes
+     - fails: 3,525 register next states unmatched, one different (``u_scheduler.landed_onehot``), 107
+       macro inputs unmatched
+
+The hold misses at FF are mostly shift paths with no cell between the flops (worst
+``u_bank2.u_data0.read_data[105]_reg`` to ``read_data[79]_reg/SI``, -29.9 ps), which the ECO's FF session
+repaired but whose route failed. The hold misses at SS and TT come from ``tms`` into ``u_tap.state``: the TAP
+registers are clocked later than the registers whose mean arrival the port budget counts from, which the flow
+constraints do not show (the ECO's TT session read +10.3 ps). The rtl failure is new; ``equiv`` (synthesized
+against final netlist) and ``gatesim`` on the final netlist pass, and its cause was not found in this run.
+bench, coverage, mutants, gatesim, equiv, design, size, placement, grid, macros, power, corners and
+parasitics pass. The run had not finished clocks, sdc, constrained and exceptions when this record was
+written (the audit of the capture mode at SS was still running after 30 minutes).
+
+``make final-test`` passes 6 of 6 on this layout's netlist (after clock gate models for ICGx2 to ICGx5 were
+added to ``tb/power_cells.sv``), and ``make views check-views`` with this database passes 29 checks, the
+models within 0.001 ps of flat timing without derates.
