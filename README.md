@@ -6,8 +6,9 @@ places the interleaved read responses into a 32 KiB SEC-DED protected staging st
 complete once its data has landed, and drains the data east with byte parity. It is one flat ASAP7 block at
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-The block is not signed off. The last whole `signoff run` (commit b97bda5) gave SIGNOFF FAIL. The closure
-layout since then has been routed in detail with no violation and filled; an ECO stage repairs it at FF, TT
+The block is not signed off. The closure layout has been routed in detail with no violation and filled, and
+its `signoff run` (commit 3c96c66) passes LVS, DRC and the router's check but fails slack, electrical, IR and
+the RTL comparison; an ECO stage repairs it at FF, TT
 and SS on its extracted wires, but its route of the changed nets fails, so the final database is the routed
 one without the repairs; every open item is listed under Status and in `signoff/pending`.
 
@@ -29,18 +30,18 @@ this layout.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS in `func`, `tap` and `mbist` (2,148 endpoints, TNS -82.6 ns), -17.1 ps at TT, extracted (**not met**). Closure run, routed and extracted, flow constraints: -54.5 ps at SS (167 endpoints, TNS -2.39 ns) before the ECO, -20.8 ps at one endpoint in `u_tracker` after it, with the changed nets on placement estimates (**not met**); +112.7 ps at TT; not signed off | `runs/frozen_pass.rst` (Sign-off), `runs/closure.rst` (ECO) |
-| Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS, extracted (**not met**). Closure run, routed and extracted, flow constraints: -29.9 ps at FF (227 endpoints) before the ECO and -16.5 ps at one shift endpoint after 507 buffers (**not met**); +10.3 ps at TT; +0.5 ps at SS after its repair; 7,785 hold buffers before routing against 20,689 in the first pass | `runs/closure.rst` (ECO) |
+| Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS (2,148 endpoints, TNS -82.6 ns). Closure layout, sign-off: -55.1 ps at SS (169 endpoints, TNS -2.47 ns) and -7.5 ps at the output `cpl_data[3]` (**not met**); the ECO's SS session took the flow constraints' -54.5 ps to -20.8 ps, not yet routed | `runs/closure.rst` (Sign-off, ECO) |
+| Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS. Closure layout, sign-off: -29.9 ps at FF (231 endpoints, mostly shift), -19.1 ps at TT and -13.8 ps at SS (from `tms`) (**not met**); the ECO's FF session took FF to -16.5 ps at one endpoint, not yet routed; 7,785 hold buffers before routing against 20,689 | `runs/closure.rst` (Sign-off, ECO) |
 | Port registers on balanced leaves | within 5% of the period (44.4 ps) of the mean | First pass: 97.0 ps at SS, extracted (**not met**). Closure run: 23.8 ps at SS after the clock balance, placement parasitics | `runs/frozen_pass.rst` (Sign-off), `make clock-report` |
 | `clk` insertion delay | (plan: about 300 to 400 ps at SS) | 408.6 ps mean at SS in the closure run (737 ps in the first pass); gated registers within 38.1 ps of the mean, macros 45 ps ahead of it on average | `make clock-report` |
 | Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps, 104 of 28,910 clock pins over (**not met**); not measured on the closure run | `runs/frozen_pass.rst` (Sign-off) |
 | SLVT share of cells | at most 28% | First pass: 0% (RVT 91.84%, LVT 8.16% of 134,050 cells, fill and decap left out) | `make check-final` on `final.odb` |
-| Static IR drop at 1.25 times the worse workload | at most 3% per rail | The workload is the worse (MBIST 0.758 of it). First grid: 3.27% on VDD, 4.47% on VSS at the workload (**not met**). New grid on the first pass's routed placement: 1.26% and 1.46% against 2.4% | `signoff` `ir`, `runs/power_grid.rst` |
-| Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch in both layouts; in the first pass every chain shifts in a simulation of `final.v` | `make check-final`, `make scan-shift`, `make test-setup` |
+| Static IR drop at 1.25 times the worse workload | at most 3% per rail | The workload is the worse (MBIST 0.758 of it). First pass: 3.27% on VDD, 4.47% on VSS at the workload. Closure layout: VDD under 2.4%; VSS 3.21% at 15 pins of one row end beside a macro, the rest under 2.4% (**not met**) | `signoff` `ir`, `runs/closure.rst` (Sign-off) |
+| Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch; every chain shifts in a simulation of the closure layout's `final.v` | `make final-test` at 3c96c66 |
 | No control output unknown after reset | none | none unknown after `rst_n`, `ring_rst_n` or `trst_n`, in three reset orders (RTL at 381e7ec) | `make reset-x` |
 | Code coverage | 90% of lines and branches | 100% of both (1,530 lines, 819 branches at 4fbe699) | `signoff` `coverage` |
 | Mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%) and 17 of 20 (85%) at 4fbe699 | `signoff` `mutants` |
-| March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL, and in a simulation of the first pass's final netlist | `test=mbist`, `make power-mbist` on `final.v` |
+| March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL and on the closure layout's final netlist, and a stuck macro bit reads fail in its group alone | `test=mbist`, `make final-test` at 3c96c66 |
 | Fill and drain throughput, sustained workload | above 0.9 beats per cycle | fill 1.000, drain 0.9995 | `test=workload` |
 | Response beat to staging write | at most 10 cycles | 6, at most 9 with bank conflicts | `doc/specification.rst` |
 | No input port on a clock-gate enable | none | none in the synthesized netlist of f6687eb (12 ports reached one in the frozen RTL) | `make check-gate-enables` |
@@ -50,7 +51,7 @@ this layout.
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. Closure run: none (27.2% of the tracks, 1,479,473 um of wire) | `runs/frozen_pass.rst`, `runs/closure.rst` |
 | Detailed routing | no violations | First pass: 12,290 after iteration 1, when the router was stopped (**not met**). Closure run: 0 violations after 7 iterations (2 h 55 min on ten threads, 48.9 GB peak) | `runs/closure.rst` (Detailed routing) |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass: `SIGNOFF FAIL`; 19 checks pass, and `slack`, `clocks`, `electrical`, `routing`, `drc`, `lvs` and `ir` fail. The closure run has not reached sign-off | `runs/frozen_pass.rst` (Sign-off) |
+| Sign-off | SIGNOFF PASS | First pass: `SIGNOFF FAIL`. Closure layout (3c96c66): `lvs`, `drc`, `routing`, `structure` and `crossings` now pass; `slack`, `electrical`, `ir` and `rtl` fail (listed in `signoff/pending`); `clocks`, `sdc`, `constrained` and `exceptions` had not finished when these figures were written | `runs/closure.rst` (Sign-off) |
 
 ## Status
 
@@ -64,12 +65,14 @@ routing without overflow at -23.0 ps at SS, and its detailed route ended with no
 then timed the routed wires one corner a session and left one hold endpoint at FF (-16.5 ps, a shift path)
 and one setup endpoint at SS (-20.8 ps, `u_tracker`). Its route of the changed nets failed (over two million
 violations halfway through the first iteration), so the final database fills the routed one without the
-ECO's repairs.
+ECO's repairs. Sign-off of that database passes LVS, DRC, the router's check, structure and crossings, which
+the first pass failed, and fails setup (-55.1 ps at SS), hold (-29.9 ps at FF), slew (158 pins at SS), VSS
+drop at one row end (3.21%) and, newly, the comparison of the final netlist with the RTL.
 
 | | |
 |---|---|
-| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off of the closure layout; one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the hand-off views and the release. `make final-test` (scan and MBIST on the final netlist) passes on the first pass's netlist and has not run on the closure layout |
+| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the closure layout); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the closure layout); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
+| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`, and `clocks`, not finished in the recorded run); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the release |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
@@ -98,6 +101,7 @@ the freeze (`doc/specification.rst`, Outline) is kept.
 | `make bench` | The testbench on the RTL, as sign-off runs it |
 | `make place` | Synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement into `build/flow/` |
 | `make clock_balance`, `make post_cts_setup`, `make post_cts`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | The later stages, each from the database of the one before: clock gate split, clock trees with a buffer for each macro, balance, setup repair at SS, hold repair at FF, global routing with slew and setup repair, detailed routing, the ECO on extracted wires (hold at FF and TT, then slew, setup and hold at SS, then routing of the changed nets, which fails today), fill of the routed database and the GDS (`REPAIR_HOLD=0` skips hold repair before routing) |
+| `make views`, `make check-views` | The hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty at SS and FF, netlists with and without supply pins, SPEF per corner and SDC per mode; the check places the abstract, reads every view and holds the models within 1 ps of flat timing; `make check-views-bad` shows it fail on a broken LEF and model |
 | `make final-test` | On the final netlist: the scan order and test setup, lockup latches, shift through all 16 chains, and MBIST of both groups through the TAP, clean and with a stuck macro bit that must read fail; `make final-test-bad` shows it refuse a chain without its lockup latch and a pass expected from the fault |
 | `make test-setup` | The scan order and a STIL test setup (`doc/scan/`), written from the flow's chain report by `scripts/test_setup.py`; `make test-setup-bad` shows it stop on a chain with a gap |
 | `make signoff` | Every stage to GDS, then `signoff run signoff/mimas_wdf.toml` and `make own-checks` |
