@@ -9,9 +9,11 @@ for each 200 GbE port.
 The block is not signed off.
 
 Every miss known today is listed under Known misses with its figure and the run that gave it. Each figure
-below names its run record in ``runs/`` and the commit it was made at. The last whole sign-off run is the
-first pass of the frozen RTL (commit b97bda5). The closure run (RTL of f6687eb, scripts of
-7322eda) has a new clock tree and power grid and has reached global routing, so sign-off has not judged it.
+below names its run record in ``runs/`` and the commit it was made at. The last whole sign-off run is that of the
+closure layout (commit 3c96c66, ``runs/closure.rst``): routed with no violation, it passes LVS, DRC and the
+router's check, and misses setup by 55.1 ps at SS, hold by 29.9 ps at FF, the slew limit at 158 pins and the
+VSS drop limit at one row end. Where this guide still gives a first-pass figure (commit b97bda5), the closure
+layout's has not been measured yet.
 
 Placement in the DPU
 --------------------
