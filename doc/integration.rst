@@ -413,51 +413,38 @@ Required figures are those of the specification's limits. Each row but the last 
      - Run
    * - Setup, every mode
      - At least 0 at SS with OCV
-     - First pass -195.6 ps at SS in ``func``, ``tap`` and ``mbist`` (2,148 endpoints, TNS -82.6 ns) and
-       -17.1 ps at TT, extracted. Closure run -23.0 ps at SS after global routing (TNS -0.08 ns), not routed
-       in detail
-     - ``runs/frozen_pass.rst`` (b97bda5), ``runs/closure.rst`` (7322eda)
+     - -55.1 ps at SS (169 endpoints, TNS -2.47 ns), headed by ``u_tracker`` paths into ``place_read_tag``
+       and ``complete_valid``, and -7.5 ps at the output ``cpl_data[3]``
+     - ``runs/closure.rst`` (Sign-off), 3c96c66
    * - Hold
      - At least 0
-     - First pass -50.5 ps at FF (446 endpoints), -66.7 ps at TT (158) and -98.1 ps at SS (61), extracted.
-       Closure run repaired at FF before routing only (7,785 buffers). Repair at every corner on the routed
-       database is not written yet
-     - ``runs/frozen_pass.rst``, ``runs/closure.rst``
+     - -29.9 ps at FF (231 endpoints, mostly scan shift), -19.1 ps at TT and -13.8 ps at SS from ``tms`` into
+       the TAP state register. The ECO stage repairs FF to one endpoint but does not yet route its changes
+     - ``runs/closure.rst`` (Sign-off, ECO)
    * - Port registers near the mean
      - Within 44.4 ps at every corner
-     - First pass 97.0 ps at SS (258 of 975 over), 63.7 ps at TT, 60.4 ps at FF. Closure run 23.8 ps at SS
-       with placement parasitics
+     - First pass 97.0 ps at SS (258 of 975 over), 63.7 ps at TT, 60.4 ps at FF. The closure tree reads
+       23.8 ps at SS with placement parasitics; the sign-off figure was not recorded
      - ``runs/frozen_pass.rst``, ``runs/closure.rst``
    * - Clock-pin slew
      - At most 60 ps at TT
-     - First pass 173.0 ps (104 of 28,910 pins over). Not measured on the closure run
+     - First pass 173.0 ps (104 of 28,910 pins over); the closure layout's figure was not recorded
      - ``runs/frozen_pass.rst``
    * - Slew
      - At most 320 ps
-     - First pass 592 pins over at SS (worst 592 ps), 189 at FF, among them scan enables and the reset
-       synchronizers' bypass nets
-     - ``runs/frozen_pass.rst``
-   * - Detailed routing
-     - No violations
-     - First pass 12,290 after iteration 1, when the router was stopped. The closure run is not routed yet
-     - ``runs/frozen_pass.rst``
-   * - DRC
-     - No class of error beyond a stock block's
-     - First pass 15 rules fail in 140 of 696 sampled windows, at the router's violation clusters
-     - ``runs/frozen_pass.rst``
-   * - LVS
-     - Clean
-     - First pass 714 shorts, one joining VDD and VSS
-     - ``runs/frozen_pass.rst``
-   * - Router's own check
-     - Clean
-     - First pass 1,308 shorts and 35 rules broken
-     - ``runs/frozen_pass.rst``
+     - 158 pins over at SS, 65 at TT and 87 at FF, worst the ring reset synchronizer's SETN pins (519 ps at SS)
+       behind the test-mode reset bypass
+     - ``runs/closure.rst`` (Sign-off)
    * - Static IR drop
      - At most 2.4% per rail at the measured workload
-     - First pass 3.27% on VDD and 4.47% on VSS. The present grid reads 1.26% and 1.46% on the first pass's
-       placement, and has not been judged on a layout of its own
-     - ``runs/frozen_pass.rst``, ``runs/power_grid.rst``
+     - VDD within the limit; VSS 3.21% at 15 pins of one row end beside a macro at (164.1, 88.0) um, and
+       within the limit elsewhere
+     - ``runs/closure.rst`` (Sign-off)
+   * - Netlist against the RTL
+     - Equivalent
+     - Sign-off's comparison leaves 3,525 registers unmatched and one different; the bench passes on the
+       final netlist and the synthesized and final netlists are equivalent. The cause is not found yet
+     - ``runs/closure.rst`` (Sign-off)
    * - Enables of copied clock gates
      - At least 0 setup slack
      - Copies of one gate spread over up to 231 um, and the path to ``_159846_`` read -228 ps before repair.
@@ -471,6 +458,6 @@ Required figures are those of the specification's limits. Each row but the last 
      - ``signoff/pending`` (the bench run ``test=resets`` passes)
    * - Sign-off
      - SIGNOFF PASS
-     - First pass SIGNOFF FAIL, with ``slack``, ``clocks``, ``electrical``, ``routing``, ``drc``, ``lvs``
-       and ``ir`` failing. The closure run has not reached sign-off
-     - ``runs/frozen_pass.rst`` (Sign-off), ``runs/signoff.csv``
+     - Not met. LVS, DRC and the router's check pass on the closure layout; slack, electrical, IR and the RTL
+       comparison fail
+     - ``runs/closure.rst`` (Sign-off)
