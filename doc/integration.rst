@@ -401,7 +401,7 @@ are estimates.
 Known misses
 ------------
 
-Required figures are those of the specification's limits. Each row but the last also stands in
+Required figures are those of the specification's limits. The rows that sign-off judges also stand in
 ``signoff/pending``.
 
 .. list-table::
