@@ -305,8 +305,27 @@ registers are clocked later than the registers whose mean arrival the port budge
 constraints do not show (the ECO's TT session read +10.3 ps). The rtl failure is new; ``equiv`` (synthesized
 against final netlist) and ``gatesim`` on the final netlist pass, and its cause was not found in this run.
 bench, coverage, mutants, gatesim, equiv, design, size, placement, grid, macros, power, corners and
-parasitics pass. The run had not finished clocks, sdc, constrained and exceptions when this record was
-written (the audit of the capture mode at SS was still running after 30 minutes).
+parasitics pass. clocks, sdc, constrained and exceptions pass too (clocks failed only on its pending row from the first
+pass, since removed). The verdict was SIGNOFF FAIL, 21 checks passing, in 1 hour 56 minutes. The redesigned
+tree as sign-off reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival (ps)
+     - Port registers from the mean (ps, limit 44.4)
+   * - SS
+     - 387.1
+     - 28.1
+   * - TT
+     - 299.4
+     - 21.6
+   * - FF
+     - 249.8
+     - 19.9
+
+Clock-pin slew at TT is 55.7 ps at most (limit 60), against 173.0 ps on the first pass.
 
 ``make final-test`` passes 6 of 6 on this layout's netlist (after clock gate models for ICGx2 to ICGx5 were
 added to ``tb/power_cells.sv``), and ``make views check-views`` with this database passes 29 checks, the

@@ -2,19 +2,19 @@ name,figure,value
 mimas_wdf,bench_cycles,26855
 mimas_wdf,bench_drain_beats_per_cycle,0.9995
 mimas_wdf,bench_fill_beats_per_cycle,1
-mimas_wdf,bench_longest_first_read_cycles,3324
+mimas_wdf,bench_longest_first_read_cycles,3327
 mimas_wdf,bench_window_end_ns,13208.8
 mimas_wdf,bench_window_start_ns,2552.8
-mimas_wdf,cell_area_um2,22092.1
+mimas_wdf,cell_area_um2,20739.8
 mimas_wdf,core_area_um2,60992.5
 mimas_wdf,die_area_um2,65353.9
-mimas_wdf,excepted_endpoints,5226
+mimas_wdf,excepted_endpoints,5298
 mimas_wdf,exceptions,19
-mimas_wdf,hold_slack_ns,-0.098148
+mimas_wdf,hold_slack_ns,-0.029948
 mimas_wdf,max_delays_ns,14.8888
 mimas_wdf,period_ns,0.8888
-mimas_wdf,power_mw,85.0003
-mimas_wdf,setup_slack_ns,-0.195628
-mimas_wdf,synth_cells,98861
-mimas_wdf,timed_endpoints,308014
-mimas_wdf,wire_length_um,1.29124e+06
+mimas_wdf,power_mw,91.5278
+mimas_wdf,setup_slack_ns,-0.055052
+mimas_wdf,synth_cells,99627
+mimas_wdf,timed_endpoints,321064
+mimas_wdf,wire_length_um,1.24655e+06

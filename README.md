@@ -7,8 +7,8 @@ complete once its data has landed, and drains the data east with byte parity. It
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
 The block is not signed off. The closure layout has been routed in detail with no violation and filled, and
-its `signoff run` (commit 3c96c66) passes LVS, DRC and the router's check but fails slack, electrical, IR and
-the RTL comparison; an ECO stage repairs it at FF, TT
+its `signoff run` (commit 3c96c66) passes LVS, DRC, the router's check and the clock checks but fails slack,
+electrical, IR and the RTL comparison; an ECO stage repairs it at FF, TT
 and SS on its extracted wires, but its route of the changed nets fails, so the final database is the routed
 one without the repairs; every open item is listed under Status and in `signoff/pending`.
 
@@ -32,9 +32,9 @@ this layout.
 |---|---|---|---|
 | Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS (2,148 endpoints, TNS -82.6 ns). Closure layout, sign-off: -55.1 ps at SS (169 endpoints, TNS -2.47 ns) and -7.5 ps at the output `cpl_data[3]` (**not met**); the ECO's SS session took the flow constraints' -54.5 ps to -20.8 ps, not yet routed | `runs/closure.rst` (Sign-off, ECO) |
 | Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS. Closure layout, sign-off: -29.9 ps at FF (231 endpoints, mostly shift), -19.1 ps at TT and -13.8 ps at SS (from `tms`) (**not met**); the ECO's FF session took FF to -16.5 ps at one endpoint, not yet routed; 7,785 hold buffers before routing against 20,689 | `runs/closure.rst` (Sign-off, ECO) |
-| Port registers on balanced leaves | within 5% of the period (44.4 ps) of the mean | First pass: 97.0 ps at SS, extracted (**not met**). Closure run: 23.8 ps at SS after the clock balance, placement parasitics | `runs/frozen_pass.rst` (Sign-off), `make clock-report` |
-| `clk` insertion delay | (plan: about 300 to 400 ps at SS) | 408.6 ps mean at SS in the closure run (737 ps in the first pass); gated registers within 38.1 ps of the mean, macros 45 ps ahead of it on average | `make clock-report` |
-| Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps, 104 of 28,910 clock pins over (**not met**); not measured on the closure run | `runs/frozen_pass.rst` (Sign-off) |
+| Port registers on balanced leaves | within 5% of the period (44.4 ps) of the mean | First pass: 97.0 ps at SS (**not met** then). Closure layout, sign-off: `clk` port registers within 28.1 ps at SS, 21.6 ps at TT and 19.9 ps at FF of the mean; all 1,001 within | `runs/closure.rst` (Sign-off) |
+| `clk` insertion delay | (plan: about 300 to 400 ps at SS) | Closure layout, sign-off: mean arrival at the registers 387.1 ps at SS, 299.4 ps at TT, 249.8 ps at FF (first pass 635.6 ps at SS, extracted) | `runs/closure.rst` (Sign-off) |
+| Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps. Closure layout, sign-off: 55.7 ps, none of 28,911 clock pins over | `runs/closure.rst` (Sign-off) |
 | SLVT share of cells | at most 28% | First pass: 0% (RVT 91.84%, LVT 8.16% of 134,050 cells, fill and decap left out) | `make check-final` on `final.odb` |
 | Static IR drop at 1.25 times the worse workload | at most 3% per rail | The workload is the worse (MBIST 0.758 of it). First pass: 3.27% on VDD, 4.47% on VSS at the workload. Closure layout: VDD under 2.4%; VSS 3.21% at 15 pins of one row end beside a macro, the rest under 2.4% (**not met**) | `signoff` `ir`, `runs/closure.rst` (Sign-off) |
 | Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch; every chain shifts in a simulation of the closure layout's `final.v` | `make final-test` at 3c96c66 |
@@ -51,7 +51,7 @@ this layout.
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. Closure run: none (27.2% of the tracks, 1,479,473 um of wire) | `runs/frozen_pass.rst`, `runs/closure.rst` |
 | Detailed routing | no violations | First pass: 12,290 after iteration 1, when the router was stopped (**not met**). Closure run: 0 violations after 7 iterations (2 h 55 min on ten threads, 48.9 GB peak) | `runs/closure.rst` (Detailed routing) |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass: `SIGNOFF FAIL`. Closure layout (3c96c66): `lvs`, `drc`, `routing`, `structure` and `crossings` now pass; `slack`, `electrical`, `ir` and `rtl` fail (listed in `signoff/pending`); `clocks`, `sdc`, `constrained` and `exceptions` had not finished when these figures were written | `runs/closure.rst` (Sign-off) |
+| Sign-off | SIGNOFF PASS | First pass: `SIGNOFF FAIL`. Closure layout (3c96c66): `SIGNOFF FAIL`; 21 checks pass, among them `clocks`, `lvs`, `drc`, `routing`, `structure` and `crossings` (the first four failed only on pending rows written for the first pass, since removed); `slack`, `electrical`, `ir` and `rtl` fail and are listed in `signoff/pending` | `runs/closure.rst` (Sign-off), `runs/signoff.csv` |
 
 ## Status
 
@@ -72,7 +72,7 @@ drop at one row end (3.21%) and, newly, the comparison of the final netlist with
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the closure layout); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the closure layout); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`, and `clocks`, not finished in the recorded run); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the release |
+| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the release |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
