@@ -236,3 +236,21 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - not run
      - 35,808, 59% of the core
      - closure.rst
+   * - Closure run, detailed routing (1a3bb40, ten threads) and fill (3c96c66)
+     - Detailed routing with no violation, fill, GDS, sign-off (SIGNOFF FAIL, 21 checks pass)
+     - -55.1 at SS, extracted (sign-off)
+     - -2.47
+     - -29.9 at FF (231 endpoints), -19.1 at TT, -13.8 at SS
+     - 0
+     - 0 router violations; sign-off ``drc``, ``lvs`` and ``routing`` pass
+     - 20,740 cells without fill (sign-off figure)
+     - closure.rst
+   * - ECO sessions at FF and TT (3b29a68) and SS (04c7b3f) on the routed database
+     - Corner repairs; route of the changed nets stopped at 2,356,105 violations
+     - -20.8 at SS after repair, flow constraints (-54.5 before)
+     - -0.02
+     - -16.5 at FF after 507 buffers (-29.9 before)
+     - not reached
+     - not reached
+     - not recorded
+     - closure.rst
