@@ -243,7 +243,7 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - -29.9 at FF (231 endpoints), -19.1 at TT, -13.8 at SS
      - 0
      - 0 router violations; sign-off ``drc``, ``lvs`` and ``routing`` pass
-     - 20,740 cells without fill (sign-off figure)
+     - 20,740 by sign-off's cell_area_um2, which counts otherwise than the flow's report_design_area
      - closure.rst
    * - ECO sessions at FF and TT (3b29a68) and SS (04c7b3f) on the routed database
      - Corner repairs; route of the changed nets stopped at 2,356,105 violations
