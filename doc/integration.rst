@@ -151,11 +151,33 @@ The timing models carry it in their arcs.
      - Not measured
      -
 
-TT and FF are not measured on this tree for any clock, and neither is any corner with extracted
-parasitics. The only figures at every corner come from sign-off of the first pass, whose tree has since
-been replaced. Its mean for ``clk`` at SS, extracted, was 635.6 ps against the 737.0 ps that the flow's
-placement estimate gave for the same tree, so expect the closure figures to move once that layout is routed
-and extracted.
+Sign-off of the closure layout (commit 3c96c66, extracted, ``runs/closure.rst``) reads the mean arrival at
+the registers and the farthest port register from it as follows, in ps. Every port register lies within the
+budget at every corner.
+
+.. list-table:: Closure layout, sign-off ``clocks`` check (mean arrival, farthest port register)
+   :header-rows: 1
+
+   * - Clock (modes)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` (func, tap, mbist; 1,001 port registers)
+     - 387.1, 28.1
+     - 299.4, 21.6
+     - 249.8, 19.9
+   * - ``ring_clk`` (88 port registers)
+     - 262.0, 8.6
+     - 177.7, 5.9
+     - 131.7, 4.5
+   * - ``tck`` (func, tap, mbist; 22 port registers)
+     - 372.0, 179.5
+     - 270.7, 118.7
+     - 217.9, 87.6
+   * - ``tck`` (shift, capture; 1,139 port registers)
+     - 515.7, 287.0
+     - 385.9, 217.8
+     - 316.5, 178.9
 
 .. list-table:: First pass, sign-off ``clocks`` check, extracted (ps, commit b97bda5, ``runs/frozen_pass.rst``)
    :header-rows: 1
