@@ -330,3 +330,10 @@ Clock-pin slew at TT is 55.7 ps at most (limit 60), against 173.0 ps on the firs
 ``make final-test`` passes 6 of 6 on this layout's netlist (after clock gate models for ICGx2 to ICGx5 were
 added to ``tb/power_cells.sv``), and ``make views check-views`` with this database passes 29 checks, the
 models within 0.001 ps of flat timing without derates.
+
+The project's own checks (``make -k own-checks``) on this layout: ``check-final`` passes every item (SLVT
+0%, utilization 58.71% after routing, keep-out free of cells and of wires below M5, 16 chains traced with
+one lockup latch), ``check-final-bad``, ``scan-shift`` (all 16 chains) and ``scan-shift-bad`` pass, and
+``reset-x-bad`` passes. ``reset-x`` fails: on the RTL of f6687eb ``cpl_valid`` reads unknown after the
+resets in all three orders (137 to 247 samples), which it did not on the RTL of 381e7ec. ``power-mbist`` was
+still building its simulation when this record was written.
