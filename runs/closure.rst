@@ -334,6 +334,8 @@ models within 0.001 ps of flat timing without derates.
 The project's own checks (``make -k own-checks``) on this layout: ``check-final`` passes every item (SLVT
 0%, utilization 58.71% after routing, keep-out free of cells and of wires below M5, 16 chains traced with
 one lockup latch), ``check-final-bad``, ``scan-shift`` (all 16 chains) and ``scan-shift-bad`` pass, and
-``reset-x-bad`` passes. ``reset-x`` fails: on the RTL of f6687eb ``cpl_valid`` reads unknown after the
-resets in all three orders (137 to 247 samples), which it did not on the RTL of 381e7ec. ``power-mbist`` was
-still building its simulation when this record was written.
+``reset-x`` and ``reset-x-bad`` pass. ``reset-x`` reads every control output defined after the resets in all
+three orders on the RTL of f6687eb. An earlier version of this record said that it failed with ``cpl_valid``
+unknown in 137 to 247 samples; those figures are the output of ``reset-x-bad``, whose patch removes the reset of
+``cpl_valid`` on purpose, and were read from the wrong part of the log. A rerun of both on the same RTL gave the
+same results. ``power-mbist`` was still building its simulation when this record was written.

@@ -38,7 +38,7 @@ this layout.
 | SLVT share of cells | at most 28% | First pass: 0% (RVT 91.84%, LVT 8.16% of 134,050 cells, fill and decap left out) | `make check-final` on `final.odb` |
 | Static IR drop at 1.25 times the worse workload | at most 3% per rail | The workload is the worse (MBIST 0.758 of it). First pass: 3.27% on VDD, 4.47% on VSS at the workload. Closure layout: VDD under 2.4%; VSS 3.21% at 15 pins of one row end beside a macro, the rest under 2.4% (**not met**) | `signoff` `ir`, `runs/closure.rst` (Sign-off) |
 | Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch; every chain shifts in a simulation of the closure layout's `final.v` | `make final-test` at 3c96c66 |
-| No control output unknown after reset | none | RTL of f6687eb: `cpl_valid` unknown after the resets in all three orders (137 to 247 samples), every other control output clean (**not met**; it passed on the RTL of 381e7ec, and the cause is not found yet) | `make reset-x` at 3c96c66 |
+| No control output unknown after reset | none | none in any of the three reset orders on the RTL of f6687eb; every control output is defined once its reset is released (**met**) | `make reset-x` at 3c96c66 (`build/own_checks_closure.out`) |
 | Code coverage | 90% of lines and branches | 100% of both (1,530 lines, 819 branches at 4fbe699) | `signoff` `coverage` |
 | Mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%) and 17 of 20 (85%) at 4fbe699 | `signoff` `mutants` |
 | March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL and on the closure layout's final netlist, and a stuck macro bit reads fail in its group alone | `test=mbist`, `make final-test` at 3c96c66 |
@@ -72,7 +72,7 @@ drop at one row end (3.21%) and, newly, the comparison of the final netlist with
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the closure layout); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the closure layout); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`); `cpl_valid` unknown after reset in `make reset-x` on the RTL of f6687eb; one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the release |
+| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the release |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
