@@ -215,10 +215,11 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        node's sample of the acknowledge given before it. ``lost`` changes while it is sampled, and the read can
        be answered as executed with its own data flits.
      - medium
-     - Proposed and not applied: keep the acknowledge through a core reset and raise ``lost`` only while it is
-       low.
-     - ``test=resets`` (reset swept 0 to 24 ns after the request, passes); the timing case stays in
-       ``signoff/pending`` (ring reset window)
+     - The acknowledge is kept through a core reset while the request stays raised, and ``lost`` is raised
+       only while the acknowledge is low (``rtl/register_file.v``), so it is stable whenever the node samples
+       it.
+     - ``test=resets`` (reset swept 0 to 24 ns after the request, passes, and finds no reset time at which a
+       short reset loses an access that a long one executes)
    * - D3
      - The round-robin completion search skips a waiting tag in the group of the last one sent, while the bench
        checked only the set of completions.

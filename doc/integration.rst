@@ -242,10 +242,9 @@ hold ``tms`` high for the first two edges.
 
 Read responses for reads issued before a core reset may still arrive after it. They are discarded without
 error while their queue pair's quota is 0, so you must let them end, or flush the queue pair, before you give
-it a quota. One case is not yet safe. A short core reset that ends within a ``ring_clk`` cycle of the ring
-node's sample of the acknowledge can change the lost flag while it is sampled. To avoid it, do not reset the
-core alone while a ring access is outstanding. The full behaviour is in the Mimas-WDF interface document
-(Resets, Register ring).
+it a quota. A core reset keeps the acknowledge of a ring access that the core has already executed, and
+the lost flag changes only while the acknowledge is low, so a core reset may come at any time during a ring
+access. The full behaviour is in the Mimas-WDF interface document (Resets, Register ring).
 
 Port budgets
 ------------
@@ -474,10 +473,10 @@ Required figures are those of the specification's limits. The rows that sign-off
      - Design review table, K2
    * - Ring reset window
      - No access lost or invented
-     - A short core reset ending within a ``ring_clk`` cycle of the ring node's sample of the acknowledge
-       can change the lost flag while it is sampled. A zero-delay simulation cannot show it, and the fix is
-       not applied
-     - ``signoff/pending`` (the bench run ``test=resets`` passes)
+     - Met by design: the acknowledge is kept through a core reset, and the lost flag changes only while it
+       is low. The reset sweep finds no reset time at which a short reset loses an access that a long one
+       does not
+     - Bench run ``test=resets``
    * - Sign-off
      - SIGNOFF PASS
      - Not met. LVS, DRC and the router's check pass on the closure layout; slack, electrical, IR and the RTL

@@ -415,12 +415,14 @@ bit 15 low where a header is expected is dropped.
 A request to node 0 is replaced in the stream by its response: the same header with bit 13 set, followed by the
 register's value after a read, or the request's own data flits after a write (the stored value may be limited,
 as ``QP_CONFIG`` describes). Bit 12 is set, and the access is not executed, when any flit of the request fails
-parity, or when a core reset ends the access (the access is then lost). Such a response carries the request's
-own data flits. Other packets, and every response, leave unchanged. The node executes one access at a time. ``ring_in_ready`` stays low while an access
+parity, or when a core reset ends the access before the core has executed it (the access is then lost). Such
+a response carries the request's own data flits. An access that the core executed before its reset keeps its
+normal response. Other packets, and every response, leave unchanged. The node executes one access at a time. ``ring_in_ready`` stays low while an access
 waits for the core.
 
 A ring reset alone drops any packet in the node and starts no new access until the core has finished the last
-one. A core reset alone ends an access in progress without executing it, and the node answers it with bit 12 set.
+one. A core reset alone ends an access that the core has not yet executed, and the node answers it with bit 12
+set; an access that the core executed before the reset is answered as executed, however short the reset.
 An access is never executed twice, and no access is invented.
 
 Registers
@@ -618,7 +620,7 @@ behind the port is in reset.
    * - ``rst_n``
      - Clears every command, read, slot and completion, the registers and the fatal bits. Quotas and depths return
        to 0 and the functional enable clears. ``cmd_ready``, ``rsp_ready``, ``desc_valid``, ``drain_valid`` and
-       ``cpl_valid`` are low while it is asserted. A ring access in progress is answered as lost. An MBIST test is
+       ``cpl_valid`` are low while it is asserted. A ring access not yet executed is answered as lost; one already executed keeps its response. An MBIST test is
        aborted, and a raised MBIST request keeps intake closed.
    * - ``ring_rst_n``
      - Clears the ring node. ``ring_in_ready`` and ``ring_out_valid`` are low while it is asserted. Core state and

@@ -275,8 +275,11 @@ Resets
 
 A core reset alone clears the intake, scheduler, tracker, banks' queues, drain, completion queue, registers
 and MBIST engines. Staging and RAM contents are not cleared, since every entry is written before it is read.
-The ring node's and the TAP's state is unchanged. The ring handshake is idle on the core side after the reset:
-a request that is raised when it ends is acknowledged without being executed and marked lost.
+The ring node's and the TAP's state is unchanged. The core's acknowledge is kept through the reset while the
+ring request stays raised, so an access that the core executed before the reset keeps its answer. A request
+that is raised and not yet acknowledged when the reset ends is acknowledged without being executed and marked
+lost. The lost flag and the read data change only while the acknowledge is low, so they are stable whenever
+the ring node samples them.
 
 A ring reset alone clears the ring node. Its request is then low, and it starts no new request until the core's
 acknowledge is low.

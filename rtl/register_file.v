@@ -84,8 +84,12 @@ module register_file #(
     );
 
     // Handshake, core side
-    // A request that is already raised when a core reset ends may have been
-    // executed before the reset, so it is answered as lost.
+    // The acknowledge is kept through a core reset while the request stays
+    // raised, so an access that the core executed before the reset keeps its
+    // answer. A request that is raised and not yet acknowledged when the
+    // reset ends may have been cut short by it, so it is answered as lost.
+    // lost changes only while the acknowledge is low, so it is stable while
+    // the ring node samples it behind its acknowledge synchronizer.
     reg        after_reset;
     reg        ack;
     reg        lost;
@@ -100,7 +104,7 @@ module register_file #(
     always @(posedge clk) begin
         if (!reset_n) begin
             after_reset <= 1'b1;
-            ack <= 1'b0;
+            ack <= ack & request_synced;
         end else if (after_reset) begin
             after_reset <= 1'b0;
             ack <= request_synced;
@@ -113,7 +117,7 @@ module register_file #(
 
     // Keep the answer unreset, so it stays stable while the ring samples it
     always @(posedge clk) begin
-        if (reset_n && after_reset && request_synced) begin
+        if (reset_n && after_reset && request_synced && !ack) begin
             lost <= 1'b1;
         end else if (execute) begin
             lost <= 1'b0;

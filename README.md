@@ -72,7 +72,7 @@ drop at one row end (3.21%) and, newly, the comparison of the final netlist with
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the closure layout); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the closure layout); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the ring reset window's timing case (`signoff/pending`); the release |
+| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the release |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
