@@ -87,8 +87,8 @@ $(FLOW_DIR)/routed.odb: $(call stamps,flow/scripts/detail_route.tcl $(SETTINGS))
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/detail_route.log
 
 # Timing ECO on the routed database, one corner a session: hold at FF, then at TT, then slew, setup and hold at
-# SS; the changed nets are routed once at the end. The final database does not take it yet: its detailed route
-# after a new global route reported over two million violations halfway through iteration 0.
+# SS on the flow constraints; then hold on the TAP mode's constraints at FF, TT and SS, whose port budgets count
+# from the TAP registers alone. The changed nets are routed once at the end.
 ECO_INPUTS = $(call stamps,flow/scripts/eco.tcl flow/scripts/load_corner.tcl flow/scripts/fast_libs.tcl \
     flow/scripts/extract.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC))
 
@@ -101,7 +101,19 @@ $(FLOW_DIR)/eco_tt.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_ff.odb
 $(FLOW_DIR)/eco_ss.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_tt.odb
 	ECO_CORNER=SS ECO_IN=eco_tt ECO_OUT=eco_ss $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_ss.log
 
-$(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_ss.odb
+$(FLOW_DIR)/eco_tap_ff.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_ss.odb
+	ECO_MODE=tap ECO_CORNER=FF ECO_IN=eco_ss ECO_OUT=eco_tap_ff $(OPENROAD) flow/scripts/eco.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/logs/eco_tap_ff.log
+
+$(FLOW_DIR)/eco_tap_tt.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_tap_ff.odb
+	ECO_MODE=tap ECO_CORNER=TT ECO_IN=eco_tap_ff ECO_OUT=eco_tap_tt $(OPENROAD) flow/scripts/eco.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/logs/eco_tap_tt.log
+
+$(FLOW_DIR)/eco_tap_ss.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_tap_tt.odb
+	ECO_MODE=tap ECO_CORNER=SS ECO_IN=eco_tap_tt ECO_OUT=eco_tap_ss $(OPENROAD) flow/scripts/eco.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/logs/eco_tap_ss.log
+
+$(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_tap_ss.odb
 	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log
 
 $(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/routed.odb
