@@ -112,6 +112,42 @@ proc macro_register_arrival {inst} {
 # smaller. Hung on the leaf ahead of the gate, the macros arrived with their registers and 2,122 write-data
 # pins missed hold at FF. Measured against the earliest register on any input instead, the buffers climbed to
 # the second level of the tree, and their long input wires slowed 2,000 gates by 20 to 60 ps.
+# The x, in database units, midway between the M5 VDD and VSS straps nearest to x0 on the macro's outer side
+# (side < 0: west of the macro, side > 0: east) at height y. On a rail piece that ends at a macro halo the
+# rails reach an M5 strap only at its far end: with a BUFx24 at 3 um from the macro on such a piece, the
+# closure layout read 3.21% VSS drop against 2.4% (signoff/pending, ir), and the same buffer drew the worst
+# drop of the power grid study (runs/power_grid.rst). Under the strap pair its rail current goes straight up.
+proc strap_x {net x0 y side box} {
+    set best ""
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            if {[[$wire getTechLayer] getName] ne "M5"} continue
+            if {[$wire getDY] < [$wire getDX]} continue
+            if {$y < [$wire yMin] || $y > [$wire yMax]} continue
+            set cx [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            if {$side < 0 && $cx >= [$box xMin]} continue
+            if {$side > 0 && $cx <= [$box xMax]} continue
+            if {$best eq "" || abs($cx - $x0) < abs($best - $x0)} {
+                set best $cx
+            }
+        }
+    }
+    return $best
+}
+proc strap_pair_x {x0 y side box} {
+    set block [ord::get_db_block]
+    set vss [strap_x [$block findNet VSS] $x0 $y $side $box]
+    if {$vss eq ""} {
+        error "clock_tree: no M5 VSS strap beside the macro at [expr {$x0 / 1000.0}] um"
+    }
+    set vdd [strap_x [$block findNet VDD] $vss $y $side $box]
+    if {$vdd eq "" || abs($vdd - $vss) > 5000} {
+        error "clock_tree: no M5 VDD strap within 5 um of the VSS strap at [expr {$vss / 1000.0}] um"
+    }
+    return [expr {($vss + $vdd) / 2}]
+}
+
 set macro_index 0
 set macro_feeds {}
 foreach entry $macro_clocks {
@@ -131,11 +167,14 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $macro_net
     $pin connect $macro_net
-    # Beside the clock pin, on the macro's outer side; legalization moves it onto a free site
+    # Beside the clock pin, on the macro's outer side, under the nearest M5 supply strap pair there;
+    # legalization moves it onto a free site
     lassign [$pin getAvgXY] found x y
     set box [$inst getBBox]
     set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -3000 : 3000}]
-    $buffer setLocation [expr {int($x) + $side}] [expr {int($y)}]
+    set bx [strap_pair_x [expr {int($x) + $side}] [expr {int($y)}] $side $box]
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$bx - $width / 2}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
     lappend macro_feeds [list $inst $gate $buffer]
 }
