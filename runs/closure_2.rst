@@ -1,0 +1,89 @@
+Second closure run
+==================
+
+The second closure run rebuilds the block from an empty ``build/`` with the RTL of commit a03adc0 (the ring
+node's acknowledge kept through a core reset, design review D2) and the macro clock buffers placed under M5
+strap pairs (commit ef47de5), and routes it in detail. It started on a new machine whose build cache was
+empty. Figures up to global routing come from the flow's own timing (flow SDC, 5% derates, placement or
+global-route parasitics); the first closure run is in ``runs/closure.rst``.
+
+Synthesis to global routing
+---------------------------
+
+``make build/flow/routed.odb`` ran every stage from synthesis in one command, with the flow's eight threads
+up to global routing. The stages to ``global_route.odb`` took 42.5 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Synthesis
+     - 99,794 cells, 29,843 um\ :sup:`2` (99,641 and 29,824 at f6687eb)
+   * - Placement
+     - -7.6 ps at SS (TNS -35.2 ps), 33,446 um\ :sup:`2` (55%)
+   * - Clock gates and trees
+     - 741 gates split into 3,320 more copies; ``clk`` mean arrival 406.8 ps at SS on placement estimates;
+       19 gates delayed by one buffer each, no port register buffer
+   * - Setup repair at SS
+     - -110.5 ps (TNS -21.4 ns) to -17.6 ps (TNS -0.87 ns), 35,067 um\ :sup:`2`
+   * - Hold repair at FF
+     - -155.1 ps (TNS -20.9 ns) to +2.1 ps with 8,194 buffers (7,785 at f6687eb); 35,664 um\ :sup:`2` (58%)
+   * - Global routing
+     - no overflow after 6 extra iterations, 27.1% of the tracks, 1,473,798 um of wire; -89.6 ps
+       (TNS -9.90 ns) before repair and -10.5 ps (TNS -0.41 ns) after, 35,801 um\ :sup:`2` (59%)
+
+The worst endpoints after global routing are spread over the units, none over 10.5 ps:
+``u_completion.last_tag[1]_reg`` to ``pending[79]_reg`` (-10.5 ps), ``u_scheduler.read_entry2`` into
+``link_quarter`` (-8.9 ps), ``u_drain.head_low`` to ``head_tag`` (-8.9 ps), and the bank ``urgent`` registers
+into their clock-gate enables (-7.9 ps). At 1.2% of the period this database went on to detailed routing.
+
+Macro clock buffers
+-------------------
+
+``flow/scripts/clock_tree.tcl`` now puts each macro clock buffer midway between the M5 VDD and VSS straps
+nearest to the spot 3 um outside the macro's clock pin. Twelve buffers moved by 1.3 um or less;
+``macro_clkbuf_6`` (``u_bank1.u_data1``), which stood on the rail piece of the first closure run's VSS drop of
+3.21%, moved 5.7 um west to x 156.8 um, beside ``macro_clkbuf_5`` in the next row. All 14 macros lead the gate
+of their first write-data register by 49.1 to 75.6 ps at SS. The ``ir`` check needs routed nets (on the global
+route database it stops: "extraction found no routed net"), so the drop is read on the routed database.
+
+The netlist against the RTL, stage by stage
+-------------------------------------------
+
+The first closure run's sign-off found its final netlist unlike the RTL (``signoff/pending``, rtl). To find
+the stage that brings the difference, ``signoff run --only rtl`` was run on a copy of each stage database of
+this run, with a copy of the sign-off configuration whose ``odb`` names that copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``rtl``
+   * - ``scan_stitch.odb``
+     - passes, 7 of 7 items (540 s)
+   * - ``placed.odb``
+     - passes (524 s)
+   * - ``clock_tree.odb``
+     - passes (537 s)
+   * - ``clock_balanced.odb``
+     - passes (525 s)
+   * - ``post_cts_setup.odb``
+     - passes (534 s)
+   * - ``post_cts.odb``
+     - passes (492 s)
+   * - ``global_route.odb``
+     - passes (533 s)
+
+Each run notes that 39 of 89,275 compare points (``u_drain.checked_syndrome`` bits among them) rest on 20,000
+random cycles rather than a proof. So every stage up to global routing keeps the RTL's function on this RTL;
+the routed and filled databases are checked when they exist.
+
+Checks that CI runs
+-------------------
+
+On this run's ``placed.odb``, ``make -k ci-place early check-gate-enables check-gate-enables-bad check-final-bad
+test-setup-bad EARLY_JOBS=3`` passed every part in 12 minutes (the early sign-off: lock, placement,
+exceptions, constrained and sdc pass, SIGNOFF PARTIAL as an early run gives). ``make signoff-function
+SIGNOFF_JOBS=6`` passed lock, design, bench, coverage and mutants on the RTL of a03adc0 on the machine before
+this one.
