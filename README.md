@@ -93,6 +93,14 @@ queue and request registers were changed the same way for the ring inputs. Bench
 the changed RTL, and `make check-gate-enables` shows the rule held. The outline that 54% utilization gave at
 the freeze (`doc/specification.rst`, Outline) is kept.
 
+A third change at commit a03adc0 closes design review D2: the ring node's acknowledge is kept through a core
+reset while the request stays raised, and `lost` is raised only while it is low, so a short core reset no
+longer changes the answer while the ring node samples it. `make signoff-function` passes on it (lock,
+design, bench, coverage, mutants), and `test=resets` finds no reset time at which a short reset loses an
+access that a long one executes. The layout figures above come from the RTL of f6687eb; a second closure run
+with this RTL is recorded in `runs/closure_2.rst` (global routing: -10.5 ps at SS, no overflow, and the
+netlist of every stage up to it matching the RTL under `signoff run --only rtl`).
+
 ## Using the repository
 
 | Command | What it does |
