@@ -1,41 +1,69 @@
 # Routing of the nets that the timing ECO changed
 # The ECO's corner sessions clear the wires of every net whose pins changed or moved and keep the rest of the
-# routed database. This session routes those nets alone, incrementally: the global router loads the saved
-# guides of the routed nets, routes the open nets around them, and the detailed router then works on the open
-# nets. A full global route here gave every net new guides, and the detailed route of the closure layout then
-# counted over two million violations halfway through its first iteration.
+# routed database, with the guides that the detailed route saved. This session lays guides for the open nets
+# and gives every routed net its saved guides back before the detailed route.
+# The first version routed globally and went straight to the detailed route: the global router saw only the
+# nets without wires (1.3% of M2's tracks) and left the routed nets without their guides, and the detailed route
+# counted over two million violations halfway through its first iteration. An incremental global route does
+# not serve in a new session: tried on the global-route database, with or without the saved guides loaded by
+# read_guides, it rerouted none of five nets marked by taking a pin off and putting it back.
 source flow/scripts/load.tcl
 read_db $out/eco_tap_ss.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
-# Open nets: more than one pin and no wire
-proc open_nets {block} {
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        if {[$net getWire] ne "NULL"} continue
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            lappend nets $net
+# Save the guides of the routed nets
+set saved [dict create]
+set open_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide getViaLayer] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
         }
+        dict set saved [$net getName] $guides
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open_nets
     }
-    return $nets
+}
+puts "eco_route: guides of [dict size $saved] routed nets saved, $open_nets open nets"
+if {$open_nets == 0} {
+    error "eco_route: no open net; the ECO sessions changed nothing to route"
 }
 
-global_route -start_incremental
-# The incremental router takes the nets that change in its own session. The corner sessions changed them
-# earlier, so each open net is marked by taking one pin off it and putting it back.
-set marked 0
-foreach net [open_nets $block] {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-    incr marked
+# Guides for the open nets
+global_route -congestion_iterations $route_iterations -congestion_report_file $reports/eco_congestion.rpt -verbose
+
+# The routed nets get their saved guides back
+set restored 0
+dict for {name guides} $saved {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach entry $guides {
+        lassign $entry layer x0 y0 x1 y1 via congested jumper term
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set guide [odb::dbGuide_create $net $layer $via $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+    }
+    incr restored
 }
-puts "eco_route: $marked open nets marked for the global router"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+puts "eco_route: saved guides restored on $restored routed nets; $unguided open nets without guides"
+if {$unguided > 0} {
+    error "eco_route: $unguided open nets got no guides"
+}
 
 # Route with ten threads, as detail_route.tcl does
 # The router can stop on a pin that has no access point (DRT-1231) on a net that was not touched: clear the
