@@ -38,6 +38,46 @@ The worst endpoints after global routing are spread over the units, none over 10
 ``link_quarter`` (-8.9 ps), ``u_drain.head_low`` to ``head_tag`` (-8.9 ps), and the bank ``urgent`` registers
 into their clock-gate enables (-7.9 ps). At 1.2% of the period this database went on to detailed routing.
 
+Detailed routing
+----------------
+
+The same command went on to ``detail_route.tcl`` (ten threads, no iteration cap). It routed
+``global_route.odb`` in 77.6 minutes (pin access 5 minutes, the router 72 minutes) and ended with no
+violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time (minutes)
+   * - 0
+     - 53,172
+     - 22.9
+   * - 1
+     - 10,070
+     - 23.8
+   * - 2
+     - 8,308
+     - 16.0
+   * - 3
+     - 191
+     - 8.2
+   * - 4
+     - 10
+     - 0.8
+   * - 5 and 6 (guide tiles)
+     - 1
+     - 0.1
+   * - 7 (stubborn tiles)
+     - 0
+     - 0.1
+
+The router's peak was 47.8 GB by its own count and 49.0 GB resident by ``/usr/bin/time``, against 47 GB of
+memory and a 24 GB swap file, of which it used up to 4 GB in iterations 2 and 3. The routed design has
+1,244,821 um of wire. The first closure run took 3 hours 10 minutes for the same iterations (56 minutes for
+iteration 0 alone) on a machine that ran other jobs beside it; nothing else ran beside the router here.
+
 Macro clock buffers
 -------------------
 

@@ -255,11 +255,11 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - not recorded
      - closure.rst
    * - Second closure run, RTL a03adc0 and macro clock buffers under strap pairs (ef47de5), from an empty build
-     - Global routing; detailed routing started
-     - -10.5 (-89.6 before repair)
+     - Detailed routing (77.6 minutes, ten threads)
+     - -10.5 at global routing (-89.6 before repair)
      - -0.41
      - +2.1 at FF after 8,194 buffers (placement estimate)
      - 0
-     - not reached
+     - 0 router violations after 8 iterations
      - 35,801 (59%)
      - closure_2.rst
