@@ -76,7 +76,8 @@ violation:
 The router's peak was 47.8 GB by its own count and 49.0 GB resident by ``/usr/bin/time``, against 47 GB of
 memory and a 24 GB swap file, of which it used up to 4 GB in iterations 2 and 3. The routed design has
 1,244,821 um of wire. The first closure run took 3 hours 10 minutes for the same iterations (56 minutes for
-iteration 0 alone) on a machine that ran other jobs beside it; nothing else ran beside the router here.
+iteration 0 alone) on a machine that ran other jobs beside it; here only an ``rtl`` check and two short
+global-router tests ran beside the router, in its first 15 minutes.
 
 Macro clock buffers
 -------------------
