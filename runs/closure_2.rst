@@ -128,3 +128,82 @@ test-setup-bad EARLY_JOBS=3`` passed every part in 12 minutes (the early sign-of
 exceptions, constrained and sdc pass, SIGNOFF PARTIAL as an early run gives). ``make signoff-function
 SIGNOFF_JOBS=6`` passed lock, design, bench, coverage and mutants on the RTL of a03adc0 on the machine before
 this one.
+
+Sign-off checks on the routed database
+--------------------------------------
+
+``signoff run --only electrical,slack,ir,rtl -j 4`` ran on a copy of ``routed.odb`` (before the ECO and
+before fill), with a copy of the sign-off configuration whose ``odb`` names that copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``rtl``
+     - passes, 7 of 7 items (compared with ``scan_en`` = 0 and ``test_mode`` = 0; 39 of 89,275 compare
+       points rest on 20,000 random cycles). The routed netlist of this run matches the RTL.
+   * - ``slack``
+     - fails, 96 of 114 items: setup -61.7 ps at SS in the functional mode
+       (``u_tracker.appended_select[19]_reg`` to ``u_tag_map.ram_addr[7]_reg``, 263 endpoints, TNS -3.42 ns),
+       -56.9 ps in the MBIST mode (``u_drain.head_low[7]_reg`` to ``head_slot[2]_reg``); hold -30.3 ps at FF
+       (218 endpoints, shift paths such as ``u_bank2.u_data0.read_data[76]_reg`` to ``read_data[70]_reg/SI``),
+       -17.6 ps at TT (24), -1.5 ps at SS (``tms`` to ``u_tap.state[2]_reg``)
+   * - ``electrical``
+     - fails, 16 of 31 items: 372 pins over the 320 ps slew limit at SS, 284 at TT, 288 at FF in every mode;
+       271 of those at SS are the scan-enable (``SE``) pins of clock-gate copies, worst 723.5 ps at
+       ``_161917_/SE``
+   * - ``ir``
+     - error: cells inserted after the power grid (repair and hold buffers, 11,806 of them) have no supply
+       connection before ``finish.tcl`` runs ``global_connect``, so the drop is read on the final database only
+
+The ECO sessions' figures before repair agree with sign-off's: -61.7 ps setup at SS, -30.3 ps hold at FF.
+
+The clock-gate ``SE`` pins hang on nets of up to 72 gate copies behind ``BUFx24`` wire buffers that repair
+inserted (``net13034``: 72 loads, 56.6 to 62.3 fF at SS on the placement estimate, spanning 68 x 42 um). Their
+slew reads 0.72 ns at SS, 0.74 ns at TT and 0.77 ns at FF, nearly the same at every corner, and
+``repair_design`` in the ECO's SS session left them; the cause was not found in this run.
+
+ECO on the routed database
+--------------------------
+
+``make build/flow/eco_routed.odb`` ran the six corner sessions of ``flow/scripts/eco.tcl`` (eight threads each;
+17:26 to 17:46):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - Repair
+     - After (changed nets on placement estimates)
+   * - Flow, FF
+     - hold -30.3 ps (220 endpoints, TNS -1.50 ns)
+     - 507 ``BUFx2`` and 4 ``HB1xp67``
+     - hold +5.0 ps
+   * - Flow, TT
+     - hold +6.4 ps, setup +81.8 ps
+     - none
+     - unchanged
+   * - Flow, SS
+     - setup -61.7 ps (271 endpoints, TNS -3.43 ns), hold +5.8 ps, 369 slew or capacitance violations
+     - 328 buffers, 116 cells resized
+     - setup +0.1 ps, hold +5.8 ps, 117 slew or capacitance violations (the clock-gate ``SE`` pins)
+   * - TAP, FF
+     - hold -1.0 ps (2 endpoints)
+     - 33 ``BUFx2``
+     - hold +5.0 ps
+   * - TAP, TT and SS
+     - hold +14.0 ps and +25.8 ps
+     - none
+     - unchanged
+
+The resizer removed the wires of the nets it changed itself (the FF session found none left to clear), and
+1,869 nets were open after the last session.
+
+The first route of the changed nets (``eco_route.tcl`` of commit 2e5d3d4: guides for the open nets by a
+global route, the routed nets' saved guides restored, 119,711 routed nets keeping their wires) failed like the
+first closure run's: the detailed route counted 2,318,639 violations at 40% of iteration 0 and 5,105,273 at
+90% (34 minutes), and the kernel stopped it when memory ran out. Keeping the saved guides therefore did not
+help; the router's handling of the kept wires is the likelier cause, and it was not found. The second attempt
+destroys every signal wire and routes all nets again from their guides.

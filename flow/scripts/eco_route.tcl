@@ -65,6 +65,22 @@ if {$unguided > 0} {
     error "eco_route: $unguided open nets got no guides"
 }
 
+# Route every net again from its guides
+# With the routed nets' wires kept, the detailed route counted 2.3 million violations at 40% of its first
+# iteration and 5.1 million at 90%, with the saved guides restored as with new ones, and ran out of memory. The
+# closing notes give a full route from kept guides as the fallback (on a small block, 20 minutes, slack within
+# 7 ps), so every signal wire is destroyed and the guides alone lead the router.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco_route: wires of $destroyed nets destroyed; every net is routed again from its guides"
+
 # Route with ten threads, as detail_route.tcl does
 # The router can stop on a pin that has no access point (DRT-1231) on a net that was not touched: clear the
 # wires of the nets it names and route again, once.
