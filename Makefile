@@ -88,7 +88,8 @@ $(FLOW_DIR)/routed.odb: $(call stamps,flow/scripts/detail_route.tcl $(SETTINGS))
 
 # Timing ECO on the routed database, one corner a session: hold at FF, then at TT, then slew, setup and hold at
 # SS on the flow constraints; then hold on the TAP mode's constraints at FF, TT and SS, whose port budgets count
-# from the TAP registers alone. The changed nets are routed once at the end.
+# from the TAP registers alone. The changed nets are routed once at the end, with every other net, from their
+# guides; the final database fills the ECO's routed database.
 ECO_INPUTS = $(call stamps,flow/scripts/eco.tcl flow/scripts/load_corner.tcl flow/scripts/fast_libs.tcl \
     flow/scripts/extract.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC))
 
@@ -116,7 +117,7 @@ $(FLOW_DIR)/eco_tap_ss.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_tap_tt.odb
 $(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_tap_ss.odb
 	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log
 
-$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/routed.odb
+$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/eco_routed.odb
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/finish.log
 
 # Stream the GDS with the platform's layer map; the LEF paths in the technology file count from the DEF's folder

@@ -207,3 +207,10 @@ first closure run's: the detailed route counted 2,318,639 violations at 40% of i
 90% (34 minutes), and the kernel stopped it when memory ran out. Keeping the saved guides therefore did not
 help; the router's handling of the kept wires is the likelier cause, and it was not found. The second attempt
 destroys every signal wire and routes all nets again from their guides.
+
+The second attempt (``eco_route.tcl`` of commit 489a42c: every signal wire destroyed, the guides kept)
+routed all nets again on ten threads and ended with no violation. The router counted 53,896 violations after
+iteration 0, 9,661 after 1, 8,114 after 2, 296 after 3 and 3 after 4; one violation then stayed through the
+guide-tile iterations and went in the last, 0 after 17 iterations. The router took 71 minutes, and the whole
+stage 78 minutes with the global route and pin access, at a peak of 49.0 GB resident. ``eco_routed.odb`` holds the
+ECO's repairs, and the final database is now filled from it (``finish.tcl``).
