@@ -12,6 +12,14 @@ electrical, IR and the RTL comparison; an ECO stage repairs it at FF, TT
 and SS on its extracted wires, but its route of the changed nets fails, so the final database is the routed
 one without the repairs; every open item is listed under Status and in `signoff/pending`.
 
+A second closure run (`runs/closure_2.rst`) rebuilt the block from an empty `build/` with the RTL of commit
+a03adc0: global routing at -10.5 ps at SS without overflow, detailed routing with no violation in 78 minutes,
+and the ECO's six corner sessions (setup at SS -61.7 to +0.1 ps and hold at FF -30.3 to +5.0 ps on the flow
+constraints) routed again from their guides with no violation. Its netlist matches the RTL at every stage
+checked up to the routed database. Its final database is filled from the ECO's routed database; the sign-off
+figures in the table below still come from the first closure layout (3c96c66) until that database's sign-off
+is recorded.
+
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
 The closure layout after detailed routing with no violation and fill, at commit 3c96c66 (as `make routed-image`
@@ -72,7 +80,7 @@ drop at one row end (3.21%) and, newly, the comparison of the final netlist with
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the closure layout); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the closure layout); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | The ECO's route of the changed nets, and with it the ECO's repairs in the final database; sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the release |
+| Open | Sign-off of the second closure run's final database (ECO repairs routed); sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the release |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
