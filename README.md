@@ -22,10 +22,10 @@ is recorded.
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
-The closure layout after detailed routing with no violation and fill, at commit 3c96c66 (as `make routed-image`
-makes it from `build/flow/final.def`): signal wires on M2 (blue), M3 (teal), M4 (olive), M5 (orange), M6
-(magenta) and M7 (grey), macro blockages in blue, and the monitor keep-out in red. The ECO's repairs are not
-in it.
+The second closure run's final database (RTL a03adc0, the ECO's repairs routed with no violation, filled), as
+`make routed-image` makes it from `build/flow/final.def` at commit 31af359 and after: signal wires on M2 (blue),
+M3 (teal), M4 (olive), M5 (orange), M6 (magenta) and M7 (grey), macro blockages in blue, and the monitor
+keep-out in red.
 
 ## Targets
 
