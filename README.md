@@ -23,7 +23,7 @@ is recorded.
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
 The second closure run's final database (RTL a03adc0, the ECO's repairs routed with no violation, filled), as
-`make routed-image` makes it from `build/flow/final.def` at commit 31af359 and after: signal wires on M2 (blue),
+`make routed-image` makes it from `build/flow/final.def` built with the scripts of commit c9a0762: signal wires on M2 (blue),
 M3 (teal), M4 (olive), M5 (orange), M6 (magenta) and M7 (grey), macro blockages in blue, and the monitor
 keep-out in red.
 
