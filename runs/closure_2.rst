@@ -214,3 +214,37 @@ iteration 0, 9,661 after 1, 8,114 after 2, 296 after 3 and 3 after 4; one violat
 guide-tile iterations and went in the last, 0 after 17 iterations. The router took 71 minutes, and the whole
 stage 78 minutes with the global route and pin access, at a peak of 49.0 GB resident. ``eco_routed.odb`` holds the
 ECO's repairs, and the final database is now filled from it (``finish.tcl``).
+
+Checks on the final database
+----------------------------
+
+``make build/flow/final.gds`` filled ``eco_routed.odb`` and streamed the GDS; ``signoff run
+signoff/mimas_wdf.toml -j 12 --out build/signoff/full`` then ran on it (commit c9a0762, started 20:19). Beside
+it, niced, ran the project's checks on the same database and netlist:
+
+- ``make -k own-checks``: ``check-final`` passes every item (SLVT 0 of 120,070 cells, RVT 85.21%, LVT
+  14.79%; utilization 58.84% after routing; keep-out free of cells and of wires below M5; 16 chains traced with
+  one lockup latch); ``scan-shift`` passes all 16 chains; ``reset-x`` passes in all three reset orders;
+  ``power-mbist`` passes (the workload is the worse case); each ``-bad`` input fails as it must.
+- ``make final-test``: 6 of 6 (test setup, lockup latches, scan shift through all 16 chains, the MBIST bench
+  through the TAP, and the stuck-at-1 fault read as a fail of group 1 alone), in 8.4 minutes. It rewrote
+  ``doc/scan/scan_order.txt`` from this database.
+- ``make views check-views``: 29 checks pass; the SS and FF models lie within 0.001 ps of flat timing without
+  derates.
+
+Sign-off results as they came in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, size, structure, bench, design, coverage, equiv, gatesim, drc, mutants, power,
+       placement, lvs, grid, macros, crossings, parasitics, corners
+     - pass
+   * - ``rtl``
+     - 7 of 8 items pass; the one failure is the pending row itself ("nothing fails under the pending row"),
+       so the row was removed
+   * - ``ir``
+     - 2 of 3 items pass, the failure again only the pending row, which was removed: VDD 1.65% (10.4 mV),
+       VSS 1.87% (11.8 mV) at the workload against 2.4%; the first closure layout read 3.21% on VSS
