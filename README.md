@@ -6,19 +6,14 @@ places the interleaved read responses into a 32 KiB SEC-DED protected staging st
 complete once its data has landed, and drains the data east with byte parity. It is one flat ASAP7 block at
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-The block is not signed off. The closure layout has been routed in detail with no violation and filled, and
-its `signoff run` (commit 3c96c66) passes LVS, DRC, the router's check and the clock checks but fails slack,
-electrical, IR and the RTL comparison; an ECO stage repairs it at FF, TT
-and SS on its extracted wires, but its route of the changed nets fails, so the final database is the routed
-one without the repairs; every open item is listed under Status and in `signoff/pending`.
-
-A second closure run (`runs/closure_2.rst`) rebuilt the block from an empty `build/` with the RTL of commit
-a03adc0: global routing at -10.5 ps at SS without overflow, detailed routing with no violation in 78 minutes,
-and the ECO's six corner sessions (setup at SS -61.7 to +0.1 ps and hold at FF -30.3 to +5.0 ps on the flow
-constraints) routed again from their guides with no violation. Its netlist matches the RTL at every stage
-checked up to the routed database. Its final database is filled from the ECO's routed database; the sign-off
-figures in the table below still come from the first closure layout (3c96c66) until that database's sign-off
-is recorded.
+The block is not signed off. A second closure run (`runs/closure_2.rst`) rebuilt it from an empty `build/` with
+the RTL of commit a03adc0, routed it in detail with no violation, repaired hold, setup and slew in an ECO of
+one corner a session, routed every net again from its guides with no violation, and filled it. Its `signoff
+run` (commit c9a0762) gives `SIGNOFF FAIL` with 24 checks passing, LVS, DRC and the router's check among them;
+IR (1.65% and 1.87% against 2.4%) and the RTL comparison failed only on their own pending rows, since removed.
+It misses setup by 43.3 ps at SS (117 endpoints), hold
+by 7.0 ps at FF, slew at 179 pins (mostly clock-gate scan-enable pins) and clock-pin slew at 2 pins; every open
+item is listed under Status and in `signoff/pending`.
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -29,37 +24,39 @@ keep-out in red.
 
 ## Targets
 
-Two layouts give the figures. The first pass of the frozen RTL was routed, filled and signed off at commit
-b97bda5 (`runs/frozen_pass.rst`). The closure run rebuilt the RTL of commit f6687eb with the clock tree,
-power grid and global routing of commit 7322eda from synthesis to global routing, routed it in detail with the
-script of commit 1a3bb40, and ran the ECO sessions of commits 3b29a68 (FF, TT) and 04c7b3f (SS)
-(`runs/closure.rst`). The ECO figures time the flow constraints with extracted wires; sign-off has not judged
-this layout.
+Three layouts give the figures. The first pass of the frozen RTL was routed, filled and signed off at commit
+b97bda5 (`runs/frozen_pass.rst`). The first closure run rebuilt the RTL of commit f6687eb, routed it and was
+signed off at 3c96c66 without the ECO's repairs (`runs/closure.rst`). The second closure run rebuilt the RTL
+of a03adc0 with the scripts of c9a0762 from an empty `build/` (`make build/flow/routed.odb`, then
+`make build/flow/eco_routed.odb` and `make build/flow/final.gds`) and was signed off with `signoff run
+signoff/mimas_wdf.toml -j 12 --out build/signoff/full` (`runs/closure_2.rst`). Rows that name no run give the
+second closure run's figures; the port register, insertion delay and size rows still give the first closure
+layout's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS (2,148 endpoints, TNS -82.6 ns). Closure layout, sign-off: -55.1 ps at SS (169 endpoints, TNS -2.47 ns) and -7.5 ps at the output `cpl_data[3]` (**not met**); the ECO's SS session took the flow constraints' -54.5 ps to -20.8 ps, not yet routed | `runs/closure.rst` (Sign-off, ECO) |
-| Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS. Closure layout, sign-off: -29.9 ps at FF (231 endpoints, mostly shift), -19.1 ps at TT and -13.8 ps at SS (from `tms`) (**not met**); the ECO's FF session took FF to -16.5 ps at one endpoint, not yet routed; 7,785 hold buffers before routing against 20,689 | `runs/closure.rst` (Sign-off, ECO) |
+| Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS (2,148 endpoints). First closure layout (3c96c66): -55.1 ps at SS (169 endpoints). Second closure run, sign-off (c9a0762): -43.3 ps at SS (117 endpoints, TNS -1.11 ns), `u_tracker.beat_hit_last` into `place_context` (**not met**) | `runs/closure_2.rst` (Checks on the final database) |
+| Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS. First closure layout: -29.9 ps at FF. Second closure run, sign-off (c9a0762): -7.0 ps at FF (6 endpoints, `tms` into `u_tap.state`) and -6.7 ps at FF in shift and capture (43 endpoints, `rsp_data` into `u_tracker.west_data`), TT and SS met (**not met**); 8,194 hold buffers before routing and 544 more in the ECO | `runs/closure_2.rst` |
 | Port registers on balanced leaves | within 5% of the period (44.4 ps) of the mean | First pass: 97.0 ps at SS (**not met** then). Closure layout, sign-off: `clk` port registers within 28.1 ps at SS, 21.6 ps at TT and 19.9 ps at FF of the mean; all 1,001 within | `runs/closure.rst` (Sign-off) |
 | `clk` insertion delay | (plan: about 300 to 400 ps at SS) | Closure layout, sign-off: mean arrival at the registers 387.1 ps at SS, 299.4 ps at TT, 249.8 ps at FF (first pass 635.6 ps at SS, extracted) | `runs/closure.rst` (Sign-off) |
-| Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps. Closure layout, sign-off: 55.7 ps, none of 28,911 clock pins over | `runs/closure.rst` (Sign-off) |
-| SLVT share of cells | at most 28% | First pass: 0% (RVT 91.84%, LVT 8.16% of 134,050 cells, fill and decap left out) | `make check-final` on `final.odb` |
-| Static IR drop at 1.25 times the worse workload | at most 3% per rail | The workload is the worse (MBIST 0.758 of it). First pass: 3.27% on VDD, 4.47% on VSS at the workload. Closure layout: VDD under 2.4%; VSS 3.21% at 15 pins of one row end beside a macro, the rest under 2.4% (**not met**) | `signoff` `ir`, `runs/closure.rst` (Sign-off) |
-| Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch; every chain shifts in a simulation of the closure layout's `final.v` | `make final-test` at 3c96c66 |
+| Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps. First closure layout: 55.7 ps, none over. Second closure run, sign-off (c9a0762): 2 of 28,911 clock pins at 74.4 ps (**not met**) | `runs/closure_2.rst`, `signoff/pending` |
+| SLVT share of cells | at most 28% | 0% (second closure run: RVT 85.21%, LVT 14.79% of 120,070 cells, fill and decap left out) | `make check-final` on `final.odb` at c9a0762 |
+| Static IR drop at 1.25 times the worse workload | at most 3% per rail | The workload is the worse (MBIST 0.758 of it, `make power-mbist`). First pass: 3.27% on VDD, 4.47% on VSS at the workload. First closure layout: VSS 3.21%. Second closure run, sign-off (c9a0762): VDD 1.65%, VSS 1.87% at the workload against 2.4% there, so 2.06% and 2.34% at 1.25 times it (**met**) | `signoff` `ir`, `runs/closure_2.rst` |
+| Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch; every chain shifts in a simulation of the second closure run's `final.v` | `make final-test` and `make scan-shift` at c9a0762 |
 | No control output unknown after reset | none | none in any of the three reset orders on the RTL of f6687eb; every control output is defined once its reset is released (**met**) | `make reset-x` at 3c96c66 (`build/own_checks_closure.out`) |
 | Code coverage | 90% of lines and branches | 100% of both (1,530 lines, 819 branches at 4fbe699) | `signoff` `coverage` |
 | Mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%) and 17 of 20 (85%) at 4fbe699 | `signoff` `mutants` |
-| March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL and on the closure layout's final netlist, and a stuck macro bit reads fail in its group alone | `test=mbist`, `make final-test` at 3c96c66 |
+| March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL and on the second closure run's final netlist, and a stuck macro bit reads fail in its group alone | `test=mbist`, `make final-test` at c9a0762 |
 | Fill and drain throughput, sustained workload | above 0.9 beats per cycle | fill 1.000, drain 0.9995 | `test=workload` |
 | Response beat to staging write | at most 10 cycles | 6, at most 9 with bank conflicts | `doc/specification.rst` |
 | No input port on a clock-gate enable | none | none in the synthesized netlist of f6687eb (12 ports reached one in the frozen RTL) | `make check-gate-enables` |
 | Size | about 50,000 cells, corrected to 100,000 | 99,641 cells at `NUM_QP` = 32, the least accepted, 29,824 um2 (f6687eb); the requirements' estimate of about 50,000 did not allow for this design at the least queue-pair count, so the planned size is 100,000 (`doc/specification.rst`, Outline) | `make synth` |
 | Outline | 1.2:1, 54% utilization, die 65,300 to 65,400 um2 | 280.152 x 233.280 um (65,354 um2, 1.201:1), 53.36% at the floorplan | `make floorplan` |
 | Northeast keep-out | no cells, no routing below M5 | First pass: no cells, no signal or special wire below M5 in the routed database | `make check-final` on `final.odb` |
-| Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. Closure run: none (27.2% of the tracks, 1,479,473 um of wire) | `runs/frozen_pass.rst`, `runs/closure.rst` |
-| Detailed routing | no violations | First pass: 12,290 after iteration 1, when the router was stopped (**not met**). Closure run: 0 violations after 7 iterations (2 h 55 min on ten threads, 48.9 GB peak) | `runs/closure.rst` (Detailed routing) |
+| Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. First closure run: none. Second closure run: none after 6 extra iterations (27.1% of the tracks) | `runs/closure_2.rst` |
+| Detailed routing | no violations | First pass: 12,290 after iteration 1 (**not met** then). Second closure run: 0 violations after 8 iterations (78 minutes on ten threads); its ECO database, every net routed again from its guides, 0 after 17 iterations (71 minutes); `routing`, `drc` and `lvs` pass | `runs/closure_2.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass: `SIGNOFF FAIL`. Closure layout (3c96c66): `SIGNOFF FAIL`; 21 checks pass, among them `clocks`, `lvs`, `drc`, `routing`, `structure` and `crossings` (the first four failed only on pending rows written for the first pass, since removed); `slack`, `electrical`, `ir` and `rtl` fail and are listed in `signoff/pending` | `runs/closure.rst` (Sign-off), `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | First pass and first closure layout: `SIGNOFF FAIL`. Second closure run (c9a0762, 98.7 minutes at 12 jobs): `SIGNOFF FAIL`, 24 checks pass, among them `lvs`, `drc`, `routing`, `gatesim`, `equiv`, `crossings` and `power`; `rtl` and `ir` failed only on their pending rows, which were then removed; `clocks` fails (2 clock pins), `record` fails on the hold figure until `runs/signoff.csv` is recorded again; `slack` and `electrical` are open under `signoff/pending` | `runs/closure_2.rst`, `signoff/pending` |
 
 ## Status
 
@@ -79,8 +76,8 @@ drop at one row end (3.21%) and, newly, the comparison of the final netlist with
 
 | | |
 |---|---|
-| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing of the closure layout with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, one corner a session); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the closure layout); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the closure layout); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | Sign-off of the second closure run's final database (ECO repairs routed); sign-off misses of the closure layout (`slack`, `electrical`, `ir`, `rtl`, listed in `signoff/pending`); one hold endpoint at FF and one setup endpoint at SS left by the ECO's sessions, and 44 slew or capacitance violations on their estimate; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the release |
+| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, hold in the TAP mode, one corner a session) and their route with no violation; static IR drop; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the second closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the second closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
+| Open | Sign-off misses of the second closure run (`slack`: setup -43.3 ps at SS, hold -7.0 ps at FF; `electrical`: 179 slew pins, most of them clock-gate scan-enable pins; `clocks`: 2 clock pins at 74.4 ps at TT; listed in `signoff/pending`); `runs/signoff.csv` to be recorded again from that run; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the release |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
