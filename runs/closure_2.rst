@@ -248,3 +248,33 @@ Sign-off results as they came in:
    * - ``ir``
      - 2 of 3 items pass, the failure again only the pending row, which was removed: VDD 1.65% (10.4 mV),
        VSS 1.87% (11.8 mV) at the workload against 2.4%; the first closure layout read 3.21% on VSS
+
+The whole run ended after 98.7 minutes with ``SIGNOFF FAIL``, 24 checks passing; failed: ``rtl``, ``ir``
+(each only on its pending row, both removed), ``clocks``, ``record``; open under ``signoff/pending``:
+``slack``, ``electrical``; not applicable: frozen, antenna, levels, faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``slack``
+     - setup -43.3 ps at SS in the functional, TAP and MBIST modes (117 endpoints, TNS -1.11 ns), worst
+       ``u_tracker.beat_hit_last[0]_reg`` to ``place_context[4]_reg``; hold -7.0 ps at FF (6 endpoints,
+       ``tms`` to ``u_tap.state[2]_reg``) and -6.7 ps at FF in shift and capture (43 endpoints,
+       ``rsp_data[100]`` to ``u_tracker.west_data[100]_reg``); every other mode and corner meets hold. Before
+       the ECO the routed database read -61.7 ps and -30.3 ps.
+   * - ``electrical``
+     - 179 pins over the slew limit at SS, 178 at TT, 215 at FF, worst the clock-gate ``SE`` pins
+       (``_161930_/SE``, 622.6 ps at SS); 372 at SS before the ECO
+   * - ``clocks``
+     - 38 of 43 items: 2 of 28,911 clock pins at 74.4 ps at TT in every mode
+       (``u_bank1.u_data0.read_data[96]_reg/CLK``), against 60 ps
+   * - ``record``
+     - 20 of 21 items: the hold figure (-0.0070 ns) differs from the one recorded for the first closure layout
+       (-0.0299 ns); ``signoff run --only slack --record`` was started to renew it
+
+The ECO's SS session read +0.1 ps on placement estimates of the changed nets; after every net was routed
+again from its guides, sign-off reads -43.3 ps. The worst setup path is the one that global routing and the
+first closure run named (``beat_hit_last`` through the OR trees of the tracker's selection logic), where logic
+depth and not only skew is the cause; restructuring it in the RTL is the next step for setup, not done here.

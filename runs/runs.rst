@@ -263,3 +263,12 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - 0 router violations after 8 iterations
      - 35,801 (59%)
      - closure_2.rst
+   * - Second closure run: ECO sessions (FF, TT, SS, TAP at FF, TT, SS), every net routed again from its guides, fill, sign-off (c9a0762)
+     - Sign-off: SIGNOFF FAIL, 24 checks pass
+     - -43.3 at SS (sign-off; -61.7 before the ECO)
+     - -1.11
+     - -7.0 at FF (6 endpoints); -6.7 at FF in shift and capture
+     - 0
+     - 0 router violations after 17 iterations; ``drc``, ``lvs`` and ``routing`` pass
+     - 20,819 by sign-off's cell_area_um2
+     - closure_2.rst
