@@ -434,14 +434,14 @@ Required figures are those of the specification's limits. The rows that sign-off
      - Run
    * - Setup, every mode
      - At least 0 at SS with OCV
-     - -55.1 ps at SS (169 endpoints, TNS -2.47 ns), headed by ``u_tracker`` paths into ``place_read_tag``
-       and ``complete_valid``, and -7.5 ps at the output ``cpl_data[3]``
-     - ``runs/closure.rst`` (Sign-off), 3c96c66
+     - -43.3 ps at SS (117 endpoints, TNS -1.11 ns), headed by ``u_tracker.beat_hit_last`` into
+       ``place_context``
+     - ``runs/closure_2.rst`` (Checks on the final database), c9a0762
    * - Hold
      - At least 0
-     - -29.9 ps at FF (231 endpoints, mostly scan shift), -19.1 ps at TT and -13.8 ps at SS from ``tms`` into
-       the TAP state register. The ECO stage repairs FF to one endpoint but does not yet route its changes
-     - ``runs/closure.rst`` (Sign-off, ECO)
+     - -7.0 ps at FF (6 endpoints, ``tms`` into the TAP state register) and -6.7 ps at FF in the shift and
+       capture modes (43 endpoints, ``rsp_data`` into ``u_tracker.west_data``); TT and SS met
+     - ``runs/closure_2.rst``, c9a0762
    * - Port registers near the mean
      - Within 44.4 ps at every corner
      - First pass 97.0 ps at SS (258 of 975 over), 63.7 ps at TT, 60.4 ps at FF. The closure tree reads
@@ -449,23 +449,23 @@ Required figures are those of the specification's limits. The rows that sign-off
      - ``runs/frozen_pass.rst``, ``runs/closure.rst``
    * - Clock-pin slew
      - At most 60 ps at TT
-     - First pass 173.0 ps (104 of 28,910 pins over); the closure layout's figure was not recorded
-     - ``runs/frozen_pass.rst``
+     - 74.4 ps at 2 of 28,911 clock pins (``u_bank1.u_data0.read_data[96]_reg/CLK``); the first closure
+       layout read 55.7 ps, none over
+     - ``runs/closure_2.rst``, c9a0762
    * - Slew
      - At most 320 ps
-     - 158 pins over at SS, 65 at TT and 87 at FF, worst the ring reset synchronizer's SETN pins (519 ps at SS)
-       behind the test-mode reset bypass
-     - ``runs/closure.rst`` (Sign-off)
+     - 179 pins over at SS, 178 at TT and 215 at FF, most of them scan-enable pins of clock-gate copies
+       (622.6 ps at SS at worst); the cause is not found yet
+     - ``runs/closure_2.rst``, c9a0762
    * - Static IR drop
      - At most 2.4% per rail at the measured workload
-     - VDD within the limit; VSS 3.21% at 15 pins of one row end beside a macro at (164.1, 88.0) um, and
-       within the limit elsewhere
-     - ``runs/closure.rst`` (Sign-off)
+     - Met: VDD 1.65%, VSS 1.87% (no longer a miss; the first closure layout read 3.21% on VSS)
+     - ``runs/closure_2.rst``, c9a0762
    * - Netlist against the RTL
      - Equivalent
-     - Sign-off's comparison leaves 3,525 registers unmatched and one different; the bench passes on the
-       final netlist and the synthesized and final netlists are equivalent. The cause is not found yet
-     - ``runs/closure.rst`` (Sign-off)
+     - Met on the second closure run (no longer a miss); the first closure layout's mismatch was not
+       reproduced and its cause is not known
+     - ``runs/closure_2.rst``, c9a0762
    * - Enables of copied clock gates
      - At least 0 setup slack
      - Copies of one gate spread over up to 231 um, and the path to ``_159846_`` read -228 ps before repair.
@@ -479,6 +479,6 @@ Required figures are those of the specification's limits. The rows that sign-off
      - Bench run ``test=resets``
    * - Sign-off
      - SIGNOFF PASS
-     - Not met. LVS, DRC and the router's check pass on the closure layout; slack, electrical, IR and the RTL
-       comparison fail
-     - ``runs/closure.rst`` (Sign-off)
+     - Not met: SIGNOFF FAIL with 24 checks passing, LVS, DRC and the router's check among them; slack,
+       electrical and clocks miss as above
+     - ``runs/closure_2.rst``, c9a0762
