@@ -10,11 +10,11 @@ mimas_wdf,core_area_um2,60992.5
 mimas_wdf,die_area_um2,65353.9
 mimas_wdf,excepted_endpoints,5298
 mimas_wdf,exceptions,19
-mimas_wdf,hold_slack_ns,-0.029948
+mimas_wdf,hold_slack_ns,-0.007023
 mimas_wdf,max_delays_ns,14.8888
 mimas_wdf,period_ns,0.8888
 mimas_wdf,power_mw,91.5278
-mimas_wdf,setup_slack_ns,-0.055052
+mimas_wdf,setup_slack_ns,-0.043307
 mimas_wdf,synth_cells,99627
 mimas_wdf,timed_endpoints,321064
 mimas_wdf,wire_length_um,1.24655e+06
