@@ -272,7 +272,9 @@ The whole run ended after 98.7 minutes with ``SIGNOFF FAIL``, 24 checks passing;
        (``u_bank1.u_data0.read_data[96]_reg/CLK``), against 60 ps
    * - ``record``
      - 20 of 21 items: the hold figure (-0.0070 ns) differs from the one recorded for the first closure layout
-       (-0.0299 ns); ``signoff run --only slack --record`` was started to renew it
+       (-0.0299 ns); ``signoff run --only slack --record -j 12`` on the same database (26 minutes) renewed the
+       setup and hold figures in ``runs/signoff.csv``; its other figures stay those of the first closure layout,
+       which lie within 2% of this run's
 
 The ECO's SS session read +0.1 ps on placement estimates of the changed nets; after every net was routed
 again from its guides, sign-off reads -43.3 ps. The worst setup path is the one that global routing and the

@@ -56,7 +56,7 @@ layout's.
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. First closure run: none. Second closure run: none after 6 extra iterations (27.1% of the tracks) | `runs/closure_2.rst` |
 | Detailed routing | no violations | First pass: 12,290 after iteration 1 (**not met** then). Second closure run: 0 violations after 8 iterations (78 minutes on ten threads); its ECO database, every net routed again from its guides, 0 after 17 iterations (71 minutes); `routing`, `drc` and `lvs` pass | `runs/closure_2.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass and first closure layout: `SIGNOFF FAIL`. Second closure run (c9a0762, 98.7 minutes at 12 jobs): `SIGNOFF FAIL`, 24 checks pass, among them `lvs`, `drc`, `routing`, `gatesim`, `equiv`, `crossings` and `power`; `rtl` and `ir` failed only on their pending rows, which were then removed; `clocks` fails (2 clock pins), `record` fails on the hold figure until `runs/signoff.csv` is recorded again; `slack` and `electrical` are open under `signoff/pending` | `runs/closure_2.rst`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS | First pass and first closure layout: `SIGNOFF FAIL`. Second closure run (c9a0762, 98.7 minutes at 12 jobs): `SIGNOFF FAIL`, 24 checks pass, among them `lvs`, `drc`, `routing`, `gatesim`, `equiv`, `crossings` and `power`; `rtl` and `ir` failed only on their pending rows, which were then removed; `clocks` fails (2 clock pins), `record` failed on the hold figure, since renewed with `signoff run --only slack --record` (the other figures in `runs/signoff.csv` are the first closure layout's, within 2% of this run's); `slack` and `electrical` are open under `signoff/pending` | `runs/closure_2.rst`, `signoff/pending` |
 
 ## Status
 
@@ -77,7 +77,7 @@ drop at one row end (3.21%) and, newly, the comparison of the final netlist with
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no violation; the ECO's corner sessions on the routed database (hold at FF and TT, slew, capacitance, setup and hold at SS, hold in the TAP mode, one corner a session) and their route with no violation; static IR drop; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the second closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the second closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | Sign-off misses of the second closure run (`slack`: setup -43.3 ps at SS, hold -7.0 ps at FF; `electrical`: 179 slew pins, most of them clock-gate scan-enable pins; `clocks`: 2 clock pins at 74.4 ps at TT; listed in `signoff/pending`); `runs/signoff.csv` to be recorded again from that run; gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the release |
+| Open | Sign-off misses of the second closure run (`slack`: setup -43.3 ps at SS, hold -7.0 ps at FF; `electrical`: 179 slew pins, most of them clock-gate scan-enable pins; `clocks`: 2 clock pins at 74.4 ps at TT; listed in `signoff/pending`); gate copies whose enable must fan out over a wide area (review finding K2); macro input pins that the early macro clock leaves short of hold, repaired by buffers; the release |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
