@@ -124,7 +124,7 @@ netlist of every stage up to it matching the RTL under `signoff run --only rtl`)
 | `make clock-report` | `clk` arrival at SS by kind of sink (gated, ungated, port registers, macros) after the clock balance |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`, which took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 65c813d with an empty HOME it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
