@@ -128,25 +128,68 @@ $(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)
 
 # Threshold-voltage swaps on the routed wires: RVT cells on paths under the setup margin at SS become LVT,
 # then any swapped cell on a hold path under the margin at FF, and then at TT, goes back to RVT. Twins share
-# their layout, so no net is routed again.
-VT_INPUTS = $(call stamps,flow/scripts/vt_swap.tcl flow/scripts/load_corner.tcl flow/scripts/fast_libs.tcl \
-    flow/scripts/extract.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC))
+# their layout, so no net is routed again. Each step reads the routed database and writes only a list of the
+# masters that differ from it (vt_swap.tcl); the final database is the routed one with the last list's masters.
+VT_INPUTS = $(call stamps,flow/scripts/vt_swap.tcl flow/scripts/vt_apply.tcl flow/scripts/load_corner.tcl \
+    flow/scripts/fast_libs.tcl flow/scripts/extract.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC))
 
-$(FLOW_DIR)/vt_ss.odb: $(VT_INPUTS) $(FLOW_DIR)/eco_routed.odb
-	VT_STEP=setup ECO_CORNER=SS VT_IN=eco_routed VT_OUT=vt_ss VT_LIST=vt_swapped_ss.txt \
+$(FLOW_DIR)/vt_ss.masters: $(VT_INPUTS) $(FLOW_DIR)/eco_routed.odb
+	VT_STEP=setup ECO_CORNER=SS VT_IN= VT_OUT=vt_ss.masters VT_LIST=vt_swapped_ss.txt \
 	    $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/vt_ss.log
 
-$(FLOW_DIR)/vt_ff.odb: $(VT_INPUTS) $(FLOW_DIR)/vt_ss.odb
+$(FLOW_DIR)/vt_ff.masters: $(VT_INPUTS) $(FLOW_DIR)/vt_ss.masters
 	cp $(FLOW_DIR)/vt_swapped_ss.txt $(FLOW_DIR)/vt_swapped_ff.txt
-	VT_STEP=hold ECO_CORNER=FF VT_IN=vt_ss VT_OUT=vt_ff VT_LIST=vt_swapped_ff.txt \
+	VT_STEP=hold ECO_CORNER=FF VT_IN=vt_ss.masters VT_OUT=vt_ff.masters VT_LIST=vt_swapped_ff.txt \
 	    $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/vt_ff.log
 
-$(FLOW_DIR)/vt_tt.odb: $(VT_INPUTS) $(FLOW_DIR)/vt_ff.odb
+$(FLOW_DIR)/vt_tt.masters: $(VT_INPUTS) $(FLOW_DIR)/vt_ff.masters
 	cp $(FLOW_DIR)/vt_swapped_ff.txt $(FLOW_DIR)/vt_swapped_tt.txt
-	VT_STEP=hold ECO_CORNER=TT VT_IN=vt_ff VT_OUT=vt_tt VT_LIST=vt_swapped_tt.txt \
+	VT_STEP=hold ECO_CORNER=TT VT_IN=vt_ff.masters VT_OUT=vt_tt.masters VT_LIST=vt_swapped_tt.txt \
 	    $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/vt_tt.log
 
-$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/vt_tt.odb
+# Touch-up ECO on the routed wires: each sign-off mode at FF, and the functional mode at TT, lists the data pins
+# whose hold reads under the margin and the registers whose clock slew reads near the limit (touchup_find.tcl);
+# one session then places delay cells and moves registers on the routed database and routes the changed nets
+# with every other net's wires kept (touchup.tcl). Where the router stops on a pin without an access point
+# (DRT-1231), the pins that the log names are added to touchup_access.txt and the session runs again with
+# those pins' nets cleared too; the list is kept in the flow folder and grows from an empty file.
+TOUCHUP_FIND_INPUTS = $(call stamps,flow/scripts/touchup_find.tcl flow/scripts/vt_apply.tcl \
+    flow/scripts/load_corner.tcl flow/scripts/fast_libs.tcl flow/scripts/extract.tcl $(SETTINGS) $(SDC))
+TOUCHUP_PLANS = touchup_func_ff.plan touchup_tap_ff.plan touchup_mbist_ff.plan touchup_shift_ff.plan \
+    touchup_capture_ff.plan touchup_func_tt.plan
+
+$(FLOW_DIR)/touchup_%_ff.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters
+	TOUCHUP_MODE=$* ECO_CORNER=FF TOUCHUP_PLAN=touchup_$*_ff.plan \
+	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup_$*_ff.log
+
+$(FLOW_DIR)/touchup_%_tt.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters
+	TOUCHUP_MODE=$* ECO_CORNER=TT TOUCHUP_PLAN=touchup_$*_tt.plan \
+	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup_$*_tt.log
+
+$(FLOW_DIR)/touchup.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_apply.tcl $(SETTINGS)) \
+    $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters $(addprefix $(FLOW_DIR)/,$(TOUCHUP_PLANS))
+	touch $(FLOW_DIR)/touchup_access.txt
+	for attempt in 1 2 3 4; do \
+	    if TOUCHUP_PLANS="$(TOUCHUP_PLANS)" $(OPENROAD) flow/scripts/touchup.tcl 2>&1 | \
+	        tee $(FLOW_DIR)/logs/touchup.log; then exit 0; fi; \
+	    grep -o 'Pin [^ ]* does not have access point' $(FLOW_DIR)/logs/touchup.log | cut -d' ' -f2 | \
+	        sort -u > $(FLOW_DIR)/touchup_access.new; \
+	    if ! grep -qvxFf $(FLOW_DIR)/touchup_access.txt $(FLOW_DIR)/touchup_access.new; then exit 1; fi; \
+	    sort -u $(FLOW_DIR)/touchup_access.txt $(FLOW_DIR)/touchup_access.new -o $(FLOW_DIR)/touchup_access.txt; \
+	done; exit 1
+
+# Timing of the touched database in the functional and shift modes at FF and the functional mode at SS, as a
+# report: each session prints what a plan would hold (logs/touchup_MODE_CORNER_check.log)
+.PHONY: touchup-check
+touchup-check: $(FLOW_DIR)/touchup.odb
+	TOUCHUP_CHECK=1 TOUCHUP_MODE=func ECO_CORNER=FF $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/logs/touchup_func_ff_check.log
+	TOUCHUP_CHECK=1 TOUCHUP_MODE=shift ECO_CORNER=FF $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/logs/touchup_shift_ff_check.log
+	TOUCHUP_CHECK=1 TOUCHUP_MODE=func ECO_CORNER=SS $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/logs/touchup_func_ss_check.log
+
+$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/touchup.odb
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/finish.log
 
 # Stream the GDS with the platform's layer map; the LEF paths in the technology file count from the DEF's folder

@@ -320,14 +320,22 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
    * - E6
      - Sign-off ``drc`` fails rules on the routed metal that it did not report on the second closure run's
        layout: V1.M2.EN.2 (33,887 markers in 140 of 696 windows), M3.S.6 (3,943), M2.S.6 (741), V1.S.3 (26)
-       and M2.S.2 (2), all over the die. A V1.M2.EN.2 marker read in the GDS sits on a V1 stacked under a V2
-       with no M2 beyond the two vias' pads, whose 5 nm enclosure the deck's rule does not accept; the final DEF
-       holds about 88,000 V1 and V2 stacks with no M2 wire written between them. The router's own check counts none of these.
+       and M2.S.2 (2), all over the die, and the router's rule check in sign-off ``routing`` finds
+       corner-spacing violations on M2 to M6 that the detailed router, ending at 0, did not count. A V1.M2.EN.2
+       marker read in the GDS sits on a V1 stacked under a V2 with no M2 beyond the two vias' pads. The cause:
+       the threshold-voltage stage, new in the third closure run, read the routed database, extracted its
+       wires and wrote the database from the same session, and ``extract_parasitics`` drops the router's
+       patch shapes from the wires in memory (sign-off's notes on ``routing`` say so). The routed database
+       (``eco_routed.odb``) holds 224,783 patches, many of them the M2 that extends a V1 and V2 stack's
+       enclosure; the final DEF of the third closure run held none.
      - high
-     - Not fixed. The router's via and enclosure rules come from the kit's technology LEF, which allows the
-       5 nm pad; a route that the deck accepts needs vias whose M2 reaches further, or no bare V1 and V2
-       stacks, and a new detailed route.
-     - ``runs/closure_3.rst``; sign-off ``drc``
+     - No session that extracts writes a database. Each VT step reads the routed database and writes only the
+       masters that differ from it (``vt_ss.masters`` to ``vt_tt.masters``); the touch-up ECO's edit session
+       (``flow/scripts/touchup.tcl``) gives the routed database those masters and extracts nothing, and
+       ``finish.tcl`` stops if the final DEF holds fewer than 1,000 patches (224,783 in the fourth closure
+       run). Sign-off ``drc`` and ``lvs`` pass on the database with its patches, judged before the touch-up
+       edits.
+     - ``runs/closure_4.rst``; sign-off ``drc``, ``routing``
    * - E7
      - After the full reroute, ``tms`` into ``u_tap.state`` read -3.9 ps of hold at FF on the flow
        constraints (6 endpoints; the TAP registers are clocked 41 ps after the mean ``tck`` arrival that the

@@ -1,6 +1,8 @@
 # Fill and final views
+# The touch-up ECO's database is the routed one with the threshold-voltage steps' masters and the touch-up edits,
+# written by sessions that extract nothing, so that it keeps the router's patch shapes (vt_swap.tcl).
 source flow/scripts/load.tcl
-read_db $out/vt_tt.odb
+read_db $out/touchup.odb
 
 # Fill the rows with decap first, then fillers
 filler_placement $fill_cells
@@ -11,3 +13,10 @@ check_placement -verbose
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog $out/final.v
+
+# The router's patches must reach the DEF that the GDS is streamed from
+set patches [exec grep -c { RECT (} $out/final.def]
+puts "finish: $patches wire patches in final.def"
+if {$patches < 1000} {
+    error "finish: final.def has only $patches wire patches; the router's patches were lost"
+}

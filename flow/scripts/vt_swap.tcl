@@ -12,7 +12,13 @@
 #     RVT where every path through the cell has at least 300 ps of setup slack at the loaded corner (the worst
 #     setup slack at FF is 136 ps on a path that has 10 ps at SS, so 300 ps at FF leaves the slow corner met).
 #     ECO_MODE names a sign-off mode's constraints (flow/constraints/MODE.sdc) in place of the flow's.
-# VT_IN and VT_OUT name the databases in the flow folder; the swapped cells are listed in VT_LIST.
+# Every session reads the routed database (eco_routed.odb) and gives its cells the masters that the earlier
+# steps chose (VT_IN, a list of instance and master; none for the first step), and it writes the masters that
+# differ from the routed database's to VT_OUT. It writes no database: extract_parasitics drops the router's
+# patch shapes from the wires in memory, and the third closure run's final database, written after it, had 5
+# of the routed database's 224,783 patches (sign-off drc: V1.M2.EN.2 on bare V1 and V2 stacks, and the
+# router's rule check: corner spacing). finish.tcl gives the routed database the last list's masters.
+# The swapped cells are listed in VT_LIST.
 source flow/scripts/load_corner.tcl
 source flow/scripts/extract.tcl
 set step $::env(VT_STEP)
@@ -20,8 +26,17 @@ set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "flow"}]
 set tag vt_${step}[expr {$mode eq "flow" ? "" : "_$mode"}]_[string tolower $corner]
 set swap_list $out/$::env(VT_LIST)
 
-read_db $out/$::env(VT_IN).odb
+read_db $out/eco_routed.odb
 set block [ord::get_db_block]
+# The routed database's masters, and those that the earlier steps chose
+set routed_master [dict create]
+foreach inst [$block getInsts] {
+    dict set routed_master [$inst getName] [[$inst getMaster] getName]
+}
+if {$::env(VT_IN) ne ""} {
+    source flow/scripts/vt_apply.tcl
+    vt_apply $block $out/$::env(VT_IN)
+}
 source $platform_dir/setRC.tcl
 extract_routed $out/${tag}.spef
 set ::clock_tree_built 1
@@ -216,4 +231,15 @@ if {$step eq "setup"} {
 figures after
 report_checks -path_delay max -group_path_count 10 -fields {slew cap} -digits 1 > $reports/${tag}_after_max.txt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 > $reports/${tag}_after_min.txt
-write_db $out/$::env(VT_OUT).odb
+# The masters that differ from the routed database's; no database is written (see above)
+set f [open $out/$::env(VT_OUT) w]
+set differing 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $routed_master [$inst getName]]} {
+        puts $f "[$inst getName] $master"
+        incr differing
+    }
+}
+close $f
+puts "$tag: $differing cells differ from the routed database's masters ($::env(VT_OUT))"

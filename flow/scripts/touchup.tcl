@@ -1,0 +1,228 @@
+# Touch-up ECO, second part: make the planned edits on the routed database and route the nets they change
+# Reads the routed database (eco_routed.odb), gives it the threshold-voltage steps' masters (vt_tt.masters), and
+# makes the edits of the plans that touchup_find.tcl wrote (TOUCHUP_PLANS, in the flow folder): a delay cell in
+# front of each listed data pin under the edit margin (the largest that any plan names for it), and each listed
+# register moved. Only
+# the new and moved cells are legalized. The nets whose pins changed or moved lose their wires; every other net
+# keeps its wires, patches and saved guides, the open nets get guides from a global route, and the detailed
+# route works from there. No extraction runs in this session, so the router's patches reach touchup.odb.
+source flow/scripts/load.tcl
+source flow/scripts/vt_apply.tcl
+read_db $out/eco_routed.odb
+set block [ord::get_db_block]
+vt_apply $block $out/vt_tt.masters
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+
+proc db_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "touchup: no instance $name"
+    }
+    return $inst
+}
+
+# Read the plans
+# The plans list every data pin under 10 ps of hold; a delay cell goes only in front of those under 5 ps. At
+# 10 ps the plans of the functional, TAP, MBIST and capture modes held about 1,250 pins each, and 5 ps about 67,
+# a change small enough to route with every other wire kept. The find sessions time the sign-off modes on the
+# same extraction as sign-off (func at FF: -2.7 ps on the same four endpoints).
+set edit_margin 5
+# The setup guard of touchup_find.tcl means something only in a functional mode, where the period is the core's:
+# a pin other than a scan input goes in only where a func, tap or mbist plan lists it.
+set functional [dict create]
+set holds [dict create]
+set moves [dict create]
+set cell_rank {HB1xp67_ASAP7_75t_R 1 HB2xp67_ASAP7_75t_R 2 HB3xp67_ASAP7_75t_R 3 HB4xp67_ASAP7_75t_R 4}
+foreach plan $::env(TOUCHUP_PLANS) {
+    set f [open $out/$plan]
+    set lines [split [string trim [read $f]] \n]
+    close $f
+    foreach line $lines {
+        if {$line eq ""} continue
+        if {[regexp {^hold (\S+) (\S+) (\S+)$} $line -> pin cell slack]} {
+            if {$slack >= $edit_margin} continue
+            if {[regexp {^touchup_(func|tap|mbist)_} $plan]} {
+                dict set functional $pin 1
+            }
+            if {![dict exists $cell_rank $cell]} {
+                error "touchup: unknown delay cell in $plan: '$line'"
+            }
+            if {![dict exists $holds $pin] || [dict get $cell_rank $cell] > [dict get $cell_rank [dict get $holds $pin]]} {
+                dict set holds $pin $cell
+            }
+        } elseif {[regexp {^move (\S+) (-?\d+) (-?\d+) (\S+)$} $line -> name x y slew]} {
+            dict set moves $name [list $x $y]
+        } else {
+            error "touchup: unreadable line in $plan: '$line'"
+        }
+    }
+}
+foreach pin [dict keys $holds] {
+    if {![string match */SI $pin] && ![dict exists $functional $pin]} {
+        puts "touchup: $pin is listed by a scan mode alone; no delay cell"
+        dict unset holds $pin
+    }
+}
+puts "touchup: [dict size $holds] delay cells and [dict size $moves] moves planned"
+if {[dict size $holds] + [dict size $moves] == 0} {
+    puts "touchup: no edit; touchup.odb is the routed database with the masters"
+    write_db $out/touchup.odb
+    exit
+}
+
+# Record each cell and the pins of each net
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+    dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+# Delay cells, each placed at its load and named after the plan's order
+set added 0
+dict for {pin cell} $holds {
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} {
+        error "touchup: unreadable pin $pin"
+    }
+    set inst [db_inst $inst_name]
+    set iterm [$inst findITerm $mterm]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "touchup: $pin has no net"
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
+    insert_buffer -buffer_cell $cell -load_pins $sta_pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name touchup_hold_$added -net_name touchup_hold_${added}_net
+    puts "touchup: $cell (touchup_hold_$added) in front of $pin"
+    incr added
+}
+
+# Moved registers
+dict for {name place} $moves {
+    set inst [db_inst $name]
+    lassign $place x y
+    puts "touchup: $name moved from [$inst getLocation] to $x $y"
+    $inst setLocation $x $y
+}
+
+# Legalize the new and moved cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+            [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Clear the wires of every net whose pins changed or moved
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
+            [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] != [llength [$net getITerms]]} {
+        dict set changed $name $net
+    }
+}
+set cleared 0
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+    $net clearGuides
+}
+puts "touchup: wires of $cleared of [dict size $changed] changed nets cleared"
+
+# The router can stop on a pin that has no access point (DRT-1231) on a net that no edit touched, as the closing
+# notes of the sign-off command describe; the Makefile then lists the pins that the log names in
+# touchup_access.txt and runs this session again, and the wires of those pins' nets are cleared here too.
+set access_file $out/touchup_access.txt
+if {[file exists $access_file]} {
+    set f [open $access_file]
+    set pins [split [string trim [read $f]] \n]
+    close $f
+    foreach pin $pins {
+        if {$pin eq ""} continue
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "touchup: no pin $pin ($access_file)"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net clearGuides
+        dict set changed [$net getName] $net
+        puts "touchup: wires of [$net getName] cleared for $pin, which had no access point"
+    }
+}
+
+# Save the guides of the routed nets, lay guides for the open ones, and give the routed nets theirs back
+# (as eco_route.tcl does: the global route of a new session routes the nets that have no wires)
+set saved [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide getViaLayer] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    dict set saved [$net getName] $guides
+}
+global_route -congestion_iterations $route_iterations -congestion_report_file $reports/touchup_congestion.rpt -verbose
+dict for {name guides} $saved {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach entry $guides {
+        lassign $entry layer x0 y0 x1 y1 via congested jumper term
+        set box [odb::Rect]
+        $box init $x0 $y0 $x1 $y1
+        set guide [odb::dbGuide_create $net $layer $via $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+    }
+}
+dict for {name net} $changed {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+        error "touchup: changed net $name got no guides"
+    }
+}
+
+# Detailed route with the other nets' wires kept
+# Eight threads, pinned so that the route repeats. The router held about 40 GB at a fifth of its first
+# iteration at eight threads and at four alike, and was stopped for memory beside a sign-off run: run it alone.
+set_thread_count 8
+detailed_route -output_drc $reports/touchup_route_drc.rpt -save_guide_updates -verbose 1
+if {![design_is_routed]} {
+    error "touchup: some nets are not routed"
+}
+write_db $out/touchup.odb

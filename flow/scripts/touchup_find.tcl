@@ -1,0 +1,120 @@
+# Touch-up ECO, first part: find what the routed database still misses, in one sign-off mode at one corner
+# The session reads the routed database with the threshold-voltage steps' masters (vt_tt.masters), extracts its
+# wires and reads a sign-off mode's constraints (TOUCHUP_MODE, flow/constraints/MODE.sdc), as sign-off times
+# them, one corner loaded (ECO_CORNER). It writes a plan (TOUCHUP_PLAN in the flow folder) and no database, since
+# extraction drops the router's patch shapes (vt_swap.tcl); touchup.tcl makes the edits on the routed database.
+#   At FF and TT: each data pin whose hold slack reads under the margin gets a delay cell in front of it, the
+#     smallest whose delay at FF exceeds the shortfall by 8 ps, where its setup slack at the loaded corner is at
+#     least 300 ps (as the VT hold step, this leaves the slow corner met). Plan lines: hold PIN CELL SLACK_PS.
+#   At TT, where the clock slew limit is judged: each register whose clock pin reads over 55 ps (the limit is 60)
+#     is moved to the median place of its clock net's other loads. Plan lines: move INSTANCE X Y SLEW_PS
+#     (database units).
+# With TOUCHUP_CHECK=1 the session only reports, on touchup.odb, what a plan would hold.
+source flow/scripts/load_corner.tcl
+source flow/scripts/extract.tcl
+source flow/scripts/vt_apply.tcl
+set mode $::env(TOUCHUP_MODE)
+set check [expr {[info exists ::env(TOUCHUP_CHECK)] && $::env(TOUCHUP_CHECK) eq "1"}]
+set tag touchup_${mode}_[string tolower $corner][expr {$check ? "_check" : ""}]
+
+if {$check} {
+    read_db $out/touchup.odb
+    set block [ord::get_db_block]
+} else {
+    read_db $out/eco_routed.odb
+    set block [ord::get_db_block]
+    vt_apply $block $out/vt_tt.masters
+}
+source $platform_dir/setRC.tcl
+extract_routed $out/${tag}.spef
+set ::clock_tree_built 1
+read_sdc flow/constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Margins in ps, the SDC's unit
+set hold_margin 10
+set setup_guard 300
+set clock_slew_limit 55
+# Delay cells and their rise delay at FF (ps) at 1.44 fF and the table's first slew, from the kit's Liberty
+set delay_cells {HB1xp67_ASAP7_75t_R 17.9 HB2xp67_ASAP7_75t_R 25.2 HB3xp67_ASAP7_75t_R 33.3 HB4xp67_ASAP7_75t_R 42.1}
+
+proc figures {label} {
+    puts [format "%s: %s %s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints)" $::tag $::corner $label \
+        [expr {[sta::worst_slack_cmd max] * 1e12}] [sta::endpoint_violation_count max] \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::endpoint_violation_count min]]
+}
+figures found
+report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 > $reports/${tag}_min.txt
+
+set plan {}
+set skipped 0
+if {$corner in {FF TT}} {
+    # Endpoints and slacks first: a later timing query invalidates the path objects that the search returned
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 \
+            -endpoint_path_count 1] {
+        lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    foreach end $ends {
+        lassign $end name slack
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            puts "$tag: output port $name reads $slack ps of hold; not repaired here"
+            incr skipped
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup eq "" || $setup eq "INF" || $setup < $setup_guard} {
+            puts "$tag: $name reads $slack ps of hold and $setup ps of setup; not repaired here"
+            incr skipped
+            continue
+        }
+        set need [expr {$hold_margin - $slack + 8}]
+        set chosen ""
+        foreach {cell delay} $delay_cells {
+            if {$delay >= $need} {
+                set chosen $cell
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            set chosen [lindex $delay_cells end-1]
+        }
+        lappend plan [format "hold %s %s %.1f" $name $chosen $slack]
+    }
+}
+if {$corner eq "TT"} {
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_slew_limit} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set xs {}
+        set ys {}
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] || [$other getInst] eq $inst} continue
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] == 0} {
+            puts "$tag: [$inst getName] reads $slew ps of clock slew and has no other load; not moved"
+            incr skipped
+            continue
+        }
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        lappend plan [format "move %s %d %d %.1f" [$inst getName] $x $y $slew]
+    }
+}
+puts "$tag: [llength $plan] edits planned, $skipped misses left"
+foreach line $plan {
+    puts "$tag: $line"
+}
+if {!$check} {
+    set f [open $out/$::env(TOUCHUP_PLAN) w]
+    foreach line $plan {
+        puts $f $line
+    }
+    close $f
+}

@@ -1,0 +1,60 @@
+Fourth closure run: the router's patches kept, and a touch-up ECO on the routed wires
+=====================================================================================
+
+The fourth closure run keeps the third closure run's routed database (``build/flow/eco_routed.odb``, RTL
+a03adc0, scripts of 1c3b29b up to the ECO route, ``runs/closure_3.rst``) and runs again every stage after it,
+with the changes below. Every figure up to the ECO route is the third closure run's.
+
+Cause read in the third closure run's sign-off
+-----------------------------------------------
+
+DRC and the router's rule check
+  The third closure run's sign-off failed ``drc`` (V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3, M2.S.2) and
+  ``routing`` (corner spacing on M2 to M6) although the detailed router had ended at 0 violations. A DEF
+  written from ``eco_routed.odb`` holds 224,783 patch shapes in its wires (``RECT`` entries beside the vias,
+  such as ``NEW M2 ( 10521 176265 ) RECT ( -23 -9 0 9 )``, the M2 that extends a V1 and V2 stack); the final
+  DEF of the third closure run held 5 ``RECT`` entries, all of them the keep-out's blockages. The VT stage,
+  new in that run, read the routed database, ran ``extract_parasitics`` and wrote the database from the same
+  session, and extraction drops the router's patches from the wires in memory (sign-off's notes on
+  ``routing``). Design review E6 is corrected to this cause.
+
+Changes
+-------
+
+``flow/scripts/vt_swap.tcl``, ``flow/scripts/vt_apply.tcl``
+  Each VT step reads ``eco_routed.odb``, gives it the earlier step's masters, and writes only the list of
+  masters that differ from the routed database's (``vt_ss.masters``, ``vt_ff.masters``, ``vt_tt.masters``);
+  no session that extracts writes a database.
+
+``flow/scripts/touchup_find.tcl``, ``flow/scripts/touchup.tcl`` (new stage, ``make`` target ``touchup.odb``)
+  Six find sessions (func, tap, mbist, shift and capture at FF; func at TT), each on the routed database with
+  the VT masters, extracted and timed with that sign-off mode's constraints, one corner loaded, list the data
+  pins under 10 ps of hold and the registers whose clock pin reads over 55 ps at TT. The edit session reads
+  the routed database, puts a delay cell (HB1xp67 to HB4xp67, RVT, by the shortfall) in front of each listed
+  pin under 5 ps, where a functional mode's plan found at least 300 ps of setup at FF on it, moves each listed
+  register to the median place of its clock net's other loads, legalizes the new and moved cells alone,
+  clears the wires of the changed nets, lays guides for them and routes in detail with every other net's
+  wires, patches and guides kept. Nothing is extracted in that session.
+
+``flow/scripts/finish.tcl``
+  Fills ``touchup.odb`` and stops if the final DEF holds fewer than 1,000 patches.
+
+Results
+-------
+
+VT stage (``vt_ss``, ``vt_ff``, ``vt_tt``, eight threads, 07:58 to 08:14 UTC)
+  The same swaps as in the third closure run: 288 RVT cells to LVT at SS (setup -22.1 to +10.1 ps); at FF one
+  swapped cell back to RVT and one LVT buffer of the flow's on the ``tms`` path to RVT (hold -3.9 to
+  +0.4 ps on the flow constraints); nothing at TT (hold +13.1 ps). 288 cells differ from the routed
+  database's masters.
+
+Sign-off of the database with its patches, before the touch-up (run A)
+  ``signoff run`` from a copy of the configuration whose ``[files]`` name a copy of this database
+  (``final.odb`` and ``final.gds`` of ``vt_tt.masters`` filled, 224,783 patches), ``-j 12``, 08:16 UTC:
+
+  - ``drc``: every rule passes; the only failure is the pending row itself ("nothing fails under the pending
+    row"), so the row is removed. 71,915 markers lie in 18 rules that stock blocks break too, and are not
+    judged.
+  - ``lvs``: 7 of 7 pass.
+  - ``slack``: hold -2.7 ps at FF in func, tap and mbist (4 endpoints, ``tms`` into ``u_tap.state[2]_reg``);
+    setup met; shift and capture met.
