@@ -56,5 +56,14 @@ Sign-off of the database with its patches, before the touch-up (run A)
     row"), so the row is removed. 71,915 markers lie in 18 rules that stock blocks break too, and are not
     judged.
   - ``lvs``: 7 of 7 pass.
+  - ``routing``: every rule passes in the router's check (5,928 s); the only failure is the pending row
+    itself, so the row is removed.
   - ``slack``: hold -2.7 ps at FF in func, tap and mbist (4 endpoints, ``tms`` into ``u_tap.state[2]_reg``);
     setup met; shift and capture met.
+  - ``clocks``: 1 of 28,911 clock pins at 67.33 ps at TT in every mode (``u_bank2.entry1[66]_reg/CLK``).
+    Its clock net has two loads; the gate copy ``_161929__group18`` and ``u_bank2.entry1[229]_reg`` sit north
+    of the macro ``u_bank2.u_data1.u_ram`` and the register 20 um west of them, and the routed net runs up to
+    y = 230.9 um and back, about 80 um of M2 and M3. The ECO's TT session had skipped it, since it moves a
+    register only where its net has two other loads or more.
+  - every other check passes: ``SIGNOFF FAIL`` (the two pending rows), 26 checks pass; open: ``slack``,
+    ``clocks``.
