@@ -169,7 +169,7 @@ $(FLOW_DIR)/touchup_%_tt.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb
 $(FLOW_DIR)/touchup.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_apply.tcl $(SETTINGS)) \
     $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters $(addprefix $(FLOW_DIR)/,$(TOUCHUP_PLANS))
 	touch $(FLOW_DIR)/touchup_access.txt
-	for attempt in 1 2 3 4; do \
+	for attempt in 1 2 3 4 5 6; do \
 	    if TOUCHUP_PLANS="$(TOUCHUP_PLANS)" $(OPENROAD) flow/scripts/touchup.tcl 2>&1 | \
 	        tee $(FLOW_DIR)/logs/touchup.log; then exit 0; fi; \
 	    grep -o 'Pin [^ ]* does not have access point' $(FLOW_DIR)/logs/touchup.log | cut -d' ' -f2 | \

@@ -6,7 +6,7 @@ review and are fixed in the specification. Cases C1 to C5 came from a second rea
 the same way. Finding D1 came from a scratch bench run while coverage was raised. Findings F1 to F10 came from
 reading the first routed pass through sign-off, D2 to D6 from the bench work that followed, K1 to K5 from a
 review of the redesigned clock structure against the requirements and the plan, and E1 to E4 from reading the
-second closure run's sign-off reports, and E5 to E7 from the third closure run's. Each row names the testbench run or flow run that covers it. Run names are those of the
+second closure run's sign-off reports, E5 to E7 from the third closure run's, and E8 from the fourth closure run's work on them (E6 corrected there). Each row names the testbench run or flow run that covers it. Run names are those of the
 testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
 
 .. list-table::
@@ -346,3 +346,18 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        cell keeps 300 ps of setup slack at the loaded corner: one BUFx2 on the ``tms`` path, -3.9 ps to
        +0.4 ps at FF in a trial on the third closure run's database.
      - ``runs/closure_3.rst``
+   * - E8
+     - After the VT stage, sign-off read hold -2.7 ps at FF in func, tap and mbist (``tms`` into
+       ``u_tap.state[2]_reg``, 4 endpoints) with no LVT cell left on the path, and one clock pin at 67.33 ps
+       of slew at TT (``u_bank2.entry1[66]_reg/CLK``, a two-load clock net routed round the macro
+       ``u_bank2.u_data1.u_ram``, which the ECO's TT session skipped since it moves a register only where its
+       net has two other loads or more). No cell of the kit shares a footprint and pin shapes with the
+       path's buffers, so neither miss can be mended without new wires.
+     - medium
+     - A touch-up ECO on the routed database (``touchup_find.tcl``, ``touchup.tcl``): a delay cell in front of
+       each data pin under 5 ps of hold in any sign-off mode at FF (67 cells: 62 HB1xp67, 5 HB2xp67, the
+       ``u_tap.state`` pins among them), and the register moved beside its clock net's other load; the
+       changed nets routed with every other wire kept (0 violations after 5 iterations, 34 minutes on eight
+       threads, peak 47.8 GB). The router stopped three times on a pin without an access point (DRT-1231) on
+       nets no edit touched; those nets were cleared and routed too.
+     - ``runs/closure_4.rst``; sign-off ``slack``, ``clocks``

@@ -67,3 +67,51 @@ Sign-off of the database with its patches, before the touch-up (run A)
     register only where its net has two other loads or more.
   - every other check passes: ``SIGNOFF FAIL`` (the two pending rows), 26 checks pass; open: ``slack``,
     ``clocks``.
+
+Touch-up find sessions (``touchup_find.tcl``, two or three at a time on four threads, 08:38 to 09:00 UTC)
+  The first version stopped with a segmentation fault in ``get_property`` on a path object after a pin query
+  had run a new search; the endpoints and slacks are now read before any other query. On the database with
+  the VT masters (setup and hold as sign-off's run A: func at FF -2.7 ps on the same four endpoints):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Session
+       - Worst hold
+       - Data pins under 10 ps (under 5 ps)
+     * - func, tap, mbist at FF
+       - -2.7 ps
+       - about 1,250 each (67)
+     * - shift at FF
+       - -4.7 ps (``tms`` into ``u_tap.state[2]_reg``; sign-off's shift mode read +0.6 ps there)
+       - 19 (6)
+     * - capture at FF
+       - +0.6 ps
+       - 1,274 (67)
+     * - func at TT
+       - +13.0 ps; one clock pin over 55 ps (``u_bank2.entry1[66]_reg/CLK``, 67.3 ps)
+       - none
+
+  A delay cell in front of every pin under 10 ps would have meant about 1,300 new cells and their nets, so
+  the edit session takes those under 5 ps: 68 pins, of which one (``u_tracker.west_data[222]_reg/D``, 4.5 ps)
+  only a scan mode listed, where the setup guard means nothing, and it was left. 67 delay cells (62 HB1xp67,
+  5 HB2xp67 on ``u_tap.state[2]``, ``[6]``, ``[8]``, ``[11]`` and ``[12]``) and one moved register.
+
+Touch-up edit and route (``touchup.tcl``, 09:00 to 11:49 UTC)
+  Legalization moved only the new cells and the moved register (largest move 1.6 um); 137 nets changed, 70 of
+  them had wires. The global route laid guides for those 137 nets alone (930 um).
+
+  - The first attempt ran on eight threads beside run A's sign-off; the router stopped on DRT-1231 (pin
+    ``u_drain.landed_queue[8][16]_reg/SE`` without an access point). The second, on four threads, was killed
+    by the kernel for memory at 20% of its first iteration (36.8 GB, with the sign-off's ``routing`` check
+    beside it); the router's memory did not fall with the thread count. The attempts after that ran with the
+    machine to themselves on eight threads.
+  - The Makefile rule now repeats the session while the log names new pins without an access point, and
+    clears their nets' wires: ``u_tracker.head_remaining[243]_reg/SE`` and then
+    ``u_drain.landed_queue[32][14]_reg/SI`` stopped two attempts; the third route ended with 0 violations
+    (347 after iteration 0, 164, 128, 2, 2, 0; 34 minutes, peak 47.8 GB). None of the three nets was touched
+    by an edit; two are scan-enable nets.
+
+Final database (``finish.tcl``, ``stream_def.py``, the stream)
+  224,853 patches in ``final.def`` (the routed database's 224,783 and the new nets' own); fill and GDS at
+  11:51 UTC.
