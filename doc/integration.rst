@@ -6,15 +6,14 @@ Mimas-WDF is the DPU's NVMe-over-RDMA write-data fetcher, a flat ASAP7 hard bloc
 at 100 MHz, and it takes one supply pair from bumps on its own M9 straps. The DPU carries two instances, one
 for each 200 GbE port.
 
-The block is not signed off.
+The fourth closure run (commit 704abc2, ``runs/closure_4.rst``) passes every check of the sign-off command:
+setup and hold in every mode at SS, TT and FF, clock-pin slew, slew and capacitance, IR drop, DRC, LVS and
+the router's rule check. Its verdict was SIGNOFF FAIL only because the pending list still named ``slack`` and
+``clocks`` when it started; the release run (README, Release 1.0) gives the verdict without them.
 
 Every miss known today is listed under Known misses with its figure and the run that gave it. Each figure
-below names its run record in ``runs/`` and the commit it was made at. The last whole sign-off run is that of the
-third closure run (commit 1c3b29b, ``runs/closure_3.rst``): routed with no router violation, it meets setup in
-every mode and corner and passes slew, capacitance and IR drop; it misses hold by 6.9 ps at FF (2.7 ps after
-the hold step of commit 5ed58bf) and fails DRC on the routed metal and LVS on 20 M2 slivers missing from the GDS
-(LVS passes on the GDS of 5ed58bf). Where this guide still gives a first-pass figure (commit b97bda5), a later
-layout's has not been measured yet.
+below names its run record in ``runs/`` and the commit it was made at. Where this guide still gives a
+first-pass figure (commit b97bda5), a later layout's has not been measured yet.
 
 Placement in the DPU
 --------------------
@@ -435,20 +434,18 @@ Required figures are those of the specification's limits. The rows that sign-off
      - Run
    * - Setup, every mode
      - At least 0 at SS with OCV
-     - Met in every mode at every corner: +10.1 ps at SS (the second closure run read -43.3 ps)
-     - ``runs/closure_3.rst`` (Sign-off of the final database), 1c3b29b and 5ed58bf
+     - Met in every mode at every corner: +9.6 ps at SS (the second closure run read -43.3 ps)
+     - ``runs/closure_4.rst``, 704abc2
    * - Hold
      - At least 0
-     - -2.7 ps at FF in the functional, TAP and MBIST modes (4 endpoints, ``tms`` into the TAP state
-       register, whose registers are clocked about 41 ps after the mean ``tck`` arrival that the port budget
-       counts from); shift and capture, TT and SS met
-     - ``runs/closure_3.rst``, 5ed58bf
+     - Met in every mode at every corner (no longer a miss): +4.0 ps at FF, after the touch-up ECO's 67 delay
+       cells; the third closure run read -2.7 ps at FF (``tms`` into the TAP state register)
+     - ``runs/closure_4.rst``, 704abc2
    * - Layout rules
      - No class of error beyond a stock block's
-     - V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3 and M2.S.2 fail over the routed metal (33,887 V1.M2.EN.2 markers in
-       140 of 696 windows), and the router's rule check finds corner-spacing violations on M2 to M6; LVS
-       passes on the GDS of 5ed58bf
-     - ``runs/closure_3.rst``, design review E6
+     - Met (no longer a miss): ``drc``, ``lvs`` and the router's rule check pass once the final database keeps
+       the router's patch shapes; the third closure run's failures came from their loss (design review E6)
+     - ``runs/closure_4.rst``, 704abc2
    * - Port registers near the mean
      - Within 44.4 ps at every corner
      - First pass 97.0 ps at SS (258 of 975 over), 63.7 ps at TT, 60.4 ps at FF. The closure tree reads
@@ -456,9 +453,9 @@ Required figures are those of the specification's limits. The rows that sign-off
      - ``runs/frozen_pass.rst``, ``runs/closure.rst``
    * - Clock-pin slew
      - At most 60 ps at TT
-     - 74.4 ps at 2 of 28,911 clock pins (``u_bank1.u_data0.read_data[96]_reg/CLK``); the first closure
-       layout read 55.7 ps, none over
-     - ``runs/closure_2.rst``, c9a0762
+     - Met (no longer a miss): every clock pin within 60 ps at TT in every mode; the third closure run read
+       67.3 ps at one pin, moved by the touch-up ECO
+     - ``runs/closure_4.rst``, 704abc2
    * - Slew
      - At most 320 ps
      - Met in every mode and corner (no longer a miss; the second closure run read 179 pins over at SS)
@@ -485,6 +482,7 @@ Required figures are those of the specification's limits. The rows that sign-off
      - Bench run ``test=resets``
    * - Sign-off
      - SIGNOFF PASS
-     - Not met: SIGNOFF FAIL on the third closure run (``lvs``, since fixed, and ``drc`` fail; ``slack``
-       open on the hold figure above)
-     - ``runs/closure_3.rst``, 1c3b29b
+     - Every check of the design passes on the fourth closure run; its verdict was SIGNOFF FAIL only on the
+       pending rows of ``slack`` and ``clocks``, which nothing failed under and which were then removed; the
+       release run is recorded in the README (Release 1.0)
+     - ``runs/closure_4.rst``, 704abc2

@@ -104,10 +104,12 @@ Touch-up edit and route (``touchup.tcl``, 09:00 to 11:49 UTC)
   - The first attempt ran on eight threads beside run A's sign-off; the router stopped on DRT-1231 (pin
     ``u_drain.landed_queue[8][16]_reg/SE`` without an access point). The second, on four threads, was killed
     by the kernel for memory at 20% of its first iteration (36.8 GB, with the sign-off's ``routing`` check
-    beside it); the router's memory did not fall with the thread count. The attempts after that ran with the
-    machine to themselves on eight threads.
+    beside it); the router's memory did not fall with the thread count. The attempts after that ran on eight
+    threads with no sign-off beside them (one scratch session of four threads ran beside the last, and
+    swap reached 13.6 GB).
   - The Makefile rule now repeats the session while the log names new pins without an access point, and
-    clears their nets' wires: ``u_tracker.head_remaining[243]_reg/SE`` and then
+    clears their nets' wires. The first pin was written into ``touchup_access.txt`` by hand from the first
+    attempt's log, as the rule would have written it; after that ``u_tracker.head_remaining[243]_reg/SE`` and then
     ``u_drain.landed_queue[32][14]_reg/SI`` stopped two attempts; the third route ended with 0 violations
     (347 after iteration 0, 164, 128, 2, 2, 0; 34 minutes, peak 47.8 GB). None of the three nets was touched
     by an edit; two are scan-enable nets.
@@ -115,3 +117,46 @@ Touch-up edit and route (``touchup.tcl``, 09:00 to 11:49 UTC)
 Final database (``finish.tcl``, ``stream_def.py``, the stream)
   224,853 patches in ``final.def`` (the routed database's 224,783 and the new nets' own); fill and GDS at
   11:51 UTC.
+
+Project's checks and views on the final database (704abc2), beside the sign-off, niced
+  - ``make -k own-checks final-test``: every item passes (SLVT 0 of 120,850 cells, RVT 85.12%, LVT 14.88%;
+    utilization 58.96% after routing; keep-out free; ``scan-shift`` all 16 chains; ``reset-x`` in all three
+    reset orders; ``power-mbist``: MBIST group 1 draws 74.11 mW against the workload's 92.73 mW, ratio 0.799);
+    each ``-bad`` input fails as it must; ``final-test`` 6 of 6 (exit 0).
+  - ``make -k views check-views check-views-bad``: every view written; 29 checks pass, the SS and FF models
+    lie within 0.001 ps of flat timing without derates, and both bad inputs are refused (exit 0).
+  - The touch-up find script in its check mode on ``touchup.odb``, functional mode at TT: setup +91.4 ps,
+    hold +14.6 ps, no clock pin over 55 ps and no data pin under 10 ps of hold.
+
+Sign-off of the final database (run B)
+  ``signoff run signoff/mimas_wdf.toml -j 12 --out build/signoff/full --record`` at commit 704abc2, 11:51 to
+  13:31 UTC, with the project's checks and views beside it:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Check
+       - Result
+     * - lock, rebuilt, size, structure, bench, design, coverage, equiv, gatesim, mutants, rtl, crossings,
+         placement, grid, power, ir, macros, parasitics, corners, electrical, sdc, constrained, exceptions,
+         goals
+       - pass
+     * - ``drc``, ``lvs``
+       - pass (3 of 3, 7 of 7)
+     * - ``routing``
+       - pass, 6 of 6 (5,506 s)
+     * - ``slack``
+       - every timing item passes: setup +9.6 ps at SS, hold +4.0 ps at FF, +14.6 ps at TT, +15.3 ps at SS
+         (worst over the five modes); the one failure is the pending row ("nothing fails under the pending
+         row: remove the row")
+     * - ``clocks``
+       - every clock item passes (no clock pin over 60 ps at TT); the one failure is the pending row
+     * - ``record``
+       - 19 figures written to ``runs/signoff.csv`` (cell area 20,895 um2, wire 1,249,340 um, 91.35 mW)
+
+  Verdict: ``SIGNOFF FAIL``, 27 checks passing; failed: ``slack`` and ``clocks``, on their pending rows alone.
+  Both rows were removed at commit 6e2333a, and ``signoff run --release`` was started on a clean clone of that
+  commit with ``build/`` linked to the same build folder (README, Release 1.0).
+
+CI
+  ``.ci/run`` from a clean clone of 704abc2 with an empty HOME: passed in 630 s beside the sign-off run.

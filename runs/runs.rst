@@ -285,3 +285,14 @@ overflow and DRC count need clock trees and routing, which the placement runs do
        routed metal, ``lvs`` passes on the GDS of 5ed58bf
      - 35,959 after the ECO (59%)
      - closure_3.rst
+   * - Fourth closure run, RTL a03adc0, scripts 704abc2, from the third closure run's routed database: VT steps
+       writing lists of masters (the router's patches kept), touch-up ECO (67 delay cells, one register moved,
+       changed nets routed with every other wire kept), fill, sign-off
+     - Sign-off: SIGNOFF FAIL on the two stale pending rows alone (slack, clocks); every check of the design passes
+     - +9.6 at SS (sign-off; met in every mode)
+     - 0 at sign-off
+     - +4.0 at FF, met in every mode and corner
+     - 0
+     - 0 router violations after the touch-up route (5 iterations); ``drc``, ``lvs`` and ``routing`` pass
+     - 20,895 by sign-off's cell_area_um2
+     - closure_4.rst

@@ -6,44 +6,40 @@ places the interleaved read responses into a 32 KiB SEC-DED protected staging st
 complete once its data has landed, and drains the data east with byte parity. It is one flat ASAP7 block at
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-The block is not signed off. The third closure run (`runs/closure_3.rst`) rebuilt it from an empty `build/` on
-a new machine with the RTL of commit a03adc0 and the scripts of commit 1c3b29b: routed in detail with no
-violation, the ECO of one corner a session, every net routed again with no violation, RVT-to-LVT swaps for
-setup on the final wires, fill and GDS. Its whole `signoff run` meets setup in every mode at SS, TT and FF,
-and passes `electrical` (slew, capacitance) and IR drop (VDD 1.65%, VSS 1.82% against 2.4%), which the
-second closure run failed or only just met; it fails `lvs`, `drc` and `routing` (`SIGNOFF FAIL`, 23 checks pass). After it, commit 5ed58bf streams the
-GDS with the database's wire-end extensions (`lvs` then passes 7 of 7) and sets the one LVT buffer on the
-`tms` hold path to RVT: `signoff run --only slack` on that database reads setup +10.1 ps at SS and hold
--2.7 ps at FF (4 endpoints, `tms` into the TAP state register). DRC and the router's rule check fail on
-via-enclosure and corner-spacing rules over the routed metal (design review E6), which need a new detailed
-route; one clock pin reads 67.3 ps of slew at TT against 60 ps. Every open item is listed
-under Status and in `signoff/pending`.
+The block is not yet signed off as a whole (`SIGNOFF PASS` has not been printed). The fourth closure run
+(`runs/closure_4.rst`, scripts of commit 704abc2, RTL a03adc0) keeps the third closure run's routed database,
+keeps the router's patch shapes that the third run's final database had lost (their loss was the cause of its
+`drc` and `routing` failures, design review E6), and mends the last hold and clock-slew misses with a
+touch-up ECO on the routed wires (67 delay cells and one register moved, the changed nets routed with 0
+violations). Its whole `signoff run --record` (commit 704abc2, 11:51 to 13:31 UTC) passes every check of the design: setup and hold in every mode at SS, TT and FF (+9.6 ps setup at SS, +4.0 ps hold at FF), clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing`; it printed `SIGNOFF FAIL` only because `signoff/pending` still held rows for `slack` and `clocks` when it started ("nothing fails under the pending row: remove the row"), and those rows were removed at commit 6e2333a. The release run on 6e2333a is reported under Release 1.0. Every open item is listed under Status and in
+`signoff/pending`.
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
-The third closure run's final database (RTL a03adc0, the ECO's repairs routed with no violation, VT swaps,
-filled), as `make routed-image` makes it from `build/flow/final.def` built with the scripts of commit 5ed58bf:
-signal wires on M2 (blue), M3 (teal), M4 (olive), M5 (orange), M6 (magenta) and M7 (grey), macro blockages in
-blue, and the monitor keep-out in red.
+The fourth closure run's final database (RTL a03adc0; the ECO's repairs routed with no violation, VT swaps,
+the touch-up ECO, filled), as `make routed-image` makes it from `build/flow/final.def` built with the scripts
+of commit 704abc2: signal wires on M2 (blue), M3 (teal), M4 (olive), M5 (orange), M6 (magenta) and M7 (grey),
+macro blockages in blue, and the monitor keep-out in red.
 
 ## Targets
 
-Four layouts give the figures. The first pass of the frozen RTL was routed, filled and signed off at commit
+Five layouts give the figures. The first pass of the frozen RTL was routed, filled and signed off at commit
 b97bda5 (`runs/frozen_pass.rst`); the first closure run at 3c96c66 (`runs/closure.rst`); the second closure
-run with the scripts of c9a0762 (`runs/closure_2.rst`). The third closure run rebuilt the RTL of a03adc0 with
-the scripts of 1c3b29b from an empty `build/` on a new machine (`make build/flow/final.gds OPENROAD_THREADS=8`)
-and was signed off with `signoff run signoff/mimas_wdf.toml -j 12 --out build/signoff/full --record`
-(`runs/closure_3.rst`); its stages from the VT swaps on were then run again with the scripts of 5ed58bf, whose
-database `signoff run --only slack` and `--only lvs` judged. Rows that name no run give the second closure
-run's figures; the port register, insertion delay and size rows still give the first closure layout's.
+run with the scripts of c9a0762 (`runs/closure_2.rst`); the third closure run rebuilt the RTL of a03adc0 with
+the scripts of 1c3b29b from an empty `build/` (`runs/closure_3.rst`). The fourth closure run keeps the third's
+routed database and runs every later stage again with the scripts of 704abc2 (`make build/flow/final.gds
+OPENROAD_THREADS=8`: VT steps, touch-up ECO, fill, GDS), and was signed off with `signoff run
+signoff/mimas_wdf.toml -j 12 --out build/signoff/full --record` (`runs/closure_4.rst`). Rows that name no run
+give the second closure run's figures; the port register, insertion delay and size rows still give the first
+closure layout's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS (2,148 endpoints). Second closure run, sign-off (c9a0762): -43.3 ps at SS (117 endpoints). Third closure run, sign-off (1c3b29b): met in every mode at every corner; after the VT hold step of 5ed58bf, +10.1 ps at SS (`signoff run --only slack`) (**met**) | `runs/closure_3.rst` |
-| Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS. Second closure run: -7.0 ps at FF. Third closure run, sign-off (1c3b29b): -6.9 ps at FF in func, tap and mbist (6 endpoints, `tms` into `u_tap.state`), -3.6 ps in shift and capture; after the VT hold step of 5ed58bf, -2.7 ps at FF in func, tap and mbist (4 endpoints), shift and capture met, TT and SS met (**not met**); 8,194 hold buffers before routing and 815 more in the ECO | `runs/closure_3.rst`, `signoff/pending` |
+| Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS (2,148 endpoints). Second closure run, sign-off (c9a0762): -43.3 ps at SS. Third closure run, sign-off (1c3b29b): +10.1 ps. Fourth closure run, sign-off (704abc2): met in every mode at every corner, +9.6 ps at SS (**met**) | `runs/closure_4.rst` |
+| Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS. Second closure run: -7.0 ps at FF. Third closure run (1c3b29b): -6.9 ps at FF, -2.7 ps after the VT hold step of 5ed58bf. Fourth closure run, sign-off (704abc2): met in every mode at every corner, +4.0 ps at FF, +14.6 ps at TT, +15.3 ps at SS (**met**); 8,194 hold buffers before routing, 815 more in the ECO and 67 delay cells in the touch-up ECO | `runs/closure_4.rst` |
 | Port registers on balanced leaves | within 5% of the period (44.4 ps) of the mean | First pass: 97.0 ps at SS (**not met** then). Closure layout, sign-off: `clk` port registers within 28.1 ps at SS, 21.6 ps at TT and 19.9 ps at FF of the mean; all 1,001 within | `runs/closure.rst` (Sign-off) |
 | `clk` insertion delay | (plan: about 300 to 400 ps at SS) | Closure layout, sign-off: mean arrival at the registers 387.1 ps at SS, 299.4 ps at TT, 249.8 ps at FF (first pass 635.6 ps at SS, extracted) | `runs/closure.rst` (Sign-off) |
-| Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps. First closure layout: 55.7 ps, none over. Second closure run: 2 pins at 74.4 ps. Third closure run, sign-off (1c3b29b): 1 of 28,911 clock pins at 67.3 ps (`u_bank2.entry1[66]_reg/CLK`) (**not met**) | `runs/closure_3.rst`, `signoff/pending` |
+| Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps. First closure layout: 55.7 ps, none over. Second closure run: 2 pins at 74.4 ps. Third closure run: 1 pin at 67.3 ps (`u_bank2.entry1[66]_reg/CLK`), moved beside its clock net's other load in the touch-up ECO. Fourth closure run, sign-off (704abc2): every clock pin within 60 ps at TT in every mode (**met**) | `runs/closure_4.rst` |
 | SLVT share of cells | at most 28% | 0% (third closure run: RVT 85.11%, LVT 14.89% of 120,783 cells, fill and decap left out) | `make check-final` on `final.odb` at 1c3b29b |
 | Static IR drop at 1.25 times the worse workload | at most 3% per rail | The workload is the worse (MBIST 0.799 of it, `make power-mbist` on the third closure run's netlist). First pass: 3.27% on VDD, 4.47% on VSS at the workload. Third closure run, sign-off (1c3b29b): VDD 1.65%, VSS 1.82% at the workload against 2.4% there, so 2.06% and 2.28% at 1.25 times it (**met**) | `signoff` `ir`, `runs/closure_3.rst` |
 | Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch; every chain shifts in a simulation of the third closure run's `final.v` | `make final-test` and `make scan-shift` at 1c3b29b |
@@ -58,9 +54,9 @@ run's figures; the port register, insertion delay and size rows still give the f
 | Outline | 1.2:1, 54% utilization, die 65,300 to 65,400 um2 | 280.152 x 233.280 um (65,354 um2, 1.201:1), 53.36% at the floorplan | `make floorplan` |
 | Northeast keep-out | no cells, no routing below M5 | First pass: no cells, no signal or special wire below M5 in the routed database | `make check-final` on `final.odb` |
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. First closure run: none. Second closure run: none after 6 extra iterations (27.1% of the tracks) | `runs/closure_2.rst` |
-| Detailed routing | no violations | First pass: 12,290 after iteration 1 (**not met** then). Third closure run: 0 violations after 8 iterations (69 minutes on ten threads); its ECO database, every net routed again from its guides, 0 after 8 iterations (71 minutes); `routing` passes; `lvs` passes on the GDS of 5ed58bf; `drc` fails on V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3 and M2.S.2 over the routed metal (**not met**) | `runs/closure_3.rst` |
+| Detailed routing | no violations | First pass: 12,290 after iteration 1 (**not met** then). Third closure run: 0 violations after 8 iterations; its ECO database, every net routed again, 0 after 8 iterations. Fourth closure run: the touch-up's 137 changed nets and three nets without pin access routed with every other wire kept, 0 after 5 iterations (34 minutes); with the router's 224,853 patch shapes kept in the final database, `routing`, `drc` and `lvs` pass (**met**) | `runs/closure_4.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass, first and second closure runs: `SIGNOFF FAIL`. Third closure run (1c3b29b, `--record`): `SIGNOFF FAIL`; lock, rebuilt, size, structure, bench, design, grid, placement, coverage, equiv, gatesim, mutants, power, rtl, crossings, ir, macros, parasitics and corners pass, `electrical` failed only on its pending row, since removed; `lvs` fails on 20 M2 slivers missing from the GDS (passes 7 of 7 on the GDS of 5ed58bf), `drc` on five rules over the routed metal, `routing` on corner spacing (M2 to M6); `slack` (hold) and `clocks` (1 pin at 67.3 ps at TT) are open | `runs/closure_3.rst`, `signoff/pending` |
+| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); see Release 1.0 for the run without those rows | `runs/closure_4.rst`, `runs/signoff.csv` |
 
 ## Status
 
@@ -69,15 +65,15 @@ unfinished detailed routing and static IR drop. The closure work removed those c
 reach clock-gate enables, `rsp_ready` leaves a register at its pin, the clock tree was designed again (409 ps
 of insertion against 737 ps), the power grid and bump map were rebuilt, and the detailed route ends with no
 violation. The third closure run's ECO splits the slow scan-enable nets of the clock-gate copies, moves
-registers that sit far from their clock net, repairs setup at SS with a 15 ps margin and hold in every
-sign-off mode, and a stage on the final wires swaps RVT cells for their LVT twins where setup needs it. Its
-sign-off meets setup in every mode and corner and passes slew, capacitance and IR; hold misses by 2.7 ps at FF
-on one TAP port path, and DRC fails on the routed metal.
+registers that sit far from their clock net, repairs setup at SS and hold in every sign-off mode, and a stage
+on the final wires swaps RVT cells for their LVT twins where setup needs it. The fourth closure run keeps the
+router's patch shapes in the final database (no session that extracts writes one), which clears `drc` and
+`routing`, and a touch-up ECO on the routed wires closes hold at FF and the last clock pin's slew.
 
 | | |
 |---|---|
-| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; setup in every mode at every corner; slew and capacitance (`electrical`); static IR drop; LVS on the GDS streamed with the database's wire-end extensions; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass on the final database of 5ed58bf); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the third closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | Hold at FF (-2.7 ps, `tms` into the TAP state register, `signoff/pending`); DRC on the routed metal (V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3, M2.S.2; design review E6; `signoff/pending`); clock-pin slew (1 pin at 67.3 ps at TT, `signoff/pending`); the router's rule check (corner spacing on M2 to M6, `signoff/pending`); gate copies whose enable must fan out over a wide area (review finding K2); the release |
+| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
+| Open | Release 1.0 (below); gate copies whose enable must fan out over a wide area (review finding K2) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
@@ -88,6 +84,16 @@ the clock tree to hold repair on six, and global routing on eight; then `make de
 threads) and the ECO sessions of 3b29a68 and 04c7b3f (`runs/closure.rst`). Paths through a
 macro rest on the kit's fakeram views, which have a typical corner only and are derated by 10%, so those figures
 are estimates.
+
+## Release 1.0
+
+`signoff run signoff/mimas_wdf.toml -j 12 --release --out build/signoff/release` was started at 12:51 UTC on a
+clean clone of commit 6e2333a (the scripts of 704abc2, with `signoff/pending` empty), with `build/` linked to
+the build folder that holds the fourth closure run's final database. Its verdict is not in at this commit;
+until a later commit records it here, the release is open and no tag `v1.0` exists. The final database was
+built stage by stage from committed scripts (the third closure run from an empty `build/` up to the ECO
+route, the fourth from there); a whole `make signoff` from an empty `build/` (about four hours of flow) has
+not been run on these scripts.
 
 ## RTL changes after the freeze
 
@@ -113,7 +119,7 @@ netlist of every stage up to it matching the RTL under `signoff run --only rtl`)
 | `make test` | Everything CI runs (the test command): sign-off of the lock, design, bench, coverage and mutants; the flow through placement with its floorplan checks; `signoff run --early` on that database; the clock-gate enable check and the bad inputs of the project's checks |
 | `make bench` | The testbench on the RTL, as sign-off runs it |
 | `make place` | Synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement into `build/flow/` |
-| `make clock_balance`, `make post_cts_setup`, `make post_cts`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | The later stages, each from the database of the one before: clock gate split, clock trees with a buffer for each macro, balance, setup repair at SS, hold repair at FF, global routing with slew and setup repair, detailed routing, the ECO on extracted wires one corner a session (slow nets split and hold at FF, far clock sinks moved and hold at TT, slew, setup and hold at SS, then hold in the tap, shift and capture modes with a wider margin on port paths) and a full route again from the guides, RVT-to-LVT swaps for setup on the final wires (`vt_ss`, `vt_ff`, `vt_tt`), fill and the GDS (`REPAIR_HOLD=0` skips hold repair before routing) |
+| `make clock_balance`, `make post_cts_setup`, `make post_cts`, `make global_route`, `make detail_route`, `make eco`, `make finish`, `make gds` | The later stages, each from the database of the one before: clock gate split, clock trees with a buffer for each macro, balance, setup repair at SS, hold repair at FF, global routing with slew and setup repair, detailed routing, the ECO on extracted wires one corner a session (slow nets split and hold at FF, far clock sinks moved and hold at TT, slew, setup and hold at SS, then hold in the tap, shift and capture modes with a wider margin on port paths) and a full route again from the guides, RVT-to-LVT swaps for setup on the final wires (`vt_ss`, `vt_ff`, `vt_tt`, lists of masters only), the touch-up ECO (`touchup`: delay cells ahead of pins under 5 ps of hold in any sign-off mode at FF and registers moved to their clock net, routed with every other wire kept; `make touchup-check` times the result), fill and the GDS (`REPAIR_HOLD=0` skips hold repair before routing) |
 | `make views`, `make check-views` | The hand-off views in `build/flow/views/`: GDS, LEF abstract, Liberty at SS and FF, netlists with and without supply pins, SPEF per corner and SDC per mode; the check places the abstract, reads every view and holds the models within 1 ps of flat timing; `make check-views-bad` shows it fail on a broken LEF and model |
 | `make final-test` | On the final netlist: the scan order and test setup, lockup latches, shift through all 16 chains, and MBIST of both groups through the TAP, clean and with a stuck macro bit that must read fail; `make final-test-bad` shows it refuse a chain without its lockup latch and a pass expected from the fault |
 | `make test-setup` | The scan order and a STIL test setup (`doc/scan/`), written from the flow's chain report by `scripts/test_setup.py`; `make test-setup-bad` shows it stop on a chain with a gap |
@@ -124,7 +130,7 @@ netlist of every stage up to it matching the RTL under `signoff run --only rtl`)
 | `make clock-report` | `clk` arrival at SS by kind of sink (gated, ungated, port registers, macros) after the clock balance |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 6e9154f with an empty HOME it passed in 12.6 minutes (758 s) on a new machine, beside the tail of a sign-off run, the view scripts and the project's checks; from commit 65c813d it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 704abc2 with an empty HOME it passed in 10.5 minutes (630 s) beside a sign-off run of twelve jobs and the project's checks; from a clean clone of commit 6e9154f with an empty HOME it passed in 12.6 minutes (758 s) on a new machine, beside the tail of a sign-off run, the view scripts and the project's checks; from commit 65c813d it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
