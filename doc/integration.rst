@@ -8,8 +8,8 @@ for each 200 GbE port.
 
 The fourth closure run (commit 704abc2, ``runs/closure_4.rst``) passes every check of the sign-off command:
 setup and hold in every mode at SS, TT and FF, clock-pin slew, slew and capacitance, IR drop, DRC, LVS and
-the router's rule check. Its verdict was SIGNOFF FAIL only because the pending list still named ``slack`` and
-``clocks`` when it started; the release run (README, Release 1.0) gives the verdict without them.
+the router's rule check. The release run on a clean clone of commit 6e2333a (tag ``v1.0``, the same scripts with an empty pending
+list) printed SIGNOFF PASS, 30 checks passing and nothing open (README, Release 1.0).
 
 Every miss known today is listed under Known misses with its figure and the run that gave it. Each figure
 below names its run record in ``runs/`` and the commit it was made at. Where this guide still gives a
@@ -484,5 +484,5 @@ Required figures are those of the specification's limits. The rows that sign-off
      - SIGNOFF PASS
      - Every check of the design passes on the fourth closure run; its verdict was SIGNOFF FAIL only on the
        pending rows of ``slack`` and ``clocks``, which nothing failed under and which were then removed; the
-       release run is recorded in the README (Release 1.0)
+       release run on 6e2333a (``--release``) printed SIGNOFF PASS, 30 checks (**met**)
      - ``runs/closure_4.rst``, 704abc2

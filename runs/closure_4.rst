@@ -160,3 +160,10 @@ Sign-off of the final database (run B)
 
 CI
   ``.ci/run`` from a clean clone of 704abc2 with an empty HOME: passed in 630 s beside the sign-off run.
+
+Release run
+  ``signoff run signoff/mimas_wdf.toml -j 12 --release --out build/signoff/release`` on a clean clone of commit
+  6e2333a (``signoff/pending`` empty), ``build/`` linked to the build folder of this run, 12:51 to 14:23 UTC,
+  beside run B's last checks and a CI run: ``SIGNOFF PASS mimas_wdf: 30 passed; not applicable: frozen,
+  antenna, levels, faults``. Commit 6e2333a is tagged ``v1.0``. ``.ci/run`` from a clean clone of f068636 with
+  an empty HOME passed in 595 s.

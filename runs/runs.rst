@@ -288,7 +288,7 @@ overflow and DRC count need clock trees and routing, which the placement runs do
    * - Fourth closure run, RTL a03adc0, scripts 704abc2, from the third closure run's routed database: VT steps
        writing lists of masters (the router's patches kept), touch-up ECO (67 delay cells, one register moved,
        changed nets routed with every other wire kept), fill, sign-off
-     - Sign-off: SIGNOFF FAIL on the two stale pending rows alone (slack, clocks); every check of the design passes
+     - Sign-off: SIGNOFF FAIL on the two stale pending rows alone (slack, clocks); release run on 6e2333a: SIGNOFF PASS
      - +9.6 at SS (sign-off; met in every mode)
      - 0 at sign-off
      - +4.0 at FF, met in every mode and corner

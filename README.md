@@ -6,13 +6,15 @@ places the interleaved read responses into a 32 KiB SEC-DED protected staging st
 complete once its data has landed, and drains the data east with byte parity. It is one flat ASAP7 block at
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-The block is not yet signed off as a whole (`SIGNOFF PASS` has not been printed). The fourth closure run
-(`runs/closure_4.rst`, scripts of commit 704abc2, RTL a03adc0) keeps the third closure run's routed database,
-keeps the router's patch shapes that the third run's final database had lost (their loss was the cause of its
-`drc` and `routing` failures, design review E6), and mends the last hold and clock-slew misses with a
-touch-up ECO on the routed wires (67 delay cells and one register moved, the changed nets routed with 0
-violations). Its whole `signoff run --record` (commit 704abc2, 11:51 to 13:31 UTC) passes every check of the design: setup and hold in every mode at SS, TT and FF (+9.6 ps setup at SS, +4.0 ps hold at FF), clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing`; it printed `SIGNOFF FAIL` only because `signoff/pending` still held rows for `slack` and `clocks` when it started ("nothing fails under the pending row: remove the row"), and those rows were removed at commit 6e2333a. The release run on 6e2333a is reported under Release 1.0. Every open item is listed under Status and in
-`signoff/pending`.
+The block is signed off: release 1.0 (tag `v1.0`, commit 6e2333a) is `SIGNOFF PASS` from `signoff run
+--release` on a clean clone of that commit, 30 checks passing and nothing open (`signoff/pending` is empty).
+The fourth closure run (`runs/closure_4.rst`, scripts of commit 704abc2, RTL a03adc0) keeps the third closure
+run's routed database, keeps the router's patch shapes that the third run's final database had lost (their
+loss was the cause of its `drc` and `routing` failures, design review E6), and mends the last hold and
+clock-slew misses with a touch-up ECO on the routed wires (67 delay cells and one register moved, the changed
+nets routed with 0 violations). Setup and hold are met in every mode at SS, TT and FF (+9.6 ps setup at SS,
++4.0 ps hold at FF), and clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing` pass. Not done: a
+whole `make signoff` from an empty `build/` on these scripts (see Release 1.0).
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -56,7 +58,7 @@ closure layout's.
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. First closure run: none. Second closure run: none after 6 extra iterations (27.1% of the tracks) | `runs/closure_2.rst` |
 | Detailed routing | no violations | First pass: 12,290 after iteration 1 (**not met** then). Third closure run: 0 violations after 8 iterations; its ECO database, every net routed again, 0 after 8 iterations. Fourth closure run: the touch-up's 137 changed nets and three nets without pin access routed with every other wire kept, 0 after 5 iterations (34 minutes); with the router's 224,853 patch shapes kept in the final database, `routing`, `drc` and `lvs` pass (**met**) | `runs/closure_4.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); see Release 1.0 for the run without those rows | `runs/closure_4.rst`, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); `SIGNOFF PASS` in the release run without those rows (6e2333a, `--release`, 30 checks pass) (**met**) | `runs/closure_4.rst`, `runs/signoff.csv` |
 
 ## Status
 
@@ -73,7 +75,7 @@ router's patch shapes in the final database (no session that extracts writes one
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | Release 1.0 (below); gate copies whose enable must fan out over a wide area (review finding K2) |
+| Open | A whole `make signoff` from an empty `build/` on the release scripts (not run); gate copies whose enable must fan out over a wide area (review finding K2) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
@@ -87,13 +89,19 @@ are estimates.
 
 ## Release 1.0
 
-`signoff run signoff/mimas_wdf.toml -j 12 --release --out build/signoff/release` was started at 12:51 UTC on a
-clean clone of commit 6e2333a (the scripts of 704abc2, with `signoff/pending` empty), with `build/` linked to
-the build folder that holds the fourth closure run's final database. Its verdict is not in at this commit;
-until a later commit records it here, the release is open and no tag `v1.0` exists. The final database was
-built stage by stage from committed scripts (the third closure run from an empty `build/` up to the ECO
-route, the fourth from there); a whole `make signoff` from an empty `build/` (about four hours of flow) has
-not been run on these scripts.
+Release 1.0 is commit 6e2333a, tagged `v1.0`. `signoff run signoff/mimas_wdf.toml -j 12 --release --out
+build/signoff/release` ran from 12:51 to 14:23 UTC on a clean clone of that commit (the scripts of 704abc2,
+with `signoff/pending` empty), with `build/` linked to the build folder that holds the fourth closure run's
+final database, and printed `SIGNOFF PASS mimas_wdf: 30 passed; not applicable: frozen, antenna, levels,
+faults`. No row is open: `signoff/pending` is empty. The same database passes the project's own checks,
+`make final-test` (6 of 6) and `make views check-views` (29 checks) (`runs/closure_4.rst`). From a clean clone
+of commit f068636 with an empty HOME, `.ci/run` passed in 595 s.
+
+What the release rests on and what was not done: the final database was built stage by stage from committed
+scripts (the third closure run from an empty `build/` up to the ECO route, the fourth closure run from there
+on), and one pin list of the touch-up route (`touchup_access.txt`) was started by hand from a stopped
+attempt's log, as the Makefile rule writes it. A whole `make signoff` from an empty `build/` (about four hours
+of flow and 100 minutes of sign-off) has not been run on these scripts.
 
 ## RTL changes after the freeze
 
