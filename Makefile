@@ -178,6 +178,21 @@ $(FLOW_DIR)/touchup.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_
 	    sort -u $(FLOW_DIR)/touchup_access.txt $(FLOW_DIR)/touchup_access.new -o $(FLOW_DIR)/touchup_access.txt; \
 	done; exit 1
 
+# Hold path into one pin as the touch-up's find session reads it, e.g.
+#   make pin-hold PIN='u_bank2.entry1[199]_reg/D' PIN_MODE=capture PIN_DB=$(FLOW_DIR)/eco_routed.odb \
+#       PIN_MASTERS=$(FLOW_DIR)/vt_tt.masters
+PIN_MODE ?= func
+PIN_CORNER ?= FF
+PIN_DB ?= $(FLOW_DIR)/touchup.odb
+PIN_MASTERS ?=
+.PHONY: pin-hold
+pin-hold:
+	@test -n "$(PIN)" || { echo "pin-hold: give PIN=instance/pin"; exit 1; }
+	mkdir -p $(FLOW_DIR)/pin_hold
+	ECO_CORNER=$(PIN_CORNER) PIN='$(PIN)' PIN_MODE=$(PIN_MODE) PIN_DB=$(PIN_DB) PIN_MASTERS=$(PIN_MASTERS) \
+	    PIN_SPEF=$(FLOW_DIR)/pin_hold/$(PIN_CORNER).spef $(OPENROAD) flow/scripts/pin_hold.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/pin_hold/report.txt
+
 # Timing of the touched database in the functional and shift modes at FF and the functional mode at SS, as a
 # report: each session prints what a plan would hold (logs/touchup_MODE_CORNER_check.log)
 .PHONY: touchup-check

@@ -6,7 +6,7 @@ review and are fixed in the specification. Cases C1 to C5 came from a second rea
 the same way. Finding D1 came from a scratch bench run while coverage was raised. Findings F1 to F10 came from
 reading the first routed pass through sign-off, D2 to D6 from the bench work that followed, K1 to K5 from a
 review of the redesigned clock structure against the requirements and the plan, and E1 to E4 from reading the
-second closure run's sign-off reports, E5 to E7 from the third closure run's, and E8 from the fourth closure run's work on them (E6 corrected there). Each row names the testbench run or flow run that covers it. Run names are those of the
+second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), and E9 from reading the fourth closure run's final timing. Each row names the testbench run or flow run that covers it. Run names are those of the
 testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
 
 .. list-table::
@@ -361,3 +361,18 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        threads, peak 47.8 GB). The router stopped three times on a pin without an access point (DRT-1231) on
        nets no edit touched; those nets were cleared and routed too.
      - ``runs/closure_4.rst``; sign-off ``slack``, ``clocks``
+   * - E9
+     - The touch-up ECO's delay cell in front of ``u_bank2.entry1[199]_reg/D`` gained nothing: the pin read
+       +4.06 ps of hold at FF in capture before the touch-up and +4.04 ps after it, both with the touch-up's
+       own FF extraction (``make pin-hold``, on ``eco_routed.odb`` with ``vt_tt.masters`` and on
+       ``touchup.odb``); sign-off of the final database reads +4.04 ps too. The path reports show the
+       HB1xp67 adds 21.3 ps, but it also isolates the pin from the 7-load ``_127181_`` net, whose wire had
+       given the pin a 55.6 ps slew; with 8.4 ps at the pin, the SDFHx1's hold requirement rises from
+       -0.11 ps to +7.15 ps, and the inverter runs faster on the lighter net. ``touchup_find.tcl`` chooses the
+       cell by its delay at the table's first slew and does not count the change of the pin's own hold
+       requirement, so a pin with a slow data slew can keep its shortfall after the edit.
+     - low
+     - None in this run: the pin stays met (+4.0 ps). The choice should add the hold requirement's change at
+       the new slew to the shortfall, or take the next larger cell where the pin's slew exceeds about 30 ps;
+       not changed, since the full rebuild from an empty ``build/`` runs on these scripts.
+     - ``runs/closure_5.rst``
