@@ -419,6 +419,12 @@ into the keep-out, and M8 and M9 hold its mesh. The scan order and the STIL test
 MBIST). Paths through a macro rest on the kit's typical-only fakeram views derated by 10%, so their figures
 are estimates.
 
+Hold inside the block is met with +4.0 ps at FF in the fourth closure run's sign-off, its least margin in any
+mode. The sign-off command's notes on closing (``signoff help closing``, ASAP7 at 20,000 cells and more) report
+flat timing at a top reading hold inside a block 4 to 6 ps worse than the block timed alone. The models do not
+show the block's internal paths, so if the DPU is timed flat, read the block's own hold endpoints there
+(``views/mimas_wdf.v`` with ``views/mimas_wdf_<corner>.spef``) rather than taking the block's figure.
+
 Known misses
 ------------
 
