@@ -14,7 +14,10 @@ loss was the cause of its `drc` and `routing` failures, design review E6), and m
 clock-slew misses with a touch-up ECO on the routed wires (67 delay cells and one register moved, the changed
 nets routed with 0 violations). Setup and hold are met in every mode at SS, TT and FF (+9.6 ps setup at SS,
 +4.0 ps hold at FF), and clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing` pass. Not done: a
-whole `make signoff` from an empty `build/` on these scripts (see Release 1.0).
+whole `make signoff` from an empty `build/` to its verdict. The fifth closure run (`runs/closure_5.rst`) runs
+one on a clean clone of d8fc51f, whose flow inputs equal this commit's: it had rebuilt every stage through the
+VT steps (0 router violations in both detailed routes, setup +10.0 ps at SS after the VT steps) and was in
+the third attempt of the touch-up route, past its first iteration, when this was written; its sign-off had not run (see Release 1.0).
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -75,7 +78,7 @@ router's patch shapes in the final database (no session that extracts writes one
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | A whole `make signoff` from an empty `build/` on the release scripts (not run); gate copies whose enable must fan out over a wide area (review finding K2) |
+| Open | A whole `make signoff` from an empty `build/` to its verdict (the fifth closure run had reached the touch-up route, `runs/closure_5.rst`); gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
@@ -100,8 +103,11 @@ of commit f068636 with an empty HOME, `.ci/run` passed in 595 s.
 What the release rests on and what was not done: the final database was built stage by stage from committed
 scripts (the third closure run from an empty `build/` up to the ECO route, the fourth closure run from there
 on), and one pin list of the touch-up route (`touchup_access.txt`) was started by hand from a stopped
-attempt's log, as the Makefile rule writes it. A whole `make signoff` from an empty `build/` (about four hours
-of flow and 100 minutes of sign-off) has not been run on these scripts.
+attempt's log, as the Makefile rule writes it. A whole `make signoff` from an empty `build/` was started on a
+clean clone of d8fc51f (the fifth closure run, `runs/closure_5.rst`): its flow took about six hours, with three
+attempts of the touch-up route, each stopped by the router on a new pin without an access point until the
+last, so with about 100 minutes of sign-off it runs past six hours of a session; its verdict is not recorded
+here.
 
 ## RTL changes after the freeze
 
@@ -138,7 +144,7 @@ netlist of every stage up to it matching the RTL under `signoff run --only rtl`)
 | `make clock-report` | `clk` arrival at SS by kind of sink (gated, ungated, port registers, macros) after the clock balance |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 704abc2 with an empty HOME it passed in 10.5 minutes (630 s) beside a sign-off run of twelve jobs and the project's checks; from a clean clone of commit 6e9154f with an empty HOME it passed in 12.6 minutes (758 s) on a new machine, beside the tail of a sign-off run, the view scripts and the project's checks; from commit 65c813d it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 1373452 with an empty HOME it passed in 10.8 minutes (648 s), niced, beside the fifth closure run's VT steps and touch-up find sessions. From a clean clone of commit 704abc2 with an empty HOME it passed in 10.5 minutes (630 s) beside a sign-off run of twelve jobs and the project's checks; from a clean clone of commit 6e9154f with an empty HOME it passed in 12.6 minutes (758 s) on a new machine, beside the tail of a sign-off run, the view scripts and the project's checks; from commit 65c813d it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
