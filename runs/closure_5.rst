@@ -58,23 +58,27 @@ Times are UTC, from the logs' dates in the build folder.
        57 pins under 5 ps in the functional modes (fourth run: 67); none of the pins that read under 10 ps
        and were left (macro write-data pins and pins under the setup guard) reads under 5 ps
    * - Touch-up edit and route
-     - 19:37 to
+     - 19:37 to 21:15
      - 57 delay cells (51 HB1xp67, 6 HB2xp67) and the one register moved; 118 nets changed, 61 of them had
        wires; ``touchup_access.txt`` empty at the start. The first attempt stopped at 19:57 on DRT-1231
        (``u_scheduler.link[3201]_reg/D`` without an access point), the second at about 20:25 on
        ``u_tracker.chain_tag[88]_reg/D``; the rule listed each pin, cleared its net's wires and started the
        next attempt (the third at 20:27). Neither pin is one of the fourth run's three, and neither net was
        edited: ``u_scheduler.link[3201]_reg/SI`` stood in the plans at 7.3 ps, above the edit margin, so a
-       delay cell placed beside the register is the likely cause of its D pin's lost access (not checked)
+       delay cell placed beside the register is the likely cause of its D pin's lost access (not checked).
+       The third attempt ended with 0 violations (291 after iteration 0, 120, 116, 3, 2, 2, 0; 41 minutes,
+       peak 47.8 GB); legalization moved cells 29.2 um in all
+   * - Fill and GDS
+     - 21:15 to 21:16
+     - 151,123 fill cells; 225,270 patch shapes in ``final.def``
 
 State at this record's commit
 -----------------------------
 
-The command was still running, in the third attempt of the touch-up route (past its first iteration, 291
-violations, at 20:54 UTC, with no pin left without access); fill, GDS, the sign-off half of
-``make signoff`` (``signoff run`` at ``-j 8``, about 100 minutes in the fourth closure run) and the
-project's checks had not run. The whole rebuild takes about six hours of flow (15:18 to past 21:00 here) and
-about two hours more of sign-off, so it does not end within six hours of a session's start.
+The flow half ended at 21:16 UTC, six hours after the command started, and ``signoff run`` (``-j 8``) began
+at once; at this commit it had not ended, and the project's checks, which ``make signoff`` runs after it, had
+not run. With about 100 minutes of sign-off (fourth closure run) the whole command takes close to eight
+hours, so it does not end within six hours of a session's start.
 
 Reading of one pin (design review E9)
 -------------------------------------

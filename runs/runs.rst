@@ -298,12 +298,13 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - closure_4.rst
    * - Fifth closure run, RTL a03adc0, scripts of d8fc51f, one ``make -j3 signoff`` on a clean clone with an
        empty build folder
-     - Touch-up route (third attempt) when recorded; sign-off not reached
+     - GDS (21:16 UTC, six hours after the start); sign-off running when recorded
      - -24.4 at global routing (as the third run); -61.5 before the ECO's SS session, +15.0 after it; +10.0
        after the VT steps (flow constraints)
      - 0 after the VT steps
      - -2.2 at FF in the touch-up find (func), 57 delay cells planned
      - 0
-     - 0 router violations after the detailed route (8 iterations) and the ECO route (6)
+     - 0 router violations after the detailed route (8 iterations), the ECO route (6) and the touch-up route
+       (7, third attempt)
      - not measured
      - closure_5.rst

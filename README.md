@@ -16,8 +16,9 @@ nets routed with 0 violations). Setup and hold are met in every mode at SS, TT a
 +4.0 ps hold at FF), and clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing` pass. Not done: a
 whole `make signoff` from an empty `build/` to its verdict. The fifth closure run (`runs/closure_5.rst`) runs
 one on a clean clone of d8fc51f, whose flow inputs equal this commit's: it had rebuilt every stage through the
-VT steps (0 router violations in both detailed routes, setup +10.0 ps at SS after the VT steps) and was in
-the third attempt of the touch-up route, past its first iteration, when this was written; its sign-off had not run (see Release 1.0).
+VT steps (0 router violations in both detailed routes, setup +10.0 ps at SS after the VT steps), the touch-up
+ECO (57 delay cells, routed with 0 violations on the third attempt), fill and GDS by 21:16 UTC, six hours after
+it started, and its sign-off had not ended when this was written (see Release 1.0).
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -78,7 +79,7 @@ router's patch shapes in the final database (no session that extracts writes one
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | A whole `make signoff` from an empty `build/` to its verdict (the fifth closure run had reached the touch-up route, `runs/closure_5.rst`); gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
+| Open | A whole `make signoff` from an empty `build/` to its verdict (the fifth closure run had built the GDS and was in sign-off, `runs/closure_5.rst`); gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
