@@ -6,7 +6,7 @@ review and are fixed in the specification. Cases C1 to C5 came from a second rea
 the same way. Finding D1 came from a scratch bench run while coverage was raised. Findings F1 to F10 came from
 reading the first routed pass through sign-off, D2 to D6 from the bench work that followed, K1 to K5 from a
 review of the redesigned clock structure against the requirements and the plan, and E1 to E4 from reading the
-second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), and E9 from reading the fourth closure run's final timing. Each row names the testbench run or flow run that covers it. Run names are those of the
+second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, and E10 from the fifth closure run's sign-off. Each row names the testbench run or flow run that covers it. Run names are those of the
 testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
 
 .. list-table::
@@ -376,3 +376,18 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        the new slew to the shortfall, or take the next larger cell where the pin's slew exceeds about 30 ps;
        not changed, since the full rebuild from an empty ``build/`` runs on these scripts.
      - ``runs/closure_5.rst``
+   * - E10
+     - The fifth closure run's sign-off (a whole ``make signoff`` from an empty build folder, scripts of
+       d8fc51f) reads hold -0.64 ps at FF in shift and capture, one endpoint: ``cmd_data[123]`` to
+       ``u_intake.command_data[123]_reg/D``, through the ECO's port-hold buffer. The touch-up's capture plan
+       listed the pin at -0.2 ps with an HB2xp67, and the func, tap and mbist plans at +7.4 ps, each after its
+       300 ps setup guard held; ``touchup.tcl`` dropped the functional plans' lines above the 5 ps edit margin
+       before it noted which pins a functional plan lists, so it took the pin for one that a scan mode alone
+       lists ("no delay cell"). The fourth closure run met hold with the same rule only because no pin fell
+       into that gap below 0 ps.
+     - high
+     - ``touchup.tcl`` notes a functional plan's listing before it applies the edit margin. Read on the fifth
+       run's six plans with the parsing part of the script alone (``tclsh``): 57 delay cells before the change
+       (as the run placed), 58 after it, the one added being this pin. The touch-up and the stages after it
+       have not been run again with the change, so the miss stands in ``signoff/pending``.
+     - ``runs/closure_5.rst``; sign-off ``slack``

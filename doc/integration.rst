@@ -444,9 +444,12 @@ Required figures are those of the specification's limits. The rows that sign-off
      - ``runs/closure_4.rst``, 704abc2
    * - Hold
      - At least 0
-     - Met in every mode at every corner (no longer a miss): +4.0 ps at FF, after the touch-up ECO's 67 delay
-       cells; the third closure run read -2.7 ps at FF (``tms`` into the TAP state register)
-     - ``runs/closure_4.rst``, 704abc2
+     - Met in every mode at every corner on the fourth closure run's database (release 1.0): +4.0 ps at FF,
+       after the touch-up ECO's 67 delay cells. A whole rebuild from an empty build folder on the same
+       scripts (fifth closure run) reads -0.64 ps at FF in shift and capture at one endpoint
+       (``cmd_data[123]`` to ``u_intake.command_data[123]_reg/D``; design review E10), listed in
+       ``signoff/pending``
+     - ``runs/closure_4.rst``, 704abc2; ``runs/closure_5.rst``, d8fc51f
    * - Layout rules
      - No class of error beyond a stock block's
      - Met (no longer a miss): ``drc``, ``lvs`` and the router's rule check pass once the final database keeps
@@ -490,5 +493,6 @@ Required figures are those of the specification's limits. The rows that sign-off
      - SIGNOFF PASS
      - Every check of the design passes on the fourth closure run; its verdict was SIGNOFF FAIL only on the
        pending rows of ``slack`` and ``clocks``, which nothing failed under and which were then removed; the
-       release run on 6e2333a (``--release``) printed SIGNOFF PASS, 30 checks (**met**)
-     - ``runs/closure_4.rst``, 704abc2
+       release run on 6e2333a (``--release``) printed SIGNOFF PASS, 30 checks (**met**). A whole rebuild
+       from an empty build folder (fifth closure run) fails ``slack`` on one hold endpoint (-0.64 ps)
+     - ``runs/closure_4.rst``, 704abc2; ``runs/closure_5.rst``

@@ -6,8 +6,9 @@ closure run, RTL a03adc0) with ``build/`` linked to a new, empty folder, in one 
 ``make -j3 signoff`` (eight OpenROAD threads a session, ten in detailed routing, as the scripts set them;
 sign-off at ``-j 8``, the Makefile's default). It started at 15:18 UTC. Nothing was copied in from an earlier
 build folder: the touch-up's list of pins without an access point (``touchup_access.txt``) starts empty, so
-the rule's own loop finds them. The flow inputs at later commits are those of d8fc51f: the commits after it
-add ``make pin-hold``, a report target that no stage reads, and documents.
+the rule's own loop finds them. The commits after d8fc51f up to 89a12e9 add only ``make pin-hold``, a report
+target that no stage reads, and documents; the commit that records this run's sign-off also changes
+``touchup.tcl`` (design review E10), so from it on the touch-up and the stages after it are due again.
 
 Stages
 ------
@@ -72,13 +73,39 @@ Times are UTC, from the logs' dates in the build folder.
      - 21:15 to 21:16
      - 151,123 fill cells; 225,270 patch shapes in ``final.def``
 
+Sign-off half
+-------------
+
+``signoff run signoff/mimas_wdf.toml -j 8 --out build/signoff/full``, started by ``make signoff`` at 21:16 UTC
+on the rebuilt database. Results in the order they ended, as printed by the command:
+
+- pass: lock, rebuilt, size, structure, bench, design, coverage, equiv, crossings, placement, gatesim, grid,
+  ``lvs`` (7 of 7, 1,722 s), ``drc`` (3 of 3, 1,875 s), mutants, rtl, macros, power, parasitics,
+  ``electrical`` (31 of 31), corners; not applicable: frozen, antenna.
+- ``slack``: FAIL, 112 of 114 items::
+
+      fail hold/shift/FF: -0.000641 ns (at least 0), cmd_data[123] to u_intake.command_data[123]_reg/D; 1 of 63569 endpoints miss, by 0.000641 ns in all
+      fail hold/capture/FF: -0.000641 ns (at least 0), cmd_data[123] to u_intake.command_data[123]_reg/D; 1 of 63569 endpoints miss, by 0.000641 ns in all
+
+  From ``timing/shift/FF/hold.rpt``: the input arrives at 279.1 ps, ``input27`` (BUFx2) and the ECO's
+  ``eco_port_hold_1115468`` (BUFx2) bring it to 328.7 ps at the D pin, against a required 329.4 ps (clock at
+  317.1 ps, 8.0 ps of uncertainty, 4.3 ps of library hold). Every other setup and hold item passes. The
+  touch-up's capture plan had listed the pin at -0.2 ps and the functional plans at +7.4 ps, and the edit
+  session skipped it as one that a scan mode alone lists: design review E10, the cause and the change to
+  ``touchup.tcl``.
+
 State at this record's commit
 -----------------------------
 
-The flow half ended at 21:16 UTC, six hours after the command started, and ``signoff run`` (``-j 8``) began
-at once; at this commit it had not ended, and the project's checks, which ``make signoff`` runs after it, had
-not run. With about 100 minutes of sign-off (fourth closure run) the whole command takes close to eight
-hours, so it does not end within six hours of a session's start.
+``routing``, ``clocks``, ``ir``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and the verdict had not
+ended; with ``slack`` failed, the verdict of this run can only be ``SIGNOFF FAIL``. The project's checks, which
+``make signoff`` runs after the sign-off, were run beside it from the same clone and build folder
+(``nice make -k own-checks final-test``, 21:27 to 22:02 UTC, exit 0): ``check-final`` (SLVT 0 of 120,830 cells;
+RVT 85.06%, LVT 14.94%; utilization 53.39% at the floorplan, 58.96% after routing; keep-out free; 16 chains
+traced), ``scan-shift`` (all 16 chains), ``reset-x`` (no control output unknown in any of the three reset
+orders), ``power-mbist`` (MBIST 74.12 mW against the workload's 92.74 mW, ratio 0.799), and ``final-test``
+(6 of 6), each beside its bad input, which fails as it must. The flow half took six hours and the sign-off
+about two more, so the whole command does not end within six hours of a session's start.
 
 Reading of one pin (design review E9)
 -------------------------------------

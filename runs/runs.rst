@@ -298,11 +298,11 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - closure_4.rst
    * - Fifth closure run, RTL a03adc0, scripts of d8fc51f, one ``make -j3 signoff`` on a clean clone with an
        empty build folder
-     - GDS (21:16 UTC, six hours after the start); sign-off running when recorded
+     - Sign-off: ``slack`` fails (hold -0.64 ps at FF in shift and capture, one endpoint); ``drc``, ``lvs``, ``electrical`` pass
      - -24.4 at global routing (as the third run); -61.5 before the ECO's SS session, +15.0 after it; +10.0
        after the VT steps (flow constraints)
      - 0 after the VT steps
-     - -2.2 at FF in the touch-up find (func), 57 delay cells planned
+     - -0.64 at FF in shift and capture (sign-off); -2.2 in the touch-up find (func), 57 delay cells
      - 0
      - 0 router violations after the detailed route (8 iterations), the ECO route (6) and the touch-up route
        (7, third attempt)

@@ -44,10 +44,12 @@ foreach plan $::env(TOUCHUP_PLANS) {
     foreach line $lines {
         if {$line eq ""} continue
         if {[regexp {^hold (\S+) (\S+) (\S+)$} $line -> pin cell slack]} {
-            if {$slack >= $edit_margin} continue
+            # A functional plan lists a pin only where its setup guard held, so that listing clears the pin for
+            # a delay cell even where its functional hold stands above the edit margin
             if {[regexp {^touchup_(func|tap|mbist)_} $plan]} {
                 dict set functional $pin 1
             }
+            if {$slack >= $edit_margin} continue
             if {![dict exists $cell_rank $cell]} {
                 error "touchup: unknown delay cell in $plan: '$line'"
             }

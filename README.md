@@ -13,12 +13,14 @@ run's routed database, keeps the router's patch shapes that the third run's fina
 loss was the cause of its `drc` and `routing` failures, design review E6), and mends the last hold and
 clock-slew misses with a touch-up ECO on the routed wires (67 delay cells and one register moved, the changed
 nets routed with 0 violations). Setup and hold are met in every mode at SS, TT and FF (+9.6 ps setup at SS,
-+4.0 ps hold at FF), and clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing` pass. Not done: a
-whole `make signoff` from an empty `build/` to its verdict. The fifth closure run (`runs/closure_5.rst`) runs
-one on a clean clone of d8fc51f, whose flow inputs equal this commit's: it had rebuilt every stage through the
-VT steps (0 router violations in both detailed routes, setup +10.0 ps at SS after the VT steps), the touch-up
-ECO (57 delay cells, routed with 0 violations on the third attempt), fill and GDS by 21:16 UTC, six hours after
-it started, and its sign-off had not ended when this was written (see Release 1.0).
++4.0 ps hold at FF), and clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing` pass. A whole
+`make signoff` from an empty `build/` on the same scripts (fifth closure run, clean clone of d8fc51f,
+`runs/closure_5.rst`) rebuilt every stage to the GDS in six hours, and its sign-off misses hold by 0.64 ps at
+FF in the shift and capture modes at one endpoint (`cmd_data[123]` to `u_intake.command_data[123]_reg/D`);
+`drc`, `lvs`, `electrical` and every other slack item pass there, and the project's checks pass on that
+database. The cause is in the touch-up ECO's edit rule (design review E10); `touchup.tcl` is changed at this
+commit, but the touch-up and the stages after it have not been run again, so the miss stands in
+`signoff/pending` and main is not signed off from a clean build (see Release 1.0).
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -42,7 +44,7 @@ closure layout's.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Setup slack at SS with OCV, every mode | at least 0 | First pass: -195.6 ps at SS (2,148 endpoints). Second closure run, sign-off (c9a0762): -43.3 ps at SS. Third closure run, sign-off (1c3b29b): +10.1 ps. Fourth closure run, sign-off (704abc2): met in every mode at every corner, +9.6 ps at SS (**met**) | `runs/closure_4.rst` |
-| Hold slack at every corner | at least 0 | First pass: -50.5 ps at FF, -98.1 ps at SS. Second closure run: -7.0 ps at FF. Third closure run (1c3b29b): -6.9 ps at FF, -2.7 ps after the VT hold step of 5ed58bf. Fourth closure run, sign-off (704abc2): met in every mode at every corner, +4.0 ps at FF, +14.6 ps at TT, +15.3 ps at SS (**met**); 8,194 hold buffers before routing, 815 more in the ECO and 67 delay cells in the touch-up ECO | `runs/closure_4.rst` |
+| Hold slack at every corner | at least 0 | Fifth closure run, a whole `make signoff` from an empty `build/` (d8fc51f): -0.64 ps at FF in shift and capture at one endpoint (**not met** there; design review E10). First pass: -50.5 ps at FF, -98.1 ps at SS. Second closure run: -7.0 ps at FF. Third closure run (1c3b29b): -6.9 ps at FF, -2.7 ps after the VT hold step of 5ed58bf. Fourth closure run, sign-off (704abc2): met in every mode at every corner, +4.0 ps at FF, +14.6 ps at TT, +15.3 ps at SS (**met**); 8,194 hold buffers before routing, 815 more in the ECO and 67 delay cells in the touch-up ECO | `runs/closure_4.rst` |
 | Port registers on balanced leaves | within 5% of the period (44.4 ps) of the mean | First pass: 97.0 ps at SS (**not met** then). Closure layout, sign-off: `clk` port registers within 28.1 ps at SS, 21.6 ps at TT and 19.9 ps at FF of the mean; all 1,001 within | `runs/closure.rst` (Sign-off) |
 | `clk` insertion delay | (plan: about 300 to 400 ps at SS) | Closure layout, sign-off: mean arrival at the registers 387.1 ps at SS, 299.4 ps at TT, 249.8 ps at FF (first pass 635.6 ps at SS, extracted) | `runs/closure.rst` (Sign-off) |
 | Clock-pin slew at TT | at most 60 ps | First pass: 173.0 ps. First closure layout: 55.7 ps, none over. Second closure run: 2 pins at 74.4 ps. Third closure run: 1 pin at 67.3 ps (`u_bank2.entry1[66]_reg/CLK`), moved beside its clock net's other load in the touch-up ECO. Fourth closure run, sign-off (704abc2): every clock pin within 60 ps at TT in every mode (**met**) | `runs/closure_4.rst` |
@@ -62,7 +64,7 @@ closure layout's.
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. First closure run: none. Second closure run: none after 6 extra iterations (27.1% of the tracks) | `runs/closure_2.rst` |
 | Detailed routing | no violations | First pass: 12,290 after iteration 1 (**not met** then). Third closure run: 0 violations after 8 iterations; its ECO database, every net routed again, 0 after 8 iterations. Fourth closure run: the touch-up's 137 changed nets and three nets without pin access routed with every other wire kept, 0 after 5 iterations (34 minutes); with the router's 224,853 patch shapes kept in the final database, `routing`, `drc` and `lvs` pass (**met**) | `runs/closure_4.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); `SIGNOFF PASS` in the release run without those rows (6e2333a, `--release`, 30 checks pass) (**met**) | `runs/closure_4.rst`, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); `SIGNOFF PASS` in the release run without those rows (6e2333a, `--release`, 30 checks pass) (**met** for release 1.0). Fifth closure run, whole `make signoff` from an empty `build/` (d8fc51f): `slack` fails on one hold endpoint (-0.64 ps), so `SIGNOFF FAIL` (**not met** from a clean build) | `runs/closure_4.rst`, `runs/signoff.csv` |
 
 ## Status
 
@@ -79,7 +81,7 @@ router's patch shapes in the final database (no session that extracts writes one
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | A whole `make signoff` from an empty `build/` to its verdict (the fifth closure run had built the GDS and was in sign-off, `runs/closure_5.rst`); gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
+| Open | `make signoff` from an empty `build/` passing: the fifth closure run's sign-off misses hold by 0.64 ps at FF in shift and capture (one endpoint, design review E10; `touchup.tcl` changed, not yet run again; `signoff/pending`); gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
@@ -104,11 +106,11 @@ of commit f068636 with an empty HOME, `.ci/run` passed in 595 s.
 What the release rests on and what was not done: the final database was built stage by stage from committed
 scripts (the third closure run from an empty `build/` up to the ECO route, the fourth closure run from there
 on), and one pin list of the touch-up route (`touchup_access.txt`) was started by hand from a stopped
-attempt's log, as the Makefile rule writes it. A whole `make signoff` from an empty `build/` was started on a
-clean clone of d8fc51f (the fifth closure run, `runs/closure_5.rst`): its flow took about six hours, with three
-attempts of the touch-up route, each stopped by the router on a new pin without an access point until the
-last, so with about 100 minutes of sign-off it runs past six hours of a session; its verdict is not recorded
-here.
+attempt's log, as the Makefile rule writes it. A whole `make signoff` from an empty `build/` on a clean clone
+of d8fc51f (the fifth closure run, `runs/closure_5.rst`) did not reproduce the pass: its flow took six hours
+(three attempts of the touch-up route, two stopped by the router on new pins without an access point), the
+detailed router's result at ten threads does not repeat exactly, and on its database the touch-up left one
+port path at -0.64 ps of hold at FF in shift and capture (design review E10).
 
 ## RTL changes after the freeze
 
