@@ -94,18 +94,19 @@ on the rebuilt database. Results in the order they ended, as printed by the comm
   session skipped it as one that a scan mode alone lists: design review E10, the cause and the change to
   ``touchup.tcl``.
 
-State at this record's commit
------------------------------
+Verdict
+-------
 
-``routing``, ``clocks``, ``ir``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and the verdict had not
-ended; with ``slack`` failed, the verdict of this run can only be ``SIGNOFF FAIL``. The project's checks, which
-``make signoff`` runs after the sign-off, were run beside it from the same clone and build folder
-(``nice make -k own-checks final-test``, 21:27 to 22:02 UTC, exit 0): ``check-final`` (SLVT 0 of 120,830 cells;
-RVT 85.06%, LVT 14.94%; utilization 53.39% at the floorplan, 58.96% after routing; keep-out free; 16 chains
-traced), ``scan-shift`` (all 16 chains), ``reset-x`` (no control output unknown in any of the three reset
-orders), ``power-mbist`` (MBIST 74.12 mW against the workload's 92.74 mW, ratio 0.799), and ``final-test``
-(6 of 6), each beside its bad input, which fails as it must. The flow half took six hours and the sign-off
-about two more, so the whole command does not end within six hours of a session's start.
+The command ended at 23:14 UTC (exit 2): ``SIGNOFF FAIL mimas_wdf (not signed off): 28 passed; failed: slack,
+clocks; not applicable: frozen, antenna, levels, faults``. ``routing`` passed (6 of 6, 6,688 s), as did ``ir``,
+``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record``. ``clocks`` failed 3 of 43 items::
+
+      fail port_skew/func/SS/clk: 0.044473 ns (at most 0.04444), u_intake.command_data[83]_reg/CLK at 0.4216, mean 0.3772; 2 of 1001 port registers over
+
+(the same in tap and mbist). The fourth closure run met it; its cause was not read further. The project's
+checks (``check-final``, ``scan-shift``, ``reset-x``, ``power-mbist``) and ``final-test`` passed on this
+database, run beside the sign-off from the same clone (21:27 to 22:02 UTC, exit 0). ``.ci/run`` from a clean
+clone of 265499e with an empty HOME passed in 704 s beside it.
 
 Reading of one pin (design review E9)
 -------------------------------------

@@ -16,7 +16,7 @@ nets routed with 0 violations). Setup and hold are met in every mode at SS, TT a
 +4.0 ps hold at FF), and clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing` pass. A whole
 `make signoff` from an empty `build/` on the same scripts (fifth closure run, clean clone of d8fc51f,
 `runs/closure_5.rst`) rebuilt every stage to the GDS in six hours, and its sign-off misses hold by 0.64 ps at
-FF in the shift and capture modes at one endpoint (`cmd_data[123]` to `u_intake.command_data[123]_reg/D`);
+FF in the shift and capture modes at one endpoint (`cmd_data[123]` to `u_intake.command_data[123]_reg/D`) and port skew at SS by 0.03 ps (44.47 ps, 2 of 1,001 port registers; `SIGNOFF FAIL`, 28 checks pass);
 `drc`, `lvs`, `electrical` and every other slack item pass there, and the project's checks pass on that
 database. The cause is in the touch-up ECO's edit rule (design review E10); `touchup.tcl` is changed at this
 commit, but the touch-up and the stages after it have not been run again, so the miss stands in
