@@ -83,7 +83,20 @@ $(FLOW_DIR)/post_cts.odb: $(call stamps,flow/scripts/post_cts.tcl flow/scripts/l
 $(FLOW_DIR)/global_route.odb: $(call stamps,flow/scripts/global_route.tcl flow/scripts/load.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC)) $(FLOW_DIR)/post_cts.odb
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/global_route.log
 
+# Memory for the detailed router
+# The router holds about 51 GB at its peak whatever its thread count: 48.9 GB resident with 2 GB swapped at ten
+# threads (first closure run); the sixth closure run's route was killed by the kernel at 49.0 GB resident, late
+# in its first iteration, on a machine of 47 GB with no swap. Each routing stage stops at once where memory and
+# swap together hold less than ROUTE_MEMORY_GB, instead of after 40 minutes of routing.
+ROUTE_MEMORY_GB ?= 56
+define check_route_memory
+	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ {kb += $$2} END {gb = kb / 1048576; \
+	    if (gb < need) {printf "route memory: %.1f GB of memory and swap, the router needs about %d GB; add swap\n", gb, need; exit 1} \
+	    printf "route memory: %.1f GB of memory and swap\n", gb}' /proc/meminfo
+endef
+
 $(FLOW_DIR)/routed.odb: $(call stamps,flow/scripts/detail_route.tcl $(SETTINGS)) $(FLOW_DIR)/global_route.odb
+	$(check_route_memory)
 	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/detail_route.log
 
 # Timing ECO on the routed database, one corner a session: hold at FF, then at TT, then slew, setup and hold at
@@ -124,6 +137,7 @@ $(FLOW_DIR)/eco_capture_ff.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_shift_ff.odb
 	    tee $(FLOW_DIR)/logs/eco_capture_ff.log
 
 $(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_capture_ff.odb
+	$(check_route_memory)
 	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log
 
 # Threshold-voltage swaps on the routed wires: RVT cells on paths under the setup margin at SS become LVT,
@@ -168,6 +182,7 @@ $(FLOW_DIR)/touchup_%_tt.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb
 
 $(FLOW_DIR)/touchup.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_apply.tcl $(SETTINGS)) \
     $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters $(addprefix $(FLOW_DIR)/,$(TOUCHUP_PLANS))
+	$(check_route_memory)
 	touch $(FLOW_DIR)/touchup_access.txt
 	for attempt in 1 2 3 4 5 6; do \
 	    if TOUCHUP_PLANS="$(TOUCHUP_PLANS)" $(OPENROAD) flow/scripts/touchup.tcl 2>&1 | \
@@ -192,6 +207,21 @@ pin-hold:
 	ECO_CORNER=$(PIN_CORNER) PIN='$(PIN)' PIN_MODE=$(PIN_MODE) PIN_DB=$(PIN_DB) PIN_MASTERS=$(PIN_MASTERS) \
 	    PIN_SPEF=$(FLOW_DIR)/pin_hold/$(PIN_CORNER).spef $(OPENROAD) flow/scripts/pin_hold.tcl 2>&1 | \
 	    tee $(FLOW_DIR)/pin_hold/report.txt
+
+# Port registers of clk against the mean arrival on a routed database, read as sign-off's clocks check reads
+# them (one corner, extracted wires, a sign-off mode), with the clock nets of those farther than PORT_SHOW ps:
+#   make port-skew PORT_DB=$(FLOW_DIR)/eco_routed.odb PORT_MASTERS=$(FLOW_DIR)/vt_tt.masters
+PORT_MODE ?= func
+PORT_CORNER ?= SS
+PORT_DB ?= $(FLOW_DIR)/final.odb
+PORT_MASTERS ?=
+PORT_SHOW ?= 35
+.PHONY: port-skew
+port-skew:
+	mkdir -p $(FLOW_DIR)/port_skew
+	ECO_CORNER=$(PORT_CORNER) PORT_MODE=$(PORT_MODE) PORT_DB=$(PORT_DB) PORT_MASTERS=$(PORT_MASTERS) \
+	    PORT_SHOW=$(PORT_SHOW) PORT_SPEF=$(FLOW_DIR)/port_skew/$(PORT_CORNER).spef \
+	    $(OPENROAD) flow/scripts/port_skew.tcl 2>&1 | tee $(FLOW_DIR)/port_skew/report.txt
 
 # Timing of the touched database in the functional and shift modes at FF and the functional mode at SS, as a
 # report: each session prints what a plan would hold (logs/touchup_MODE_CORNER_check.log)

@@ -6,7 +6,7 @@ review and are fixed in the specification. Cases C1 to C5 came from a second rea
 the same way. Finding D1 came from a scratch bench run while coverage was raised. Findings F1 to F10 came from
 reading the first routed pass through sign-off, D2 to D6 from the bench work that followed, K1 to K5 from a
 review of the redesigned clock structure against the requirements and the plan, and E1 to E4 from reading the
-second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, and E10 from the fifth closure run's sign-off. Each row names the testbench run or flow run that covers it. Run names are those of the
+second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, E10 from the fifth closure run's sign-off, and E11 and E12 from the sixth closure run. Each row names the testbench run or flow run that covers it. Run names are those of the
 testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
 
 .. list-table::
@@ -391,3 +391,19 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        (as the run placed), 58 after it, the one added being this pin. The touch-up and the stages after it
        have not been run again with the change, so the miss stands in ``signoff/pending``.
      - ``runs/closure_5.rst``; sign-off ``slack``
+   * - E11
+     - The sixth closure run's detailed route (ten threads, on a new machine of 47 GB with no swap) was killed
+       by the kernel at 49.0 GB resident, at 90% of its first iteration after 37 minutes. The router's memory
+       does not fall with its thread count (the touch-up route held about 40 GB at a fifth of its first
+       iteration at eight threads and at four alike), and the first closure run's route had peaked at 48.9 GB
+       resident with 2 GB swapped, so the route never fitted in memory alone; ``detail_route.tcl`` says that
+       ten threads keep it within memory, which is wrong. A trial with ``MALLOC_ARENA_MAX=2`` slowed pin
+       access by more than half and was stopped before its memory could be read.
+     - high
+     - The three routing rules of the Makefile stop at once where memory and swap together hold less than
+       56 GB (``ROUTE_MEMORY_GB``), seen to stop with the figure set to 100 on this machine; the README names
+       the need. With a 32 GB swap file the second attempt passed its first iteration at 47.8 GB by the
+       router's count, 1 GB swapped. The router's memory itself was not brought down, and the comment in
+       ``detail_route.tcl`` is left until that stage is due again, since a change to the file would route the
+       design again.
+     - ``runs/closure_6.rst``

@@ -145,6 +145,7 @@ netlist of every stage up to it matching the RTL under `signoff run --only rtl`)
 | `make check-place`, `make report-timing`, `make image` | Floorplan and scan checks, placed timing by unit, the layout picture |
 | `make check-gate-enables` | No input port may reach a clock-gate enable in the synthesized netlist; `make check-gate-enables-bad` shows it fail on `tests/cases/gate_enable_from_port.v` |
 | `make clock-report` | `clk` arrival at SS by kind of sink (gated, ungated, port registers, macros) after the clock balance |
+| `make port-skew` | `clk` port registers against the mean register arrival on a routed database, one corner (SS by default) with extracted wires and a sign-off mode's constraints, as sign-off's `clocks` check reads them; lists those farther than `PORT_SHOW` ps with their clock nets and prints the latest one's clock path (`PORT_DB`, `PORT_MASTERS`) |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
 `.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 1373452 with an empty HOME it passed in 10.8 minutes (648 s), niced, beside the fifth closure run's VT steps and touch-up find sessions. From a clean clone of commit 704abc2 with an empty HOME it passed in 10.5 minutes (630 s) beside a sign-off run of twelve jobs and the project's checks; from a clean clone of commit 6e9154f with an empty HOME it passed in 12.6 minutes (758 s) on a new machine, beside the tail of a sign-off run, the view scripts and the project's checks; from commit 65c813d it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
@@ -152,6 +153,10 @@ netlist of every stage up to it matching the RTL under `signoff run --only rtl`)
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur` package.
+The detailed routes (`detail_route`, `eco`, `touchup`) hold about 51 GB at their peak whatever the thread
+count, so a machine of 47 GB needs swap: each routing rule stops at once where memory and swap together hold
+less than 56 GB (`ROUTE_MEMORY_GB`). The sixth closure run added a 32 GB swap file by hand
+(`fallocate -l 32G /var/cache/swapfile; chmod 600 ...; mkswap ...; swapon ...`); CI does not route.
 
 ## Documents
 
