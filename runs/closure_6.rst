@@ -50,3 +50,35 @@ Times are UTC, from the logs' dates in the build folder.
      - after a 32 GB swap file was added to the machine by hand (``/var/cache/swapfile``, not part of the
        repository); ``make -j3 signoff`` started again in the same clone and build folder, and resumed at
        this stage
+
+Port registers against the mean (sign-off ``clocks``, port_skew)
+----------------------------------------------------------------
+
+The fifth closure run's sign-off failed ``port_skew`` at SS by 0.03 ps: ``u_intake.command_data[83]_reg/CLK``
+at 421.6 ps against a mean register arrival of 377.2 ps (44.47 ps, limit 44.44), 2 of 1,001 port registers
+over. That database is gone, so the cause is read on this run's stages. On the balanced tree
+(``clock_balanced.odb``, placement estimates with clock wires on M5, the flow's SS views, the mean of
+``/opt/signoff/sdc.tcl``, a scratch script in the session's scratch folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port registers
+     - Offset from the mean of 406.8 ps at SS
+   * - ``u_drain.buffer_head[*]``, ``buffer_empty``, ``buffer_count[*]`` (leaf ``clknet_leaf_117_core_clk_regs``)
+     - +18.6 to +19.3 ps, the latest
+   * - ``u_intake.command_data[75..90]`` and ``command_parity[1, 9..11]``: 22 registers on the gate copy
+       ``_161309__group5`` (ICGx5, LVT) at the West edge, x 5.4 to 11.5 um, y 54.4 to 59.5 um, fed by
+       ``clkbuf_leaf_9_core_clk``
+     - +18.2 ps (``command_data[83]``: 425.0 ps)
+   * - ``u_tracker.west_parity[10]``
+     - -23.2 ps, the earliest
+
+The register that failed in the fifth run's sign-off arrives at 425.0 ps here and arrived at 421.6 ps there,
+while the mean fell from 406.8 ps to 377.2 ps. If the two trees are alike (the fifth run's tree was not kept, so that is not known), the
+extracted wires bring most registers about 30 ps earlier than the M5 estimate and this West-edge group almost
+not at all, and the balance, which keeps every port register within 30 ps of the mean on the estimate, cannot
+see it. ``make port-skew`` (``flow/scripts/port_skew.tcl``) reads the same figures on a routed database with
+extracted wires, lists the port registers past ``PORT_SHOW`` ps with their clock nets, and prints the clock
+paths of the latest and the earliest, so that the stage that moves them can be found. It had not been run
+when this record was written: the detailed route had not ended.
