@@ -46,10 +46,15 @@ Times are UTC, from the logs' dates in the build folder.
        (13 minutes without the setting), so the trial was stopped before the first iteration; its effect on
        memory was not measured
    * - Detailed route, second attempt (ten threads)
-     - from 03:00
+     - 03:00 to 05:47
      - after a 32 GB swap file was added to the machine by hand (``/var/cache/swapfile``, not part of the
        repository); ``make -j3 signoff`` started again in the same clone and build folder, and resumed at
-       this stage
+       this stage. 0 violations after the router's own end (53,172 after iteration 0, 10,070, 8,308, 191,
+       10, 1, 1, 0; fifth run 52,518, 9,922, 7,856, 174, 3, 1, 1, 0); 167 minutes against 77, at a peak of
+       47.8 GB by the router's count with up to 4 GB swapped (``free``)
+   * - ECO sessions
+     - from 05:47
+     - running when this record was written
 
 Port registers against the mean (sign-off ``clocks``, port_skew)
 ----------------------------------------------------------------
@@ -80,5 +85,34 @@ extracted wires bring most registers about 30 ps earlier than the M5 estimate an
 not at all, and the balance, which keeps every port register within 30 ps of the mean on the estimate, cannot
 see it. ``make port-skew`` (``flow/scripts/port_skew.tcl``) reads the same figures on a routed database with
 extracted wires, lists the port registers past ``PORT_SHOW`` ps with their clock nets, and prints the clock
-paths of the latest and the earliest, so that the stage that moves them can be found. It had not been run
-when this record was written: the detailed route had not ended.
+paths of the latest and the earliest, so that the stage that moves them can be found.
+
+On the routed database (``make port-skew FLOW_DIR=... PORT_DB=.../routed.odb OPENROAD_THREADS=4``, func at SS,
+before the ECO), beside the ECO's first session::
+
+    port_skew: routed.odb func SS: 1001 port registers (0 without a clk latency), mean 375.1 ps, latest +32.5 ps, earliest -24.4 ps, worst 32.45 ps
+    port_skew: 29 port registers farther than 30 ps from the mean
+    port_skew: 0 port registers farther than 35 ps from the mean
+
+The mean fell by 31.7 ps from the estimate, and the latest port register is again
+``u_intake.command_data[83]_reg``, now 407.6 ps. Its clock path (from the report's capture side, SS, ps)::
+
+    Fanout   Cap   Slew   Delay    Time   Pin
+       7    23.22  20.18  32.02  1175.31 ^ clkbuf_7_2__f_core_clk/Y (BUFx24_ASAP7_75t_L)
+       5     7.26  15.48  50.10  1225.41 ^ clkbuf_leaf_9_core_clk/Y (BUFx16f_ASAP7_75t_L)
+      22    11.34  34.75  33.47  1258.88 ^ _161309__group5/GCLK (ICGx5_ASAP7_75t_L)
+                   35.10   1.80  1260.69 ^ u_intake.command_data[83]_reg/CLK (SDFHx1_ASAP7_75t_R)
+
+The leaf buffer's line counts 50.1 ps, where the other leaf buffers on the two printed paths count 27.6 to
+33.8 ps: its input wire from ``clkbuf_7_2__f_core_clk``, a net of seven loads that reaches the West edge,
+adds about 20 ps that the M5 estimate did not show. Up to the seventh tree level the latest and the earliest
+port registers' paths differ by 7.3 ps (1,175.3 against 1,168.1 ps), at the leaf by 22.5 ps, and at the gate by
+18.4 ps (an ICGx5 with 22 loads against an ICGx1 with one). So at the routed database the port registers are still within 44.44 ps
+(32.5 ps); the fifth run's sign-off read this register 12 ps further from the mean on its final database,
+which the ECO, its full route, the VT steps and the touch-up lie between. Which of them moves it is to be read
+with the same target on ``eco_routed.odb`` and ``final.odb`` when this run reaches them. A fix where the
+cause lies: the tree's port balance advances a gate only past 30 ps on the estimate, and this group sat at
+18.2 ps there, so either the balance reads a wire estimate nearer the routed one, or the touch-up advances the
+gate of a port group that reads late on the extracted wires (its clock pin joined to the leaf buffer's input
+net, about 27 ps earlier); neither is made yet.
+

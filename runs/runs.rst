@@ -310,12 +310,12 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - closure_5.rst
    * - Sixth closure run, RTL a03adc0, scripts of 6f25113, one ``make -j3 signoff`` on a clean clone with an
        empty build folder, on a new machine (47 GB, a 32 GB swap file added after the first route)
-     - Detailed route (the first attempt killed for memory at 49.0 GB resident, the second running when
-       recorded)
+     - Detailed route (the first attempt killed for memory at 49.0 GB resident, the second with 0
+       violations); ECO sessions running when recorded
      - -10.5 at global routing (fifth run -24.4)
      - -0.41 at global routing
      - not read
      - 0
-     - 53,172 after the second attempt's iteration 0
+     - 0 router violations after the detailed route (8 iterations)
      - not measured
      - closure_6.rst

@@ -23,8 +23,8 @@ commit, but the touch-up and the stages after it have not been run again, so the
 `signoff/pending` and main is not signed off from a clean build (see Release 1.0). The sixth closure run
 (`runs/closure_6.rst`) starts the whole `make signoff` again from an empty `build/` on a clean clone of 6f25113,
 on a new machine whose build folder was empty: its first detailed route was killed for memory (design review
-E11), and its second, with swap added, had not reached the ECO stage when the figures here were written, so no
-sign-off figure comes from it.
+E11), and its second, with swap added, ended with 0 violations after 167 minutes; the ECO stage was running when
+the figures here were written, so no sign-off figure comes from it.
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -85,7 +85,7 @@ router's patch shapes in the final database (no session that extracts writes one
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | `make signoff` from an empty `build/` passing: the fifth closure run's sign-off misses hold by 0.64 ps at FF in shift and capture (one endpoint, design review E10; `touchup.tcl` changed, not yet run again; `signoff/pending`) and port skew at SS by 0.03 ps (44.47 ps against 44.44, two port registers; `signoff/pending`; in the sixth closure run's balanced tree, on placement estimates, `u_intake.command_data[83]_reg` arrives at 425.0 ps, 18.2 ps after a mean of 406.8 ps, and the fifth run's sign-off read it at 421.6 ps against a mean of 377.2 ps: the mean fell by about 30 ps from the estimate to the extracted wires while this West-edge group did not; not yet read stage by stage on a routed database, `make port-skew`); the whole flow takes longer than one session on this machine (about 31 minutes to the balanced tree, against 18 in the fifth run, and over 2.5 hours of detailed routing), so a `make signoff` from an empty `build/` spans sessions and needs the build folder kept between them; the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
+| Open | `make signoff` from an empty `build/` passing: the fifth closure run's sign-off misses hold by 0.64 ps at FF in shift and capture (one endpoint, design review E10; `touchup.tcl` changed, not yet run again; `signoff/pending`) and port skew at SS by 0.03 ps (44.47 ps against 44.44, two port registers; `signoff/pending`; in the sixth closure run's balanced tree, on placement estimates, `u_intake.command_data[83]_reg` arrives at 425.0 ps, 18.2 ps after a mean of 406.8 ps, and the fifth run's sign-off read it at 421.6 ps against a mean of 377.2 ps: the mean fell by about 30 ps from the estimate to the extracted wires while this West-edge group did not; on the sixth run's routed database before the ECO, `make port-skew` reads it 32.5 ps after a mean of 375.1 ps, its leaf buffer's input wire adding about 20 ps that the estimate missed, and the 12 ps more of the fifth run's sign-off come from the stages after the detailed route, not yet read one by one); the whole flow takes longer than one session on this machine (about 31 minutes to the balanced tree, against 18 in the fifth run, and over 2.5 hours of detailed routing), so a `make signoff` from an empty `build/` spans sessions and needs the build folder kept between them; the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
