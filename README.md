@@ -152,7 +152,7 @@ netlist of every stage up to it matching the RTL under `signoff run --only rtl`)
 | `make port-skew` | `clk` port registers against the mean register arrival on a routed database, one corner (SS by default) with extracted wires and a sign-off mode's constraints, as sign-off's `clocks` check reads them; lists those farther than `PORT_SHOW` ps with their clock nets and prints the latest one's clock path (`PORT_DB`, `PORT_MASTERS`) |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 1373452 with an empty HOME it passed in 10.8 minutes (648 s), niced, beside the fifth closure run's VT steps and touch-up find sessions. From a clean clone of commit 704abc2 with an empty HOME it passed in 10.5 minutes (630 s) beside a sign-off run of twelve jobs and the project's checks; from a clean clone of commit 6e9154f with an empty HOME it passed in 12.6 minutes (758 s) on a new machine, beside the tail of a sign-off run, the view scripts and the project's checks; from commit 65c813d it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit f340d20 with an empty HOME it passed in 22.6 minutes (1,353 s), niced, on the sixth closure run's machine (about 1.7 times slower in placement than the fifth's), beside the ECO's first session and a `make port-skew` run. From a clean clone of commit 1373452 with an empty HOME it passed in 10.8 minutes (648 s), niced, beside the fifth closure run's VT steps and touch-up find sessions. From a clean clone of commit 704abc2 with an empty HOME it passed in 10.5 minutes (630 s) beside a sign-off run of twelve jobs and the project's checks; from a clean clone of commit 6e9154f with an empty HOME it passed in 12.6 minutes (758 s) on a new machine, beside the tail of a sign-off run, the view scripts and the project's checks; from commit 65c813d it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
