@@ -403,7 +403,6 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
      - The three routing rules of the Makefile stop at once where memory and swap together hold less than
        56 GB (``ROUTE_MEMORY_GB``), seen to stop with the figure set to 100 on this machine; the README names
        the need. With a 32 GB swap file the second attempt passed its first iteration at 47.8 GB by the
-       router's count, 1 GB swapped. The router's memory itself was not brought down, and the comment in
-       ``detail_route.tcl`` is left until that stage is due again, since a change to the file would route the
-       design again.
+       router's count, 1 GB swapped. The router's memory itself was not brought down; the comment in
+       ``detail_route.tcl`` now says that the route needs swap.
      - ``runs/closure_6.rst``

@@ -105,6 +105,11 @@ set gate_slew_limit 55
 set clock_input_cell BUFx24_ASAP7_75t_L
 set trunk_balance_step 25
 set port_balance_limit 30
+# A port register group later than this on the placement estimate gets its clock gate one level up. The routed
+# wires put the latest groups about 14 ps further from the mean than the estimate did (18.2 ps on the estimate,
+# 32.5 ps routed for the West-edge gate copy of u_intake.command_data[75..90]), while the earliest moved by about
+# 1 ps, so late groups are taken at 15 ps and early ones still at 30 ps.
+set port_balance_late_limit 15
 set gate_balance_limit 25
 set gate_balance_buffer BUFx2_ASAP7_75t_R
 set gate_balance_step 20

@@ -312,6 +312,7 @@ module response_tracker #(
     reg          place_read_end;
     reg          place_command_end;
     reg          place_poisoned;
+    reg          place_beat_poisoned;
 
     // Piece slot written back to the head one cycle after it is taken
     reg          slot_write_valid;
@@ -350,6 +351,7 @@ module response_tracker #(
             place_read_end    <= beat_last;
             place_command_end <= beat_last & selected_last_read;
             place_poisoned    <= selected_poisoned | beat_poisoned;
+            place_beat_poisoned <= beat_poisoned;
         end
     end
 
@@ -574,8 +576,10 @@ module response_tracker #(
     assign beat_slot  = place_new_piece ? piece_slot : place_forward ? slot_write_slot : place_slot;
     assign beat_bank   = beat_slot[1:0] + place_offset[1:0];
     assign inject_slot = inject_bank - place_offset[1:0];
-    // A poisoned beat takes no injection, so that its poison mark survives the decoder
-    assign inject_hit  = place_valid & inject_arm & ~inject_done & ~place_poisoned & (beat_slot[1:0] == inject_slot);
+    // A beat with its own parity error takes no injection, so that its poison mark survives the decoder; a clean
+    // beat of a command that an earlier beat poisoned takes it (place_poisoned carries the command's flag, for the
+    // completion status alone)
+    assign inject_hit  = place_valid & inject_arm & ~inject_done & ~place_beat_poisoned & (beat_slot[1:0] == inject_slot);
 
     always @(posedge clk) begin
         if (!reset_n) begin

@@ -40,8 +40,9 @@ switch $mode {
     capture {
         # Every flop on tck through the clock muxes
         set_case_analysis 1 [get_ports test_mode]
-        # Functional inputs selected
-        set_case_analysis 0 [get_ports scan_en]
+        # scan_en is left free: the tester switches it between the last shift edge and the capture edge, so its
+        # paths to the scan flops' and clock gates' SE pins are timed here from tck with its 40% budget, and the
+        # functional inputs of the scan flops are timed beside their scan inputs
     }
 }
 

@@ -46,8 +46,9 @@ proc port_registers {} {
     return $registers
 }
 
-# Measure each port register of clk against the mean at the slow corner
-proc early_port_registers {limit} {
+# Measure each port register of clk against the mean at the slow corner; registers earlier than limit are
+# returned, those later than late_limit are kept for advance_late_port_gates
+proc early_port_registers {limit late_limit} {
     lassign [::clock_arrival::measure clk] name pins means
     set mean [dict get $means slow]
     set latency {}
@@ -67,12 +68,12 @@ proc early_port_registers {limit} {
         if {$offset < -$limit} {
             dict set early $inst $offset
         }
-        if {$offset > $limit} {
+        if {$offset > $late_limit} {
             dict set late $inst $offset
         }
     }
-    puts [format "balance_ports: %d clk port registers, worst %.1f ps from the mean, %d more than %.0f ps early" \
-        $count $worst [dict size $early] $limit]
+    puts [format "balance_ports: %d clk port registers, worst %.1f ps from the mean, %d more than %.0f ps early, %d more than %.0f ps late" \
+        $count $worst [dict size $early] $limit [dict size $late] $late_limit]
     # Late registers cannot be delayed onto the mean; name them
     set ::late_port_registers $late
     dict for {inst offset} $late {

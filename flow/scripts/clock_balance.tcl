@@ -32,11 +32,11 @@ balance_gates clk 1000 $gate_balance_buffer $gate_balance_step
 
 # Delay early port registers onto the mean arrival
 source flow/scripts/balance_ports.tcl
-delay_port_registers [early_port_registers $port_balance_limit] $port_balance_buffer
+delay_port_registers [early_port_registers $port_balance_limit $port_balance_late_limit] $port_balance_buffer
 advance_late_port_gates
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-early_port_registers $port_balance_limit
+early_port_registers $port_balance_limit $port_balance_late_limit
 
 write_db $out/clock_balanced.odb

@@ -1,8 +1,10 @@
 # Detailed routing
 source flow/scripts/load.tcl
 read_db $out/global_route.odb
-# The router's memory grows with its threads: the first pass peaked at 47.8 GB on 12 threads, against 47 GB of
-# memory, and swapped. Ten threads keep it within memory; the count is pinned so that the route repeats exactly.
+# The router peaks at 47.8 GB by its own count and about 51 GB resident, more than the 47 GB of memory, and its
+# memory does not fall with its thread count, so it needs swap (the Makefile's routing rules stop below
+# ROUTE_MEMORY_GB of memory and swap, design review E11). The count is pinned at ten, but the route does not
+# repeat exactly at ten threads.
 set route_threads 10
 set_thread_count $route_threads
 
