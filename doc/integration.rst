@@ -241,8 +241,8 @@ hold ``tms`` high for the first two edges.
        state is otherwise unchanged.
 
 Read responses for reads issued before a core reset may still arrive after it. They are discarded without
-error while their queue pair's quota is 0, so you must let them end, or flush the queue pair, before you give
-it a quota. A core reset keeps the acknowledge of a ring access that the core has already executed, and
+error while their queue pair's quota is 0, so you must let them end, or have the RDMA engine flush the queue
+pair so that none of its responses still arrives, before you give it a quota. A core reset keeps the acknowledge of a ring access that the core has already executed, and
 the lost flag changes only while the acknowledge is low, so a core reset may come at any time during a ring
 access. The full behaviour is in the Mimas-WDF interface document (Resets, Register ring).
 

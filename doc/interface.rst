@@ -189,7 +189,10 @@ into staging, and to drain them east tagged with ``tag``.
      - Reserved
 
 ``cmd_ready`` is high only while the functional enable (register ``CONTROL``) is set, no MBIST request is
-raised, and the block can take the command. The block takes at most one command every two cycles. A command is checked in this order, and the first failing check
+raised, and the block can take the command. The block takes at most one command every two cycles. While
+``cpl_ready`` is low, the completions of accepted commands all wait, but at most five rejected commands are
+taken. ``cmd_ready`` then stays low until a completion leaves, so ``cpl_ready`` must never wait for
+``cmd_ready``. A command is checked in this order, and the first failing check
 gives its completion status without executing it:
 
 1. ``cmd_parity`` fails on any byte: status 2.
@@ -197,8 +200,9 @@ gives its completion status without executing it:
 3. ``tag`` names a command that is still in use: status 4.
 4. ``length`` is zero or has bits 4:0 set, or ``address`` has bits 4:0 set: status 5.
 
-A tag is in use from the transfer of its command until the transfer of its completion. A rejected command
-does not change the state of the tag it names.
+A tag is in use from the transfer of its command until the transfer of its completion. A command transferred
+on the edge that transfers its tag's completion is accepted. A rejected command does not change the state of
+the tag it names.
 
 Descriptors
 -----------
@@ -242,8 +246,9 @@ The responder returns the bytes of each read as 32-byte beats, in address order,
 read's final beat. Reads of one queue pair are answered in the order of their descriptors. Beats of different
 queue pairs may interleave in any way.
 
-The block checks ``rsp_qp_parity`` over ``{rsp_last, rsp_qp}`` before it uses the queue pair. A beat is
-accepted and acted on as follows, in this order:
+The block checks ``rsp_qp_parity`` over ``{rsp_last, rsp_qp}`` before it uses the queue pair. In this section
+a read is outstanding until its last beat is taken. For the depth (Pacing) it stays outstanding until that beat
+has landed. A beat is accepted and acted on as follows, in this order:
 
 .. list-table::
    :header-rows: 1
@@ -264,21 +269,28 @@ accepted and acted on as follows, in this order:
      - Stored as the next beat of the oldest outstanding read of the queue pair
 
 A discarded beat changes no read, slot or command. A fatal response error is reported in ``STATUS`` and holds
-the read scheduler until a core reset: no further descriptor is sent, later beats are discarded, and no
-further command completes, so that no command can complete with data that may have shifted.
+the read scheduler until a core reset, so that no command can complete with data that may have shifted. No read
+is granted after it, but a descriptor can still be raised on the two edges after the one that transfers the
+failing beat, and stays until it transfers. Every later beat is discarded. A command completes only if its last
+beat was transferred at least five cycles before the failing beat. Command intake stays open: rejections still
+complete, and accepted commands wait for the core reset.
 
 A beat whose ``rsp_parity`` fails on any byte is stored poisoned and counted in ``RSP_PARITY_ERRORS``. Each
 of its four 64-bit words drains with the poison mark, and its command completes with status 1.
 
 After a core reset, the remote side may still return beats for reads issued before it. Such beats are
 discarded without error as long as their queue pair's quota is still 0, which it is after reset. You must
-let those responses end, or flush the queue pair, before you give it a quota.
+let those responses end, or have the RDMA engine flush the queue pair so that none of its responses still
+arrives, before you give it a quota.
 
 ``rsp_ready`` is low during a core reset and while an MBIST request is raised. It also drops for a few cycles
-when a queue pair with three or more reads outstanding has about four or fewer beats left in its two oldest
-reads, while the entry of its next read is fetched from the tag map. It is then low for at most ten cycles at a
-time. Queue pairs whose reads are longer than four beats never see it. It never stays low because of the drain
-or ``drain_ready``.
+when a queue pair with three or more reads outstanding could run out of loaded beats while the entry of its next
+read is fetched from the tag map. The block counts as loaded the beats still to come of the oldest read (at most
+seven) and of the next read, and none for a next read whose entry is still being fetched. It is then low for at
+most ten cycles at a time. A fetch takes six cycles from the end of the oldest read, or seven when a descriptor
+is appended meanwhile, so a queue pair whose reads are ten beats or longer never sees it while no other queue
+pair waits for a fetch. Fetches are served lowest queue pair first, and each one served ahead of it can lengthen
+the wait by two cycles. It never stays low because of the drain or ``drain_ready``.
 
 ``rsp_ready`` leaves a register at the West edge, gated only by the core reset, so it is known early in the
 cycle and never depends on ``rsp_valid`` or on the beat offered. The block computes it a cycle ahead and counts
@@ -398,7 +410,7 @@ data word. The node forwards every packet, and executes a request whose node num
      - Node number; this block is node 0
    * - 12
      - error
-     - In a response: the access was not executed
+     - In a response: the access was not executed. Ignored in a request.
    * - 13
      - response
      - 0 for a request, 1 for a response
@@ -416,7 +428,8 @@ A request to node 0 is replaced in the stream by its response: the same header w
 register's value after a read, or the request's own data flits after a write (the stored value may be limited,
 as ``QP_CONFIG`` describes). Bit 12 is set, and the access is not executed, when any flit of the request fails
 parity, or when a core reset ends the access before the core has executed it (the access is then lost). Such
-a response carries the request's own data flits. An access that the core executed before its reset keeps its
+a response carries the request's own data flits, with parity generated from their data, so only bit 12 shows
+a flit's parity error. An access that the core executed before its reset keeps its
 normal response. Other packets, and every response, leave unchanged. The node executes one access at a time. ``ring_in_ready`` stays low while an access
 waits for the core.
 
@@ -446,7 +459,8 @@ register resets with a core reset.
    * - 0x80
      - ``CONTROL``
      - read/write
-     - 0 functional enable. Resets to 0.
+     - 0 functional enable. Clearing it closes command intake only. Accepted commands still complete. Resets
+       to 0.
    * - 0x81
      - ``STATUS``
      - read
@@ -475,7 +489,8 @@ register resets with a core reset.
    * - 0x87
      - ``REJECTED``
      - read, any write clears
-     - Commands rejected
+     - Commands rejected, each counted when its rejection is queued for its completion, which can be well
+       after the command's transfer while ``cpl_ready`` is low
    * - 0x88
      - ``ECC_INJECT``
      - read/write
@@ -542,11 +557,12 @@ is checked for idle (``STATUS`` bit 8 with the functional enable clear). If it i
 switched to the test side and March C- runs on all seven at once (about 2,600 ``clk`` cycles): busy is set
 until done. Otherwise the start is refused and nothing else changes. Either way, you end the test by shifting
 ``{group, 0}``, which returns the macros to the functional side and releases the hold. The group field is
-taken only while the request is low. Done, refused and fail stay readable until the next request.
+taken only while the request is low. Done, refused and fail stay readable until the next request or a core
+reset.
 
-The contents of staging, the context RAM and the tag map are lost across MBIST. A core reset during MBIST
-aborts the test (busy and done clear) but keeps the hold: the request is in the ``tck`` domain, and a request
-that is still raised when the core reset ends does not start a new test.
+The contents of staging, the context RAM and the tag map are lost across MBIST. A core reset clears
+``MBIST_STATUS`` bits 0 to 10, which aborts a running test, but keeps the hold: the request is in the ``tck``
+domain, and a request that is still raised when the core reset ends does not start a new test.
 
 MBIST test sequence
 -------------------
