@@ -632,6 +632,165 @@
     end
   endtask
 
+  // Clean beats of a command poisoned by its first beat take an armed injection
+  // Each eight-beat read fills one slot and writes every bank twice, so the
+  // macro models' last row in each bank gives the slot, and beat 0 went to
+  // bank (slot mod 4). The armed bank is aimed from the slot written last,
+  // because the free lists hand slots out in turn, and each kind must meet its
+  // bank on beat 0 at least once and on a later beat at least once. Double
+  // errors are aimed one bank further, so that the singles and doubles arm all
+  // four banks between them.
+  task automatic inject_within_poisoned_command();
+    int qp;
+    int tag;
+    int c;
+    int slot;
+    int next_slot;
+    int armed_bank;
+    int offset;
+    int target_beat;
+    int double_beat;
+    int seen;
+    int waited;
+    int errors_before;
+    int saved_drain_stall;
+    int saved_cpl_stall;
+    int writes_before [fakeram_faults::PLACES];
+    longint first_cycle;
+    longint last_cycle;
+    bit same_bank_seen [2];
+    bit other_bank_seen [2];
+    logic [31:0] armed;
+    logic [31:0] value;
+    note("errors: ECC_INJECT armed while beat 0 of an eight-beat read is poisoned and beats 1 to 7 are clean");
+    for (int place = 0; place < fakeram_faults::CONTEXT_RAM; place++)
+      if (fakeram_faults::models_found[place] != 1) begin
+        fail($sformatf("macro place %0d has %0d models that record writes, expected 1", place,
+                       fakeram_faults::models_found[place]));
+        return;
+      end
+
+    // One queue pair, no stalls at the East port
+    qp = 24;
+    configure_qp(qp, 16, 64);
+    saved_drain_stall = drain_stall_percent;
+    saved_cpl_stall = cpl_stall_percent;
+    drain_stall_percent = 0;
+    cpl_stall_percent = 0;
+    same_bank_seen = '{default: 1'b0};
+    other_bank_seen = '{default: 1'b0};
+    next_slot = fakeram_faults::last_write_address[fakeram_faults::staging_place(0, fakeram_faults::DATA0)] / 2 + 1;
+
+    for (int double_bit = 0; double_bit < 2; double_bit++) begin
+      for (int aim = 0; aim < 4; aim++) begin
+        armed_bank = (next_slot + aim + double_bit) % 4;
+        armed = 32'h1 | (double_bit << 1) | (armed_bank << 2);
+        register_write(REG_ECC_INJECT, armed);
+        register_expect(REG_ECC_INJECT, 32'hF, armed, "ECC_INJECT armed");
+
+        // Expect the error once, on a clean beat
+        seen = double_inject_seen;
+        if (double_bit)
+          double_inject_pending = 1;
+        else
+          expect_corrected++;
+        foreach (writes_before[place])
+          writes_before[place] = fakeram_faults::writes[place];
+
+        // Send 256 bytes at a page start, beat 0 with a data parity error
+        poison_index = 0;
+        c = command_count;
+        submit(qp, random_page(), 256, tag);
+
+        // Follow the beats in and out
+        first_cycle = -1;
+        last_cycle = -1;
+        double_beat = -1;
+        waited = 0;
+        while (waited < 4000 && (command_count <= c || command_drained[c] < 8)) begin
+          @(negedge clk);
+          waited++;
+          if (command_count > c) begin
+            if (first_cycle < 0 && command_received[c] > 0)
+              first_cycle = cycle;
+            if (last_cycle < 0 && command_received[c] == 8)
+              last_cycle = cycle;
+            if (double_beat < 0 && double_inject_seen != seen)
+              double_beat = command_drained[c] - 1;
+          end
+        end
+        wait_traffic_done(4000);
+        wait_cycles(10);
+        if (command_count != c + 1) begin
+          fail($sformatf("bench: %0d commands recorded for one 256-byte command", command_count - c));
+          return;
+        end
+        if (poison_index >= 0 || !poisoned_beat.exists(command_address[c]))
+          fail("bench: beat 0 was not sent with a data parity error");
+        poison_index = -1;
+        if (last_cycle - first_cycle != 7)
+          fail($sformatf("bench: eight beats taken over %0d cycles, expected eight consecutive cycles",
+                         last_cycle - first_cycle + 1));
+
+        // Find the slot from the rows written in each bank
+        slot = fakeram_faults::last_write_address[fakeram_faults::staging_place(0, fakeram_faults::DATA0)] / 2;
+        for (int bank = 0; bank < 4; bank++)
+          for (int macro = 0; macro < 3; macro++) begin
+            int place;
+            place = fakeram_faults::staging_place(bank, macro);
+            if (fakeram_faults::writes[place] != writes_before[place] + 2)
+              fail($sformatf("bank %0d macro %0d written %0d times by an eight-beat read, expected twice", bank, macro,
+                             fakeram_faults::writes[place] - writes_before[place]));
+            if (fakeram_faults::last_write_address[place] != 2 * slot + 1)
+              fail($sformatf("bank %0d macro %0d last written at row %0d, expected row %0d", bank, macro,
+                             fakeram_faults::last_write_address[place], 2 * slot + 1));
+          end
+        offset = (armed_bank - slot % 4 + 4) % 4;
+        target_beat = offset == 0 ? 4 : offset;
+        next_slot = slot + 1;
+        if (offset == 0)
+          same_bank_seen[double_bit] = 1'b1;
+        else
+          other_bank_seen[double_bit] = 1'b1;
+        note($sformatf("errors: %s error armed in bank %0d, beat 0 poisoned in bank %0d (slot %0d), due on beat %0d",
+                       double_bit ? "double" : "single", armed_bank, slot % 4, slot, target_beat));
+
+        // The first clean beat in the armed bank took the error
+        if (double_bit && double_beat != target_beat)
+          fail($sformatf("double-bit error armed in bank %0d drained on %s, expected beat %0d", armed_bank,
+                         double_beat < 0 ? "no beat" : $sformatf("beat %0d", double_beat), target_beat));
+        double_inject_pending = 0;
+
+        // Follow the block's counts after a mismatch, so that later tests report only their own faults
+        errors_before = errors;
+        expect_ecc_counters("after a command whose beat 0 was poisoned");
+        if (errors != errors_before) begin
+          register_read(REG_ECC_CORRECTED, value);
+          expect_corrected = int'(value);
+          register_read(REG_ECC_UNCORRECTABLE, value);
+          expect_uncorrectable = int'(value);
+        end
+
+        // Disarm a leftover injection, so that no later beat takes it
+        register_read(REG_ECC_INJECT, value);
+        if (value[0]) begin
+          fail($sformatf("ECC_INJECT reads %h after the command drained, expected the arm clear", value));
+          register_write(REG_ECC_INJECT, 32'h0);
+        end
+      end
+    end
+
+    // Check that each kind met both placements
+    for (int double_bit = 0; double_bit < 2; double_bit++) begin
+      if (!same_bank_seen[double_bit])
+        fail($sformatf("no %s error was armed in the bank of a poisoned beat 0", double_bit ? "double" : "single"));
+      if (!other_bank_seen[double_bit])
+        fail($sformatf("no %s error was armed away from the bank of a poisoned beat 0", double_bit ? "double" : "single"));
+    end
+    drain_stall_percent = saved_drain_stall;
+    cpl_stall_percent = saved_cpl_stall;
+  endtask
+
   // Landed in staging, with the drain held
   task automatic wait_landed();
     while (work_due() != 0 || command_queue.size() > 0 || command_busy)
@@ -951,6 +1110,7 @@
     end
     register_expect(REG_ECC_CORRECTED, '1, expect_corrected, "ECC_CORRECTED");
     inject_past_poison();
+    inject_within_poisoned_command();
     ecc_upper_words();
     completion_order();
 

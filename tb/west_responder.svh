@@ -20,6 +20,7 @@
   int inject_last_qp = -1;
   int poison_percent = 0;
   int poison_budget = 0;
+  int poison_index = -1;
   bit raw_request = 1'b0;
   int raw_qp = 0;
   bit raw_last = 1'b0;
@@ -198,6 +199,9 @@
       end else if (inject_last == 2 && last && read_beats[r] > 1 && (inject_last_qp < 0 || inject_last_qp == read_qp[r])) begin
         beat_on_bus.last_flip = 1'b1;
         inject_last = 0;
+      end else if (index == poison_index) begin
+        beat_on_bus.parity_flip = 32'h1 << random_range(0, 31);
+        poison_index = -1;
       end else if (poison_budget > 0 && chance(poison_percent)) begin
         beat_on_bus.parity_flip = 32'h1 << random_range(0, 31);
         poison_budget--;
