@@ -113,21 +113,29 @@ proc delay_port_registers {early buffer_cell} {
 
 # Move the clock gates of late port registers one tree level up
 # A gate that drives late port registers is taken off its leaf and joined to the net ahead of the leaf buffer,
-# which brings its registers about one buffer delay earlier.
+# which brings its registers about one buffer delay earlier. A late port register that hangs on a leaf buffer
+# itself is moved to that buffer's input net in the same way.
 proc advance_late_port_gates {} {
     set block [ord::get_db_block]
-    set gates {}
+    set pins {}
     dict for {inst offset} $::late_port_registers {
-        set net [[[$block findInst $inst] findITerm CLK] getNet]
+        set clock_pin [[$block findInst $inst] findITerm CLK]
+        set net [$clock_pin getNet]
+        set gate ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                dict set gates [[$iterm getInst] getName] 1
+                set gate [$iterm getInst]
             }
         }
+        if {$gate ne ""} {
+            dict set pins [$gate getName]/CLK [$gate findITerm CLK]
+        } else {
+            dict set pins $inst/CLK $clock_pin
+        }
     }
-    set moved 0
-    foreach name [dict keys $gates] {
-        set pin [[$block findInst $name] findITerm CLK]
+    set gates 0
+    set registers 0
+    dict for {name pin} $pins {
         set leaf [$pin getNet]
         set driver ""
         foreach iterm [$leaf getITerms] {
@@ -136,7 +144,11 @@ proc advance_late_port_gates {} {
         if {$driver eq "" || ![string match BUFx* [[$driver getMaster] getName]]} continue
         $pin disconnect
         $pin connect [[$driver findITerm A] getNet]
-        incr moved
+        if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
+            incr gates
+        } else {
+            incr registers
+        }
     }
-    puts "balance_ports: $moved clock gates of late port registers moved one level up"
+    puts "balance_ports: $gates clock gates and $registers registers of late port registers moved one level up"
 }
