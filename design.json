@@ -81,7 +81,8 @@
       "+test=resets +seed=8",
       "+test=mbist +seed=9",
       "+test=models +seed=10",
-      "+test=pending +seed=11"
+      "+test=pending +seed=11",
+      "+test=parity +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

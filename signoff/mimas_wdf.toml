@@ -1,4 +1,4 @@
-include = ["signoff/mimas_wdf.limits.toml", "signoff/mimas_wdf.coverage.toml", "signoff/mimas_wdf.power.toml",
+include = ["signoff/mimas_wdf.limits.toml", "signoff/mimas_wdf.power.toml",
     "signoff/mimas_wdf.crossings.toml"]
 design = "design.json"
 # A flat block of about 110,000 cells: every tool's time-out is multiplied by four

@@ -121,6 +121,7 @@ module mimas_wdf_tb;
   `include "tap_agent.svh"
   `include "bench_tests.svh"
   `include "model_tests.svh"
+  `include "parity_tests.svh"
 
   // Clock generators with unrelated phases
   // A test may stop clk in its low phase to read a state that lasts only a
@@ -189,6 +190,7 @@ module mimas_wdf_tb;
       "mbist": test_mbist();
       "models": test_models();
       "pending": test_pending();
+      "parity": test_parity();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
