@@ -6,7 +6,7 @@ review and are fixed in the specification. Cases C1 to C5 came from a second rea
 the same way. Finding D1 came from a scratch bench run while coverage was raised. Findings F1 to F10 came from
 reading the first routed pass through sign-off, D2 to D6 from the bench work that followed, K1 to K5 from a
 review of the redesigned clock structure against the requirements and the plan, and E1 to E4 from reading the
-second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, E10 from the fifth closure run's sign-off, and E11 and E12 from the sixth closure run. Each row names the testbench run or flow run that covers it. Run names are those of the
+second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, E10 from the fifth closure run's sign-off, E11 and E12 from the sixth closure run, and E13 to E15 from a reading of the RTL, constraints and coverage configuration against the interface. Each row names the testbench run or flow run that covers it. Run names are those of the
 testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
 
 .. list-table::
@@ -406,3 +406,44 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        router's count, 1 GB swapped. The router's memory itself was not brought down; the comment in
        ``detail_route.tcl`` now says that the route needs swap.
      - ``runs/closure_6.rst``
+   * - E12
+     - Port skew at SS failed the fifth closure run's sign-off by 0.03 ps (``u_intake.command_data[83]_reg``,
+       44.47 ps after the mean). The tree's port balance reads the port registers on placement estimates with
+       clock wires on M5 and moved a late group's clock gate one level up only past 30 ps. In the sixth closure
+       run that register's group read 18.2 ps late on the estimate and 32.5 ps late on the routed wires, since
+       the input wire of its leaf buffer reaches the West edge, while the earliest register moved by about
+       1 ps. Port registers that hang on a leaf buffer with no gate were never moved.
+     - medium
+     - ``balance_ports.tcl`` moves late groups from 15 ps (``port_balance_late_limit``), and moves a late port
+       register on a leaf buffer to the buffer's input net as it moves a gate. In the seventh closure run's
+       balance, two gates and six registers moved, and the latest port register read 15.6 ps after the mean on
+       the estimate (26.7 ps before). Not yet read on routed wires or at sign-off.
+     - ``runs/closure_7.rst``; sign-off ``clocks``
+   * - E13
+     - An armed ``ECC_INJECT`` was not taken by a clean beat of a command after one poisoned beat, and stayed
+       armed for a later command. ``response_tracker`` gated the injection with ``place_poisoned``, the command's
+       poisoned flag over every earlier beat, where the interface skips only a beat with its own parity error.
+       The bench poisoned every beat of a four-beat read, so it could not see this.
+     - medium
+     - A register of the beat's own parity error, ``place_beat_poisoned``, gates the injection;
+       ``place_poisoned`` still carries the command's flag to the completion status (ca5b862). The ``errors``
+       run's new test fails on the RTL before it with 16 errors and passes after it.
+     - ``test=errors``
+   * - E14
+     - ``scan_en`` was held by case analysis in all five sign-off modes, so no path from it to a scan flop's
+       or clock gate's SE pin was timed on the final database, though the tester switches it between the last
+       shift edge and the capture edge. The flow's own mode left it free only up to the ECO.
+     - high
+     - Capture mode leaves ``scan_en`` free (``mimas_wdf.sdc``), so sign-off and the ECO's capture session time
+       it from ``tck`` with its 40% budget, setup and hold at every corner. Not yet signed off on a layout.
+     - ``runs/closure_7.rst``; sign-off ``slack`` (capture)
+   * - E15
+     - Two coverage exclusions (the scheduler's context parity check and the March C- compare of the RAM
+       wrappers) gave as their reason that the macro model returns what was written, which the bench's own
+       models, used by sign-off, do not: they invert stored bits and hold stuck bits in every macro. No run
+       armed a fault in the context RAM or the tag map, and the stuck-bit MBIST ran only on the final netlist.
+     - medium
+     - The ``parity`` run sticks bits in a macro of each wrapper size and inverts a stored bit of a context and
+       of a tag map entry in use, with the fatal outcomes checked. Both exclusions are removed, and coverage is
+       100% of lines and branches without them.
+     - ``test=parity``; sign-off ``coverage``
