@@ -223,6 +223,16 @@ port-skew:
 	    PORT_SHOW=$(PORT_SHOW) PORT_SPEF=$(FLOW_DIR)/port_skew/$(PORT_CORNER).spef \
 	    $(OPENROAD) flow/scripts/port_skew.tcl 2>&1 | tee $(FLOW_DIR)/port_skew/report.txt
 
+# Paths from scan_en to the SE pins in capture mode at one corner, on any stage's database:
+#   make scan-en-timing SE_DB=$(FLOW_DIR)/global_route.odb SE_CORNER=FF
+SE_CORNER ?= FF
+SE_DB ?= $(FLOW_DIR)/final.odb
+.PHONY: scan-en-timing
+scan-en-timing:
+	mkdir -p $(FLOW_DIR)/scan_en_timing
+	ECO_CORNER=$(SE_CORNER) SE_DB=$(SE_DB) SE_SPEF=$(FLOW_DIR)/scan_en_timing/$(SE_CORNER).spef \
+	    $(OPENROAD) flow/scripts/scan_en_timing.tcl 2>&1 | tee $(FLOW_DIR)/scan_en_timing/$(SE_CORNER).txt
+
 # Timing of the touched database in the functional and shift modes at FF and the functional mode at SS, as a
 # report: each session prints what a plan would hold (logs/touchup_MODE_CORNER_check.log)
 .PHONY: touchup-check
