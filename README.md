@@ -6,25 +6,22 @@ places the interleaved read responses into a 32 KiB SEC-DED protected staging st
 complete once its data has landed, and drains the data east with byte parity. It is one flat ASAP7 block at
 1.125 GHz with 14 fakeram macros, production scan, March C- MBIST and an IEEE 1149.1 TAP.
 
-The block is signed off: release 1.0 (tag `v1.0`, commit 6e2333a) is `SIGNOFF PASS` from `signoff run
---release` on a clean clone of that commit, 30 checks passing and nothing open (`signoff/pending` is empty).
-The fourth closure run (`runs/closure_4.rst`, scripts of commit 704abc2, RTL a03adc0) keeps the third closure
-run's routed database, keeps the router's patch shapes that the third run's final database had lost (their
-loss was the cause of its `drc` and `routing` failures, design review E6), and mends the last hold and
-clock-slew misses with a touch-up ECO on the routed wires (67 delay cells and one register moved, the changed
-nets routed with 0 violations). Setup and hold are met in every mode at SS, TT and FF (+9.6 ps setup at SS,
-+4.0 ps hold at FF), and clock-pin slew, `electrical`, IR drop, `drc`, `lvs` and `routing` pass. A whole
-`make signoff` from an empty `build/` on the same scripts (fifth closure run, clean clone of d8fc51f,
-`runs/closure_5.rst`) rebuilt every stage to the GDS in six hours, and its sign-off misses hold by 0.64 ps at
-FF in the shift and capture modes at one endpoint (`cmd_data[123]` to `u_intake.command_data[123]_reg/D`) and port skew at SS by 0.03 ps (44.47 ps, 2 of 1,001 port registers; `SIGNOFF FAIL`, 28 checks pass);
-`drc`, `lvs`, `electrical` and every other slack item pass there, and the project's checks pass on that
-database. The cause is in the touch-up ECO's edit rule (design review E10); `touchup.tcl` is changed at this
-commit, but the touch-up and the stages after it have not been run again, so the miss stands in
-`signoff/pending` and main is not signed off from a clean build (see Release 1.0). The sixth closure run
-(`runs/closure_6.rst`) starts the whole `make signoff` again from an empty `build/` on a clean clone of 6f25113,
-on a new machine whose build folder was empty: its first detailed route was killed for memory (design review
-E11), and its second, with swap added, ended with 0 violations after 167 minutes; the ECO stage was running when
-the figures here were written, so no sign-off figure comes from it.
+Release 1.0 (tag `v1.0`, commit 6e2333a, RTL a03adc0) is `SIGNOFF PASS` from `signoff run --release` on a
+clean clone of that commit, 30 checks passing with `signoff/pending` empty (see Release 1.0). Main is not
+signed off. Its RTL differs from the release's by one fix (commit ca5b862: an armed `ECC_INJECT` is now taken by
+the first clean beat of a command after a poisoned one, design review E13), capture mode now times `scan_en`
+(E14), the port balance of the clock tree changed (E12), and that RTL and those constraints have not yet been
+laid out and signed off. The seventh closure run (`runs/closure_7.rst`) builds them with `make -j3 signoff` from
+an empty `build/`, and was in its detailed route when the figures here were written. A whole `make signoff` takes
+eleven to twelve hours on this machine (about nine of flow, the detailed route alone over two with swap, and two
+to three of sign-off), and the build folder was lost with each of the last two machine replacements, so no
+layout of main's RTL has reached sign-off. The last layouts that did are the fourth closure run's (signed off,
+the release) and the fifth's (`SIGNOFF FAIL` on hold by 0.64 ps and port skew by 0.03 ps, `runs/closure_5.rst`),
+both of RTL a03adc0.
+
+On main's RTL and testbench (commit 44cb313), `signoff run --only lock,design,bench,coverage,mutants` passes:
+twelve bench runs, 100% of 1,539 lines and 827 branches with no coverage exclusion, and mutants 27 of 30 and 17
+of 20 in control logic.
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
@@ -56,8 +53,8 @@ closure layout's.
 | Static IR drop at 1.25 times the worse workload | at most 3% per rail | The workload is the worse (MBIST 0.799 of it, `make power-mbist` on the third closure run's netlist). First pass: 3.27% on VDD, 4.47% on VSS at the workload. Third closure run, sign-off (1c3b29b): VDD 1.65%, VSS 1.82% at the workload against 2.4% there, so 2.06% and 2.28% at 1.25 times it (**met**) | `signoff` `ir`, `runs/closure_3.rst` |
 | Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch; every chain shifts in a simulation of the third closure run's `final.v` | `make final-test` and `make scan-shift` at 1c3b29b |
 | No control output unknown after reset | none | none in any of the three reset orders on the RTL of f6687eb; every control output is defined once its reset is released (**met**) | `make reset-x` at 3c96c66 (`build/own_checks_closure.out`) |
-| Code coverage | 90% of lines and branches | 100% of both (1,530 lines, 819 branches at 4fbe699) | `signoff` `coverage` |
-| Mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%) and 17 of 20 (85%) at 4fbe699 | `signoff` `mutants` |
+| Code coverage | 90% of lines and branches | 100% of both with no exclusion (1,539 lines, 827 branches at 44cb313; before it 1,530 and 819 with two exclusions whose reason was false, design review E15) | `signoff` `coverage` |
+| Mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%) and 17 of 20 (85%) at 44cb313; six mutants survive (two samples of the same draw) | `signoff` `mutants` |
 | March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL and on the third closure run's final netlist, and a stuck macro bit reads fail in its group alone | `test=mbist`, `make final-test` at 1c3b29b |
 | Fill and drain throughput, sustained workload | above 0.9 beats per cycle | fill 1.000, drain 0.9995 | `test=workload` |
 | Response beat to staging write | at most 10 cycles | 6, at most 9 with bank conflicts | `doc/specification.rst` |
@@ -68,7 +65,7 @@ closure layout's.
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. First closure run: none. Second closure run: none after 6 extra iterations (27.1% of the tracks) | `runs/closure_2.rst` |
 | Detailed routing | no violations | First pass: 12,290 after iteration 1 (**not met** then). Third closure run: 0 violations after 8 iterations; its ECO database, every net routed again, 0 after 8 iterations. Fourth closure run: the touch-up's 137 changed nets and three nets without pin access routed with every other wire kept, 0 after 5 iterations (34 minutes); with the router's 224,853 patch shapes kept in the final database, `routing`, `drc` and `lvs` pass (**met**) | `runs/closure_4.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); `SIGNOFF PASS` in the release run without those rows (6e2333a, `--release`, 30 checks pass) (**met** for release 1.0). Fifth closure run, whole `make signoff` from an empty `build/` (d8fc51f): `slack` fails on one hold endpoint (-0.64 ps), so `SIGNOFF FAIL` (**not met** from a clean build) | `runs/closure_4.rst`, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); `SIGNOFF PASS` in the release run without those rows (6e2333a, `--release`, 30 checks pass) (**met** for release 1.0). Fifth closure run, whole `make signoff` from an empty `build/` (d8fc51f): `slack` fails on one hold endpoint (-0.64 ps), so `SIGNOFF FAIL` (**not met** from a clean build). Main's RTL (ca5b862) and constraints: not yet laid out to sign-off; the seventh closure run was in its detailed route at the time of writing (**not met**) | `runs/closure_4.rst`, `runs/signoff.csv` |
 
 ## Status
 
@@ -84,8 +81,8 @@ router's patch shapes in the final database (no session that extracts writes one
 
 | | |
 |---|---|
-| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of eleven runs at 100% line and branch coverage, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | `make signoff` from an empty `build/` passing: the fifth closure run's sign-off misses hold by 0.64 ps at FF in shift and capture (one endpoint, design review E10; `touchup.tcl` changed, not yet run again; `signoff/pending`) and port skew at SS by 0.03 ps (44.47 ps against 44.44, two port registers; `signoff/pending`; in the sixth closure run's balanced tree, on placement estimates, `u_intake.command_data[83]_reg` arrives at 425.0 ps, 18.2 ps after a mean of 406.8 ps, and the fifth run's sign-off read it at 421.6 ps against a mean of 377.2 ps: the mean fell by about 30 ps from the estimate to the extracted wires while this West-edge group did not; on the sixth run's routed database before the ECO, `make port-skew` reads it 32.5 ps after a mean of 375.1 ps, its leaf buffer's input wire adding about 20 ps that the estimate missed, and the 12 ps more of the fifth run's sign-off come from the stages after the detailed route, not yet read one by one); the whole flow takes longer than one session on this machine (about 31 minutes to the balanced tree, against 18 in the fifth run, and over 2.5 hours of detailed routing), so a `make signoff` from an empty `build/` spans sessions and needs the build folder kept between them; the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
+| Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults in the sign-off list, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
+| Open | A layout of main's RTL and constraints signed off (`make signoff` from an empty `build/` passing): the seventh closure run builds it (`runs/closure_7.rst`), and a whole run takes longer than this machine has kept a build folder; the fifth closure run's misses, hold by 0.64 ps at FF in shift and capture at one port endpoint (design review E10, `touchup.tcl` changed since) and port skew at SS by 0.03 ps (E12, the port balance changed since: in the seventh run's balance the latest port register reads 15.6 ps after the mean on the estimate, against 26.7 ps before the change), stay in `signoff/pending` until a run shows them gone; `scan_en` timed in capture mode on a final database (E14; on the seventh run's tree, placement estimates, `make scan-en-timing` reads setup +2,648.5 ps at SS and hold +16.9 ps at FF at all 33,078 SE pins); six surviving mutants (27 of 30 and 17 of 20 caught); the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
@@ -133,6 +130,13 @@ access that a long one executes. The layout figures above come from the RTL of f
 with this RTL is recorded in `runs/closure_2.rst` (global routing: -10.5 ps at SS, no overflow, and the
 netlist of every stage up to it matching the RTL under `signoff run --only rtl`).
 
+A fourth change at commit ca5b862 closes design review E13: `response_tracker` gated an armed `ECC_INJECT` with
+the command's poisoned flag, so after one beat with a data parity error no clean beat of the same command took
+the injection, and the arm stayed for a later command. A register of the beat's own parity error now gates it.
+The `errors` run's test of an injection within a command whose first beat is poisoned fails on the RTL before
+the change (16 errors) and passes after it; bench, coverage and mutants pass at 44cb313. This RTL has not yet
+been laid out to sign-off (seventh closure run).
+
 ## Using the repository
 
 | Command | What it does |
@@ -150,16 +154,17 @@ netlist of every stage up to it matching the RTL under `signoff run --only rtl`)
 | `make check-gate-enables` | No input port may reach a clock-gate enable in the synthesized netlist; `make check-gate-enables-bad` shows it fail on `tests/cases/gate_enable_from_port.v` |
 | `make clock-report` | `clk` arrival at SS by kind of sink (gated, ungated, port registers, macros) after the clock balance |
 | `make port-skew` | `clk` port registers against the mean register arrival on a routed database, one corner (SS by default) with extracted wires and a sign-off mode's constraints, as sign-off's `clocks` check reads them; lists those farther than `PORT_SHOW` ps with their clock nets and prints the latest one's clock path (`PORT_DB`, `PORT_MASTERS`) |
+| `make scan-en-timing` | Setup and hold from `scan_en` at every SE pin in capture mode at one corner (`SE_CORNER`, FF by default) on any stage's database (`SE_DB`): extracted where it is routed, placement estimates before |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit f340d20 with an empty HOME it passed in 22.6 minutes (1,353 s), niced, on the sixth closure run's machine (about 1.7 times slower in placement than the fifth's), beside the ECO's first session and a `make port-skew` run. From a clean clone of commit 1373452 with an empty HOME it passed in 10.8 minutes (648 s), niced, beside the fifth closure run's VT steps and touch-up find sessions. From a clean clone of commit 704abc2 with an empty HOME it passed in 10.5 minutes (630 s) beside a sign-off run of twelve jobs and the project's checks; from a clean clone of commit 6e9154f with an empty HOME it passed in 12.6 minutes (758 s) on a new machine, beside the tail of a sign-off run, the view scripts and the project's checks; from commit 65c813d it passed in 10.2 minutes (613 s) beside a sign-off run of twelve jobs; earlier it took 18.5 minutes (1,107 s) on 15 cores from a clean checkout with an empty HOME at commit 2082311, beside flow runs of six and eight threads, 22 minutes (1,327 s) at commit f04bc96 with the machine to itself, and 29 minutes (1,732 s) at commit 3c96c66 beside a sign-off run of twelve jobs (22 minutes at b60069c and 28 at b97bda5, when the early check had six jobs). The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit c978028 with an empty HOME it passed in 35.3 minutes (2,115 s), niced, beside the seventh closure run's global route and the first hour of its ten-thread detailed route and two timing sessions of four threads, so the machine was oversubscribed; the bench now has twelve runs. Earlier: 22.6 minutes (1,353 s) from f340d20 beside the sixth closure run's ECO session, 10.5 to 12.6 minutes from 704abc2 and 6e9154f beside sign-off runs on a faster machine, and 22 minutes (1,327 s) at f04bc96 with the machine to itself. The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur` package.
 The detailed routes (`detail_route`, `eco`, `touchup`) hold about 51 GB at their peak whatever the thread
 count, so a machine of 47 GB needs swap: each routing rule stops at once where memory and swap together hold
-less than 56 GB (`ROUTE_MEMORY_GB`). The sixth closure run added a 32 GB swap file by hand
+less than 56 GB (`ROUTE_MEMORY_GB`). The sixth and seventh closure runs added a 32 GB swap file by hand
 (`fallocate -l 32G /var/cache/swapfile; chmod 600 ...; mkswap ...; swapon ...`); CI does not route.
 
 ## Documents
