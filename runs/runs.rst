@@ -319,3 +319,14 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - 0 router violations after the detailed route (8 iterations)
      - not measured
      - closure_6.rst
+   * - Seventh closure run, RTL ca5b862 (injection fix), capture mode timing ``scan_en``, port balance of
+       4922c18, one ``make -j3 signoff`` on a clean clone with an empty build folder (32 GB swap file added
+       before the run)
+     - Detailed route running when recorded
+     - -27.5 at global routing
+     - -0.25 at global routing
+     - not read
+     - 0
+     - running
+     - not measured
+     - closure_7.rst

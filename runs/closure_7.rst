@@ -1,0 +1,97 @@
+Seventh closure run: the injection fix, scan_en timed in capture, and late port groups advanced
+============================================================================================
+
+The seventh closure run lays out the RTL with the ECC injection fix of commit ca5b862 (``response_tracker``: an
+armed ``ECC_INJECT`` skips only a beat with its own parity error), with ``scan_en`` free in the capture mode's
+constraints so that sign-off and the ECO's capture session time it from ``tck`` to every SE pin, and with two
+changes to the tree's port balance. The machine is a new one of the same kind (15 cores, 47 GB); its build
+folder was empty, and a 32 GB swap file was added by hand before the run for the detailed router (design
+review E11). ``make -j3 signoff`` started on a clean clone of ca5b862 with ``build/`` linked to an empty folder
+at 17:47 UTC, and again from the balance stage on 4922c18 at 18:41 (below).
+
+Port balance
+------------
+
+The sixth closure run's routed database read the latest port register, ``u_intake.command_data[83]_reg``,
+32.5 ps after the mean, where the tree's port balance had read its group 18.2 ps after it on the placement
+estimate, while the earliest moved by about 1 ps. The balance moved a late group's clock gate one level up only
+past 30 ps. Commit ca5b862 takes late groups from 15 ps (``port_balance_late_limit``) and leaves early ones at
+30 ps. Its first balance in this run read (``clock_balance.log``)::
+
+    balance_ports: 1001 clk port registers, worst 26.7 ps from the mean, 0 more than 30 ps early, 52 more than 15 ps late
+    balance_ports: 2 clock gates of late port registers moved one level up
+    balance_ports: 1001 clk port registers, worst 26.7 ps from the mean, 0 more than 30 ps early, 12 more than 15 ps late
+
+The two gate copies ``_090815__group3`` and ``_090815__group5`` (46 ``u_intake.command_data`` registers) moved,
+but six ``u_drain.buffer_head`` registers stayed 25.3 to 26.7 ps late: they hang on two leaves of the register
+tree (``clknet_leaf_70_core_clk_regs``, ``clknet_leaf_123_core_clk_regs``) with no gate to move. The run was
+stopped in the setup repair after the tree, and commit 4922c18 moves such a register's own clock pin to its leaf
+buffer's input net. The balance of the run from 4922c18::
+
+    balance_ports: 2 clock gates and 6 registers of late port registers moved one level up
+    balance_ports: 1001 clk port registers, worst 22.0 ps from the mean, 0 more than 30 ps early, 6 more than 15 ps late
+
+The six left are ``u_intake.command_data[12..20]`` on ``_090815__group9``, 15.1 to 15.6 ps late.
+
+Stages
+------
+
+Times are UTC, from the logs' dates in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis to floorplan
+     - 17:47 to 17:52
+     - 99,655 cells, 29,845 um2 with the macros (``synth_stat.txt``)
+   * - Power grid, scan swap, placement, scan stitch, clock gates, clock trees
+     - 17:52 to 18:14
+     - 22 minutes, against 31 to the balance on the sixth run's machine
+   * - Balance (4922c18)
+     - 18:41 to 19:01
+     - as above
+   * - Setup repair after the trees
+     - 19:01 to 19:08
+     - worst setup -121.2 ps before repair, -16.7 ps after it at SS on placement estimates
+   * - Hold repair at FF
+     - 19:08 to 19:20
+     - 8,703 hold buffers, worst hold +0.7 ps
+   * - Global route
+     - 19:20 to 19:56
+     - no overflow (27.10% of the tracks, 1,473,626 um); worst setup -106.2 ps before repair, -27.5 ps after it
+       (TNS -0.25 ns; sixth run -10.5 ps, fifth -24.4 ps)
+   * - Detailed route (ten threads)
+     - from 19:56
+     - running when this record was written; 39.2 GB by the router's count at 60% of the first iteration,
+       25 minutes in
+
+scan_en in capture mode
+-----------------------
+
+``make scan-en-timing`` (``flow/scripts/scan_en_timing.tcl``) times the capture mode's constraints at one
+corner and reads the setup and hold slack at every SE pin, whose only fan-in is ``scan_en``. On this run's
+``post_cts.odb`` (placement estimates, clock wires on M5), beside the detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - SE pins
+     - Worst setup
+     - Worst hold
+   * - FF
+     - 33,078
+     - +4,019.0 ps
+     - +16.9 ps (``u_drain.landed_queue[7][22]_reg/SE``)
+   * - SS
+     - 33,078
+     - +2,648.5 ps (``u_intake.command_data[145]_reg/SE``)
+     - +46.4 ps
+
+No pin fails. The setup path runs through about 45 buffers of the ``scan_en`` net (1.9 ns at FF), which
+leaves it 2.6 ns of the 6 ns that the 40% budget gives. The hold path is the shortest branch, behind the two hold
+buffers that the flow's hold repair put after the input (the flow's own mode leaves ``scan_en`` free). The
+same reading on the routed and final databases is still to be made.
