@@ -54,7 +54,7 @@ closure layout's.
 | Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops and one DLLx1 lockup latch; every chain shifts in a simulation of the third closure run's `final.v` | `make final-test` and `make scan-shift` at 1c3b29b |
 | No control output unknown after reset | none | none in any of the three reset orders on the RTL of f6687eb; every control output is defined once its reset is released (**met**) | `make reset-x` at 3c96c66 (`build/own_checks_closure.out`) |
 | Code coverage | 90% of lines and branches | 100% of both with no exclusion (1,539 lines, 827 branches at 44cb313; before it 1,530 and 819 with two exclusions whose reason was false, design review E15) | `signoff` `coverage` |
-| Mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%) and 17 of 20 (85%) at 44cb313; six mutants survive (two samples of the same draw) | `signoff` `mutants` |
+| Mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%) and 17 of 20 (85%) at 44cb313 and again at 76d0d8e; the six that survive change no port behaviour that the interface specifies, each simulated in step with the RTL through all twelve runs (`tb/plan.rst`, Mutants) | `signoff` `mutants` |
 | March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups of seven run and pass through the TAP on the RTL and on the third closure run's final netlist, and a stuck macro bit reads fail in its group alone | `test=mbist`, `make final-test` at 1c3b29b |
 | Fill and drain throughput, sustained workload | above 0.9 beats per cycle | fill 1.000, drain 0.9995 | `test=workload` |
 | Response beat to staging write | at most 10 cycles | 6, at most 9 with bank conflicts | `doc/specification.rst` |
@@ -82,7 +82,7 @@ router's patch shapes in the final database (no session that extracts writes one
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults in the sign-off list, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | A layout of main's RTL and constraints signed off (`make signoff` from an empty `build/` passing): the seventh closure run builds it (`runs/closure_7.rst`), and a whole run takes longer than this machine has kept a build folder; the fifth closure run's misses, hold by 0.64 ps at FF in shift and capture at one port endpoint (design review E10, `touchup.tcl` changed since) and port skew at SS by 0.03 ps (E12, the port balance changed since: in the seventh run's balance the latest port register reads 15.6 ps after the mean on the estimate, against 26.7 ps before the change), stay in `signoff/pending` until a run shows them gone; `scan_en` timed in capture mode on a final database (E14; on the seventh run's tree, placement estimates, `make scan-en-timing` reads setup +2,648.5 ps at SS and hold +16.9 ps at FF at all 33,078 SE pins); six surviving mutants (27 of 30 and 17 of 20 caught); the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
+| Open | A layout of main's RTL and constraints signed off (`make signoff` from an empty `build/` passing): the seventh closure run builds it (`runs/closure_7.rst`), and a whole run takes longer than this machine has kept a build folder; the fifth closure run's misses, hold by 0.64 ps at FF in shift and capture at one port endpoint (design review E10, `touchup.tcl` changed since) and port skew at SS by 0.03 ps (E12, the port balance changed since: in the seventh run's balance the latest port register reads 15.6 ps after the mean on the estimate, against 26.7 ps before the change), stay in `signoff/pending` until a run shows them gone; `scan_en` timed in capture mode on a final database (E14; on the seventh run's tree, placement estimates, `make scan-en-timing` reads setup +2,648.5 ps at SS and hold +16.9 ps at FF at all 33,078 SE pins); six surviving mutants (27 of 30 and 17 of 20 caught), each shown to change no specified port behaviour and so without a test; the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
