@@ -218,7 +218,9 @@ These points are not settled by the documents, and the models take them as follo
 
 - A need of 0 fails the grant as a quota failure. It therefore also releases a reservation.
 - After a fatal response error, a read that was granted but not yet issued sends no descriptor. Pieces whose
-  beats were taken before the error still land and drain, and no command completes.
+  beats were taken before the error still land and drain, and no command completes. This is stricter than the
+  interface, which allows a descriptor raised on the two edges after the failing beat's transfer and the
+  completion of a command whose last beat came at least five cycles before it.
 - A tag can be reused as soon as its completion is taken, while its command's pieces still wait for the drain.
   The drain keeps every command's beats in order because pieces drain in landing order.
 - After a pop, the register that holds a read whose entry is being fetched counts as holding that read for

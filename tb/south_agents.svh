@@ -15,6 +15,8 @@
   int desc_stall_percent = 0;
   bit desc_hold = 1'b0;
   int descriptors_seen = 0;
+  bit desc_offered = 1'b0;
+  longint desc_raised_cycle = 0;
 
   // Delay each pacing check until the drain has passed on the slots that the
   // block freed before the grant.
@@ -233,8 +235,6 @@
       fail($sformatf("descriptor parity %h, expected %h", parity, parity128(word)));
     if (word[127:124] != 0)
       fail("descriptor reserved bits set");
-    if (fatal_seen && cycle > fatal_cycle + 16)
-      fail($sformatf("descriptor sent %0d cycles after a fatal response error", cycle - fatal_cycle));
     if (qp >= num_qp) begin
       fail($sformatf("descriptor for queue pair %0d, beyond NUM_QP", qp));
       return;
@@ -316,11 +316,24 @@
       void'(qp_pending[qp].pop_front());
   endfunction
 
+  // A descriptor seen first at this edge was raised by the edge before. Only
+  // the two edges after the failing beat's transfer may still raise one.
   always @(posedge clk) begin
+    if (!desc_valid)
+      desc_offered = 1'b0;
+    if (desc_valid && !desc_offered) begin
+      desc_offered = 1'b1;
+      desc_raised_cycle = cycle - 1;
+      if (fatal_seen && desc_raised_cycle > fatal_cycle + 2)
+        fail($sformatf("descriptor of qp %0d at %h raised %0d edges after the failing beat's transfer (cycle %0d)",
+                       desc_data[115:109], desc_data[63:0], desc_raised_cycle - fatal_cycle, fatal_cycle));
+    end
+
     if (desc_valid && desc_ready) begin
       if (!rst_n)
         fail("descriptor transferred while rst_n is asserted");
       record_descriptor(desc_data, desc_parity);
+      desc_offered = 1'b0;
     end
     desc_ready <= !desc_hold && !chance(desc_stall_percent);
   end

@@ -26,12 +26,34 @@
   bit raw_last = 1'b0;
   bit raw_qp_flip = 1'b0;
 
+  // Tags of commands that must not complete after a fatal response error
+  bit late_last_beat_tag [256];
+
+  // Called in the cycle that transfers the failing beat
   function automatic void declare_fatal(int cause, string what);
     note($sformatf("fatal response error injected: %s", what));
     fatal_seen = 1'b1;
     fatal_cycle = cycle;
     expect_fatal_cause = expect_fatal_cause | (1 << cause);
+
+    // Mark commands whose last beat came fewer than five cycles before
+    foreach (late_last_beat_tag[t]) begin
+      int c;
+      c = tag_owner[t];
+      late_last_beat_tag[t] = c >= 0 && !command_completed[c] && command_received[c] * 32 == command_length[c] &&
+                              cycle - command_last_beat_cycle[c] < 5;
+    end
   endfunction
+
+  // Completions held by the error
+  always @(posedge clk) begin
+    if (!rst_n)
+      foreach (late_last_beat_tag[t])
+        late_last_beat_tag[t] = 1'b0;
+    if (fatal_seen && cpl_valid && cpl_ready && cpl_data[19:16] < 4'd2 && late_last_beat_tag[cpl_data[7:0]])
+      fail($sformatf("completion of tag %0d, whose last beat came fewer than five cycles before the failing beat",
+                     cpl_data[7:0]));
+  end
 
   function automatic void advance_read(int r);
     int q;
