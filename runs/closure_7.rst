@@ -65,8 +65,9 @@ Times are UTC, from the logs' dates in the build folder.
        (TNS -0.25 ns; sixth run -10.5 ps, fifth -24.4 ps)
    * - Detailed route (ten threads)
      - from 19:56
-     - running when this record was written; 39.2 GB by the router's count at 60% of the first iteration,
-       25 minutes in
+     - running when this record was written: 31,261 violations at 90% of iteration 0 (53 minutes, peak 47.0 GB
+       by the router's count, up to 12 GB swapped beside CI), 9,260 after iteration 1 and 7,316 after iteration
+       2 at 22:59 (sixth run 10,070 and 8,308)
 
 scan_en in capture mode
 -----------------------

@@ -157,7 +157,7 @@ been laid out to sign-off (seventh closure run).
 | `make scan-en-timing` | Setup and hold from `scan_en` at every SE pin in capture mode at one corner (`SE_CORNER`, FF by default) on any stage's database (`SE_DB`): extracted where it is routed, placement estimates before |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit c978028 with an empty HOME it passed in 35.3 minutes (2,115 s), niced, beside the seventh closure run's global route and the first hour of its ten-thread detailed route and two timing sessions of four threads, so the machine was oversubscribed; the bench now has twelve runs. Earlier: 22.6 minutes (1,353 s) from f340d20 beside the sixth closure run's ECO session, 10.5 to 12.6 minutes from 704abc2 and 6e9154f beside sign-off runs on a faster machine, and 22 minutes (1,327 s) at f04bc96 with the machine to itself. The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 7ce2312 with an empty HOME it passed in 36.8 minutes (2,208 s), niced, beside the seventh closure run's ten-thread detailed route, which held the machine's memory and swapped, and a bench run of three jobs; from c978028 in 35.3 minutes (2,115 s) beside the same route's first hour. The bench now has twelve runs. Earlier: 22.6 minutes (1,353 s) from f340d20 beside the sixth closure run's ECO session, 10.5 to 12.6 minutes from 704abc2 and 6e9154f beside sign-off runs on a faster machine, and 22 minutes (1,327 s) at f04bc96 with the machine to itself. The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
