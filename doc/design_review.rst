@@ -414,10 +414,10 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        the input wire of its leaf buffer reaches the West edge, while the earliest register moved by about
        1 ps. Port registers that hang on a leaf buffer with no gate were never moved.
      - medium
-     - ``balance_ports.tcl`` moves late groups from 15 ps (``port_balance_late_limit``), and moves a late port
+     - Open. ``balance_ports.tcl`` moves late groups from 15 ps (``port_balance_late_limit``), and moves a late port
        register on a leaf buffer to the buffer's input net as it moves a gate. In the seventh closure run's
        balance, two gates and six registers moved, and the latest port register read 15.6 ps after the mean on
-       the estimate (26.7 ps before). Not yet read on routed wires or at sign-off.
+       the estimate (26.7 ps before). On that run's routed database the latest read 48.8 ps after the mean and six registers were past 44.44 ps, worse than the sixth run's 32.5 ps, so the change is not shown to work.
      - ``runs/closure_7.rst``; sign-off ``clocks``
    * - E13
      - An armed ``ECC_INJECT`` was not taken by a clean beat of a command after one poisoned beat, and stayed

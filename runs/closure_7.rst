@@ -64,10 +64,34 @@ Times are UTC, from the logs' dates in the build folder.
      - no overflow (27.10% of the tracks, 1,473,626 um); worst setup -106.2 ps before repair, -27.5 ps after it
        (TNS -0.25 ns; sixth run -10.5 ps, fifth -24.4 ps)
    * - Detailed route (ten threads)
-     - from 19:56
-     - running when this record was written: 31,261 violations at 90% of iteration 0 (53 minutes, peak 47.0 GB
-       by the router's count, up to 12 GB swapped beside CI), 9,260 after iteration 1 and 7,316 after iteration
-       2 at 22:59 (sixth run 10,070 and 8,308)
+     - 19:56 to 23:15
+     - 0 violations after the router's own end (53,264 after iteration 0, 9,260, 7,316, 202, 2, then 1 until
+       the last of 17 iterations; sixth run 53,172, 10,070, 8,308, 191); 3 hours 3 minutes, peak 47.7 GB by
+       the router's count, up to 12 GB swapped beside CI
+   * - ECO sessions
+     - from 23:15
+     - running when this record was written
+
+Port registers on the routed database
+-------------------------------------
+
+``make port-skew FLOW_DIR=... PORT_DB=.../routed.odb OPENROAD_THREADS=4`` (func at SS, before the ECO),
+beside the ECO's first session::
+
+    port_skew: routed.odb func SS: 1001 port registers (0 without a clk latency), mean 377.7 ps, latest +48.8 ps, earliest -23.5 ps, worst 48.78 ps
+    port_skew: 25 port registers farther than 30 ps from the mean
+    port_skew: 12 port registers farther than 35 ps from the mean
+    port_skew: 9 port registers farther than 40 ps from the mean
+    port_skew: 6 port registers farther than 44.44 ps from the mean
+
+So the changed balance made the latest port register worse on the routed wires (+48.8 ps, against +32.5 ps in
+the sixth run's routed database), although it read 15.6 ps on the estimate: six registers are past the limit
+before the ECO. The script then stopped with a Tcl error while it listed the registers past 35 ps (``can't use
+non-numeric string as operand of "/"``, in the line that prints each register's nets), so which registers they
+are, and whether they are the ones the balance moved, was not read. The change of E12 is not shown to work.
+
+``make scan-en-timing`` on the same database (extracted, FF): setup at all 33,078 SE pins, worst +3,397.9 ps,
+and hold, worst +16.4 ps; none below 0.
 
 scan_en in capture mode
 -----------------------

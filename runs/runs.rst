@@ -322,11 +322,11 @@ overflow and DRC count need clock trees and routing, which the placement runs do
    * - Seventh closure run, RTL ca5b862 (injection fix), capture mode timing ``scan_en``, port balance of
        4922c18, one ``make -j3 signoff`` on a clean clone with an empty build folder (32 GB swap file added
        before the run)
-     - Detailed route running when recorded (7,316 violations after iteration 2)
+     - Detailed route with 0 violations; ECO sessions running when recorded
      - -27.5 at global routing
      - -0.25 at global routing
      - not read
      - 0
-     - running
+     - 0 router violations after the detailed route (17 iterations)
      - not measured
      - closure_7.rst

@@ -12,7 +12,7 @@ signed off. Its RTL differs from the release's by one fix (commit ca5b862: an ar
 the first clean beat of a command after a poisoned one, design review E13), capture mode now times `scan_en`
 (E14), the port balance of the clock tree changed (E12), and that RTL and those constraints have not yet been
 laid out and signed off. The seventh closure run (`runs/closure_7.rst`) builds them with `make -j3 signoff` from
-an empty `build/`, and was in its detailed route when the figures here were written. A whole `make signoff` takes
+an empty `build/`, and had ended its detailed route with 0 violations (19:56 to 23:15 UTC) and started the ECO when the figures here were written. A whole `make signoff` takes
 eleven to twelve hours on this machine (about nine of flow, the detailed route alone over two with swap, and two
 to three of sign-off), and the build folder was lost with each of the last two machine replacements, so no
 layout of main's RTL has reached sign-off. The last layouts that did are the fourth closure run's (signed off,
@@ -65,7 +65,7 @@ closure layout's.
 | Global routing overflow | none before detailed routing | First pass: none after 9 extra iterations. First closure run: none. Second closure run: none after 6 extra iterations (27.1% of the tracks) | `runs/closure_2.rst` |
 | Detailed routing | no violations | First pass: 12,290 after iteration 1 (**not met** then). Third closure run: 0 violations after 8 iterations; its ECO database, every net routed again, 0 after 8 iterations. Fourth closure run: the touch-up's 137 changed nets and three nets without pin access routed with every other wire kept, 0 after 5 iterations (34 minutes); with the router's 224,853 patch shapes kept in the final database, `routing`, `drc` and `lvs` pass (**met**) | `runs/closure_4.rst` |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7 in every stage; mesh on M8 and M9 with checkerboard bumps at 50 um | `flow/settings.tcl` |
-| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); `SIGNOFF PASS` in the release run without those rows (6e2333a, `--release`, 30 checks pass) (**met** for release 1.0). Fifth closure run, whole `make signoff` from an empty `build/` (d8fc51f): `slack` fails on one hold endpoint (-0.64 ps), so `SIGNOFF FAIL` (**not met** from a clean build). Main's RTL (ca5b862) and constraints: not yet laid out to sign-off; the seventh closure run was in its detailed route at the time of writing (**not met**) | `runs/closure_4.rst`, `runs/signoff.csv` |
+| Sign-off | SIGNOFF PASS | First pass and the first three closure runs: `SIGNOFF FAIL`. Fourth closure run (704abc2, `--record`): every check of the design passes (27 checks pass; `slack` and `clocks` failed only on their pending rows, which nothing failed under and which were then removed); `SIGNOFF PASS` in the release run without those rows (6e2333a, `--release`, 30 checks pass) (**met** for release 1.0). Fifth closure run, whole `make signoff` from an empty `build/` (d8fc51f): `slack` fails on one hold endpoint (-0.64 ps), so `SIGNOFF FAIL` (**not met** from a clean build). Main's RTL (ca5b862) and constraints: not yet laid out to sign-off; the seventh closure run had reached the ECO sessions at the time of writing (**not met**) | `runs/closure_4.rst`, `runs/signoff.csv` |
 
 ## Status
 
@@ -82,7 +82,7 @@ router's patch shapes in the final database (no session that extracts writes one
 | | |
 |---|---|
 | Closed | Specification, interface and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults in the sign-off list, with the testbench's own fakeram models that take faults; mutants at 27 of 30; constraints for the five modes; synthesis, floorplan, power grid with checkerboard bumps, scan swap, placement, scan stitching; clock gate split by count and spread, clock trees ahead of the gates, gate sizing, macro clock buffers ahead of their input registers, gate and port balance; setup repair at SS and hold repair at FF, each in a session of one corner; global routing without overflow; detailed routing with no router violation; the ECO's corner and mode sessions on the routed database and their full route with no violation; RVT-to-LVT swaps for setup on the final wires; the router's patch shapes kept to the final database; the touch-up ECO on the routed wires; setup and hold in every mode at every corner; slew and capacitance (`electrical`); static IR drop; DRC, LVS and the router's rule check; the netlist against the RTL; the ring reset window (design review D2); fill and GDS; the hand-off views and their check (`make views check-views`, 29 checks pass, models within 0.001 ps of flat timing, on the fourth closure run's final database); scan and MBIST on the final netlist (`make final-test`, 6 of 6 on the fourth closure run's final netlist); the scan order and STIL test setup (`doc/scan/`); clock-domain crossing entries; the project's own checks (layout rules, scan shift, four-state reset, MBIST power, clock-gate enables), each seen to fail on its bad input |
-| Open | A layout of main's RTL and constraints signed off (`make signoff` from an empty `build/` passing): the seventh closure run builds it (`runs/closure_7.rst`), and a whole run takes longer than this machine has kept a build folder; the fifth closure run's misses, hold by 0.64 ps at FF in shift and capture at one port endpoint (design review E10, `touchup.tcl` changed since) and port skew at SS by 0.03 ps (E12, the port balance changed since: in the seventh run's balance the latest port register reads 15.6 ps after the mean on the estimate, against 26.7 ps before the change), stay in `signoff/pending` until a run shows them gone; `scan_en` timed in capture mode on a final database (E14; on the seventh run's tree, placement estimates, `make scan-en-timing` reads setup +2,648.5 ps at SS and hold +16.9 ps at FF at all 33,078 SE pins); six surviving mutants (27 of 30 and 17 of 20 caught), each shown to change no specified port behaviour and so without a test; the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
+| Open | A layout of main's RTL and constraints signed off (`make signoff` from an empty `build/` passing): the seventh closure run builds it (`runs/closure_7.rst`), and a whole run takes longer than this machine has kept a build folder; the fifth closure run's misses, hold by 0.64 ps at FF in shift and capture at one port endpoint (design review E10, `touchup.tcl` changed since) and port skew at SS by 0.03 ps (E12, the port balance changed since: in the seventh run's balance the latest port register reads 15.6 ps after the mean on the estimate, against 26.7 ps before the change, but on its routed database `make port-skew` reads the latest 48.8 ps after the mean and six registers past 44.44 ps, worse than the sixth run's 32.5 ps, so the change is not shown to work), stay in `signoff/pending` until a run shows them gone; `scan_en` timed in capture mode on a final database (E14; on the seventh run's tree, placement estimates, `make scan-en-timing` reads setup +2,648.5 ps at SS and hold +16.9 ps at FF at all 33,078 SE pins, and on its routed database, extracted, +3,397.9 ps and +16.4 ps at FF); six surviving mutants (27 of 30 and 17 of 20 caught), each shown to change no specified port behaviour and so without a test; the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (review finding K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (review finding E9) |
 
 Figures of the first pass come from one rebuild of every stage from an empty `build/` with the scripts of
 commit b60069c (`runs/frozen_pass.rst`), whose fill stage was then run again with the LVT fillers of commit
@@ -157,7 +157,7 @@ been laid out to sign-off (seventh closure run).
 | `make scan-en-timing` | Setup and hold from `scan_en` at every SE pin in capture mode at one corner (`SE_CORNER`, FF by default) on any stage's database (`SE_DB`): extracted where it is routed, placement estimates before |
 | `make model` | The Murphi models and the reference model's self-test (outside CI; needs `rumur`) |
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 7ce2312 with an empty HOME it passed in 36.8 minutes (2,208 s), niced, beside the seventh closure run's ten-thread detailed route, which held the machine's memory and swapped, and a bench run of three jobs; from c978028 in 35.3 minutes (2,115 s) beside the same route's first hour. The bench now has twelve runs. Earlier: 22.6 minutes (1,353 s) from f340d20 beside the sixth closure run's ECO session, 10.5 to 12.6 minutes from 704abc2 and 6e9154f beside sign-off runs on a faster machine, and 22 minutes (1,327 s) at f04bc96 with the machine to itself. The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 4e65f43 with an empty HOME it passed in 27.7 minutes (1,664 s), niced, beside the last iterations of the seventh closure run's ten-thread detailed route and its first ECO session; from 7ce2312 in 36.8 minutes (2,208 s) beside the same route, which held the machine's memory and swapped. The bench now has twelve runs. Earlier: 22.6 minutes (1,353 s) from f340d20 beside the sixth closure run's ECO session, 10.5 to 12.6 minutes from 704abc2 and 6e9154f beside sign-off runs on a faster machine, and 22 minutes (1,327 s) at f04bc96 with the machine to itself. The mutants take about 11 minutes beside synthesis and placement (about 15), and the early check about 6 after placement.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
