@@ -417,7 +417,7 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
      - Open. ``balance_ports.tcl`` moves late groups from 15 ps (``port_balance_late_limit``), and moves a late port
        register on a leaf buffer to the buffer's input net as it moves a gate. In the seventh closure run's
        balance, two gates and six registers moved, and the latest port register read 15.6 ps after the mean on
-       the estimate (26.7 ps before). On that run's routed database the latest read 48.8 ps after the mean and six registers were past 44.44 ps, worse than the sixth run's 32.5 ps, so the change is not shown to work.
+       the estimate (26.7 ps before). On that run's routed database the latest read 48.8 ps after the mean and six registers were past 44.44 ps, worse than the sixth run's 32.5 ps, so the change is not shown to work. The latest, a gate copy that the balance left at 15.6 ps, hangs on a West-edge leaf buffer whose input wire from ``clkbuf_7_2__f_core_clk`` reads 71.1 ps on the extracted wires (27 to 33 ps on other leaves), which no placement estimate shows.
      - ``runs/closure_7.rst``; sign-off ``clocks``
    * - E13
      - An armed ``ECC_INJECT`` was not taken by a clean beat of a command after one poisoned beat, and stayed

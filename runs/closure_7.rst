@@ -87,8 +87,32 @@ beside the ECO's first session::
 So the changed balance made the latest port register worse on the routed wires (+48.8 ps, against +32.5 ps in
 the sixth run's routed database), although it read 15.6 ps on the estimate: six registers are past the limit
 before the ECO. The script then stopped with a Tcl error while it listed the registers past 35 ps (``can't use
-non-numeric string as operand of "/"``, in the line that prints each register's nets), so which registers they
-are, and whether they are the ones the balance moved, was not read. The change of E12 is not shown to work.
+non-numeric string as operand of "/"``): in this OpenROAD, ``dbWire getLength`` returns a pointer to a 64-bit
+integer rather than a number. The script now prints such a length as not readable and goes on. Run again on the
+same database, it lists the registers past 35 ps::
+
+    port_skew:  +48.78 ps u_intake.command_data[12]_reg (cmd_data[12]) on _090815__group9 (7 pins), driver _161029__group9 ICGx5_ASAP7_75t_L, fed by clknet_leaf_8_core_clk
+    (command_data[13], [16], [18], [19], [20] on the same gate, +47.7 to +48.5 ps)
+    port_skew:  +41.94 ps u_intake.command_data[14]_reg (cmd_data[14]) on _090815__group8 (4 pins), driver _161029__group8 ICGx3_ASAP7_75t_L, fed by clknet_leaf_8_core_clk
+    port_skew:  +37.32 ps u_intake.command_data[127]_reg (cmd_data[127]) on _090815__group12 (4 pins), driver _161029__group12 ICGx3_ASAP7_75t_L, fed by clknet_leaf_43_core_clk
+
+The latest register's clock path (SS, ps)::
+
+    Fanout   Cap   Slew   Delay    Time   Pin
+       6    29.70  16.91  32.79  1179.39 ^ clkbuf_7_2__f_core_clk/Y (BUFx24_ASAP7_75t_L)
+       4     7.28  17.74  71.08  1250.48 ^ clkbuf_leaf_8_core_clk/Y (BUFx16f_ASAP7_75t_L)
+       6     5.23  20.58  27.23  1277.70 ^ _161029__group9/GCLK (ICGx5_ASAP7_75t_L)
+                   20.91   1.34  1279.04 ^ u_intake.command_data[12]_reg/CLK (SDFHx1_ASAP7_75t_R)
+
+The gate copy ``_090815__group9`` was not moved by the balance (15.6 ps after the mean on the estimate, just
+past the 15 ps limit only after the other two moves, which the balance does not measure again). Its leaf buffer
+``clkbuf_leaf_8_core_clk`` counts 71.1 ps against 27 to 33 ps on other leaves: as in the sixth run
+(``clkbuf_leaf_9_core_clk``, 50.1 ps), the wire from ``clkbuf_7_2__f_core_clk`` to a leaf buffer at the West
+edge reads 20 to 40 ps more on the extracted wires than on the M5 estimate. The two gates that the balance moved
+now hang on that same net, so its wires may have grown; that was not read. The balance on placement estimates
+cannot see this wire, so a lower late limit does not cure it. The next step is to read the leaf buffers' input
+wires (their layers and lengths) at the West edge on the routed database, and to balance the port registers on
+a parasitic estimate that shows that wire (for example from the global route), or to mend it after routing.
 
 ``make scan-en-timing`` on the same database (extracted, FF): setup at all 33,078 SE pins, worst +3,397.9 ps,
 and hold, worst +16.4 ps; none below 0.

@@ -33,7 +33,12 @@ dict for {pin corners} $pins {
 proc wire_um {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return 0.0 }
-    return [expr {[$wire getLength] / 1000.0}]
+    set length [$wire getLength]
+    if {![string is double -strict $length]} {
+        puts "port_skew: wire length of [$net getName] not readable ($length)"
+        return -1.0
+    }
+    return [expr {$length / 1000.0}]
 }
 
 proc driver_of {net} {
