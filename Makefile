@@ -42,7 +42,13 @@ eco: $(FLOW_DIR)/eco_routed.odb
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/synth.v: $(call stamps,flow/scripts/synth.tcl flow/settings.tcl $(RTL_FILES) $(wildcard design.json))
+# Synthesis reads design.json's file list alone, so the list has a stamp of its own and the bench's entries
+# in design.json leave the layout in place
+$(STAMPS)/rtl_files.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(RTL_FILES)" > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(FLOW_DIR)/synth.v: $(call stamps,flow/scripts/synth.tcl flow/settings.tcl $(RTL_FILES)) $(STAMPS)/rtl_files.txt
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in design.json"; exit 1; }
 	mkdir -p $(FLOW_DIR)/logs
 	$(YOSYS) -c flow/scripts/synth.tcl 2>&1 | tee $(FLOW_DIR)/logs/synth.log | grep --line-buffered -E '^[0-9]+\. |ERROR'
@@ -102,8 +108,10 @@ $(FLOW_DIR)/routed.odb: $(call stamps,flow/scripts/detail_route.tcl $(SETTINGS))
 # Timing ECO on the routed database, one corner a session: hold at FF, then at TT, then slew, setup and hold at
 # SS on the flow constraints; then hold on the TAP mode's constraints at FF, TT and SS, whose port budgets count
 # from the TAP registers alone, and on the shift and capture modes' at FF, where the tester's ports count from
-# tck's mean arrival. The changed nets are routed once at the end, with every other net, from their
-# guides; threshold-voltage swaps follow on the routed wires, and the final database fills their result.
+# tck's mean arrival. A last session moves the clock gates of port registers that read late on the extracted
+# wires one tree level up (eco_ports.tcl). The changed nets are routed once at the end, with every other net,
+# from their guides; threshold-voltage swaps follow on the routed wires, and the final database fills their
+# result.
 ECO_INPUTS = $(call stamps,flow/scripts/eco.tcl flow/scripts/load_corner.tcl flow/scripts/fast_libs.tcl \
     flow/scripts/extract.tcl flow/scripts/constraints.tcl $(SETTINGS) $(SDC))
 
@@ -136,7 +144,12 @@ $(FLOW_DIR)/eco_capture_ff.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_shift_ff.odb
 	ECO_MODE=capture ECO_CORNER=FF ECO_IN=eco_shift_ff ECO_OUT=eco_capture_ff $(OPENROAD) flow/scripts/eco.tcl 2>&1 | \
 	    tee $(FLOW_DIR)/logs/eco_capture_ff.log
 
-$(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_capture_ff.odb
+# Port registers later than 30 ps on the extracted wires at SS get their gates one level up (eco_ports.tcl)
+$(FLOW_DIR)/eco_ports.odb: $(ECO_INPUTS) $(call stamps,flow/scripts/eco_ports.tcl flow/scripts/balance_ports.tcl) \
+    $(FLOW_DIR)/eco_capture_ff.odb
+	ECO_CORNER=SS $(OPENROAD) flow/scripts/eco_ports.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_ports.log
+
+$(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_ports.odb
 	$(check_route_memory)
 	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log
 

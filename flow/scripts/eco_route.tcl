@@ -1,6 +1,6 @@
 # Routing of the nets that the timing ECO changed
-# The ECO's corner sessions clear the wires of every net whose pins changed or moved and keep the rest of the
-# routed database, with the guides that the detailed route saved. This session lays guides for the open nets
+# The ECO's corner sessions and its port session (eco_ports.tcl) clear the wires of every net whose pins changed
+# or moved and keep the rest of the routed database, with the guides that the detailed route saved. This session lays guides for the open nets
 # and gives every routed net its saved guides back before the detailed route.
 # The first version routed globally and went straight to the detailed route: the global router saw only the
 # nets without wires (1.3% of M2's tracks) and left the routed nets without their guides, and the detailed route
@@ -8,7 +8,7 @@
 # not serve in a new session: tried on the global-route database, with or without the saved guides loaded by
 # read_guides, it rerouted none of five nets marked by taking a pin off and putting it back.
 source flow/scripts/load.tcl
-read_db $out/eco_capture_ff.odb
+read_db $out/eco_ports.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
