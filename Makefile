@@ -145,7 +145,8 @@ $(FLOW_DIR)/eco_capture_ff.odb: $(ECO_INPUTS) $(FLOW_DIR)/eco_shift_ff.odb
 	    tee $(FLOW_DIR)/logs/eco_capture_ff.log
 
 # Port registers later than 30 ps on the extracted wires at SS get their gates one level up (eco_ports.tcl)
-$(FLOW_DIR)/eco_ports.odb: $(ECO_INPUTS) $(call stamps,flow/scripts/eco_ports.tcl flow/scripts/balance_ports.tcl) \
+$(FLOW_DIR)/eco_ports.odb: $(ECO_INPUTS) $(call stamps,flow/scripts/eco_ports.tcl flow/scripts/balance_ports.tcl \
+    flow/scripts/port_moves.tcl) \
     $(FLOW_DIR)/eco_capture_ff.odb
 	ECO_CORNER=SS $(OPENROAD) flow/scripts/eco_ports.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_ports.log
 
@@ -174,26 +175,37 @@ $(FLOW_DIR)/vt_tt.masters: $(VT_INPUTS) $(FLOW_DIR)/vt_ff.masters
 	VT_STEP=hold ECO_CORNER=TT VT_IN=vt_ff.masters VT_OUT=vt_tt.masters VT_LIST=vt_swapped_tt.txt \
 	    $(OPENROAD) flow/scripts/vt_swap.tcl 2>&1 | tee $(FLOW_DIR)/logs/vt_tt.log
 
-# Touch-up ECO on the routed wires: each sign-off mode at FF, and the functional mode at TT, lists the data pins
-# whose hold reads under the margin and the registers whose clock slew reads near the limit (touchup_find.tcl);
+# Touch-up ECO on the routed wires: the functional mode at SS lists the port registers that still read more than
+# 38 ps late, whose clock gates move one tree level up; then each sign-off mode at FF, and the functional mode at
+# TT, with those moves made, lists the data pins whose hold reads under the margin and the registers whose clock
+# slew reads near the limit (touchup_find.tcl);
 # one session then places delay cells and moves registers on the routed database and routes the changed nets
 # with every other net's wires kept (touchup.tcl). Where the router stops on a pin without an access point
 # (DRT-1231), the pins that the log names are added to touchup_access.txt and the session runs again with
 # those pins' nets cleared too; the list is kept in the flow folder and grows from an empty file.
 TOUCHUP_FIND_INPUTS = $(call stamps,flow/scripts/touchup_find.tcl flow/scripts/vt_apply.tcl \
+    flow/scripts/port_moves.tcl flow/scripts/balance_ports.tcl \
     flow/scripts/load_corner.tcl flow/scripts/fast_libs.tcl flow/scripts/extract.tcl $(SETTINGS) $(SDC))
-TOUCHUP_PLANS = touchup_func_ff.plan touchup_tap_ff.plan touchup_mbist_ff.plan touchup_shift_ff.plan \
-    touchup_capture_ff.plan touchup_func_tt.plan
+TOUCHUP_PLANS = touchup_ports.plan touchup_func_ff.plan touchup_tap_ff.plan touchup_mbist_ff.plan \
+    touchup_shift_ff.plan touchup_capture_ff.plan touchup_func_tt.plan
 
-$(FLOW_DIR)/touchup_%_ff.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters
-	TOUCHUP_MODE=$* ECO_CORNER=FF TOUCHUP_PLAN=touchup_$*_ff.plan \
+# Port registers still later than 38 ps at SS on the routed wires: clock gates one tree level up
+$(FLOW_DIR)/touchup_ports.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters
+	TOUCHUP_PORTS=1 TOUCHUP_MODE=func ECO_CORNER=SS TOUCHUP_PLAN=touchup_ports.plan \
+	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup_ports.log
+
+$(FLOW_DIR)/touchup_%_ff.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters \
+    $(FLOW_DIR)/touchup_ports.plan
+	TOUCHUP_MODE=$* ECO_CORNER=FF TOUCHUP_PLAN=touchup_$*_ff.plan TOUCHUP_PORT_PLAN=touchup_ports.plan \
 	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup_$*_ff.log
 
-$(FLOW_DIR)/touchup_%_tt.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters
-	TOUCHUP_MODE=$* ECO_CORNER=TT TOUCHUP_PLAN=touchup_$*_tt.plan \
+$(FLOW_DIR)/touchup_%_tt.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters \
+    $(FLOW_DIR)/touchup_ports.plan
+	TOUCHUP_MODE=$* ECO_CORNER=TT TOUCHUP_PLAN=touchup_$*_tt.plan TOUCHUP_PORT_PLAN=touchup_ports.plan \
 	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup_$*_tt.log
 
-$(FLOW_DIR)/touchup.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_apply.tcl $(SETTINGS)) \
+$(FLOW_DIR)/touchup.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_apply.tcl flow/scripts/port_moves.tcl \
+    $(SETTINGS)) \
     $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters $(addprefix $(FLOW_DIR)/,$(TOUCHUP_PLANS))
 	$(check_route_memory)
 	touch $(FLOW_DIR)/touchup_access.txt

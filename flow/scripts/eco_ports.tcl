@@ -27,6 +27,7 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]
 source flow/scripts/balance_ports.tcl
+source flow/scripts/port_moves.tcl
 
 # Clock nets without wires are timed on their placement estimate
 set unrouted 0
@@ -37,31 +38,6 @@ foreach net [$block getNets] {
     }
 }
 puts "eco_ports: $unrouted clock nets without wires, timed on their placement estimate"
-
-# Each port register against the mean arrival of clk's registers, as port_skew.tcl reads it
-proc port_offsets {} {
-    lassign [::clock_arrival::measure clk] name pins means
-    if {[dict size $means] != 1} {
-        error "eco_ports: expected one corner, found [dict keys $means]"
-    }
-    set mean [lindex [dict values $means] 0]
-    set latency {}
-    dict for {pin corners} $pins {
-        dict set latency [string map {\\ ""} [sta::get_full_name $pin]] [lindex [dict values $corners] 0]
-    }
-    set offsets {}
-    dict for {inst port} [port_registers] {
-        set pin [string map {\\ ""} $inst]/CLK
-        if {![dict exists $latency $pin]} {
-            error "eco_ports: port register $inst has no clk latency"
-        }
-        dict set offsets $inst [expr {([dict get $latency $pin] - $mean) * 1e12}]
-    }
-    if {[dict size $offsets] == 0} {
-        error "eco_ports: no clk port register found"
-    }
-    return [list [expr {$mean * 1e12}] $offsets]
-}
 
 lassign [port_offsets] mean offsets
 set late {}

@@ -1,8 +1,8 @@
 # Touch-up ECO, second part: make the planned edits on the routed database and route the nets they change
 # Reads the routed database (eco_routed.odb), gives it the threshold-voltage steps' masters (vt_tt.masters), and
-# makes the edits of the plans that touchup_find.tcl wrote (TOUCHUP_PLANS, in the flow folder): a delay cell in
-# front of each listed data pin under the edit margin (the largest that any plan names for it), and each listed
-# register moved. Only
+# makes the edits of the plans that touchup_find.tcl wrote (TOUCHUP_PLANS, in the flow folder): the port plan's
+# clock pin moves, a delay cell in front of each listed data pin under the edit margin (the largest that any plan
+# names for it), and each listed register moved. Only
 # the new and moved cells are legalized. The nets whose pins changed or moved lose their wires; every other net
 # keeps its wires, patches and saved guides, the open nets get guides from a global route, and the detailed
 # route works from there. No extraction runs in this session, so the router's patches reach touchup.odb.
@@ -36,6 +36,7 @@ set edit_margin 5
 set functional [dict create]
 set holds [dict create]
 set moves [dict create]
+set port_plans {}
 set cell_rank {HB1xp67_ASAP7_75t_R 1 HB2xp67_ASAP7_75t_R 2 HB3xp67_ASAP7_75t_R 3 HB4xp67_ASAP7_75t_R 4}
 foreach plan $::env(TOUCHUP_PLANS) {
     set f [open $out/$plan]
@@ -58,6 +59,8 @@ foreach plan $::env(TOUCHUP_PLANS) {
             }
         } elseif {[regexp {^move (\S+) (-?\d+) (-?\d+) (\S+)$} $line -> name x y slew]} {
             dict set moves $name [list $x $y]
+        } elseif {[regexp {^clock (\S+) (\S+) (\S+) (\S+)$} $line]} {
+            lappend port_plans $plan
         } else {
             error "touchup: unreadable line in $plan: '$line'"
         }
@@ -69,8 +72,9 @@ foreach pin [dict keys $holds] {
         dict unset holds $pin
     }
 }
-puts "touchup: [dict size $holds] delay cells and [dict size $moves] moves planned"
-if {[dict size $holds] + [dict size $moves] == 0} {
+set port_plans [lsort -unique $port_plans]
+puts "touchup: [dict size $holds] delay cells and [dict size $moves] moves planned, port clock moves in [llength $port_plans] plans"
+if {[dict size $holds] + [dict size $moves] + [llength $port_plans] == 0} {
     puts "touchup: no edit; touchup.odb is the routed database with the masters"
     write_db $out/touchup.odb
     exit
@@ -84,6 +88,13 @@ foreach inst [$block getInsts] {
 set nets_before [dict create]
 foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
+}
+
+# Clock gates of late port registers one tree level up (port_moves.tcl); the nets that gain or lose a pin are
+# cleared below
+source flow/scripts/port_moves.tcl
+foreach plan $port_plans {
+    port_moves_apply $block $out/$plan
 }
 
 # Delay cells, each placed at its load and named after the plan's order
@@ -105,6 +116,14 @@ dict for {pin cell} $holds {
         -buffer_name touchup_hold_$added -net_name touchup_hold_${added}_net
     puts "touchup: $cell (touchup_hold_$added) in front of $pin"
     incr added
+}
+# insert_buffer warns and adds nothing where it finds no load pin, so the new cells are counted
+set new_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} { incr new_cells }
+}
+if {$new_cells != $added} {
+    error "touchup: $added delay cells planned, $new_cells new cells in the database"
 }
 
 # Moved registers

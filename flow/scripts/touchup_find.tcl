@@ -9,10 +9,17 @@
 #   At TT, where the clock slew limit is judged: each register whose clock pin reads over 55 ps (the limit is 60)
 #     is moved to the median place of its clock net's other loads. Plan lines: move INSTANCE X Y SLEW_PS
 #     (database units).
+#   With TOUCHUP_PORTS=1 (functional mode at SS): each port register later than 38 ps after the mean clk
+#     arrival gets its clock gate one tree level up (port_moves.tcl), as eco_ports.tcl does before the ECO route.
+#     Plan lines: clock INSTANCE PIN NET OFFSET_PS. The other sessions make these moves (TOUCHUP_PORT_PLAN)
+#     before they time the design, so that their hold plans count the moved clocks; the moved pins' nets are
+#     timed on the old wires.
 # With TOUCHUP_CHECK=1 the session only reports, on touchup.odb, what a plan would hold.
 source flow/scripts/load_corner.tcl
 source flow/scripts/extract.tcl
 source flow/scripts/vt_apply.tcl
+source flow/scripts/balance_ports.tcl
+source flow/scripts/port_moves.tcl
 set mode $::env(TOUCHUP_MODE)
 set check [expr {[info exists ::env(TOUCHUP_CHECK)] && $::env(TOUCHUP_CHECK) eq "1"}]
 set tag touchup_${mode}_[string tolower $corner][expr {$check ? "_check" : ""}]
@@ -24,6 +31,9 @@ if {$check} {
     read_db $out/eco_routed.odb
     set block [ord::get_db_block]
     vt_apply $block $out/vt_tt.masters
+    if {[info exists ::env(TOUCHUP_PORT_PLAN)] && $::env(TOUCHUP_PORT_PLAN) ne ""} {
+        port_moves_apply $block $out/$::env(TOUCHUP_PORT_PLAN)
+    }
 }
 source $platform_dir/setRC.tcl
 extract_routed $out/${tag}.spef
@@ -48,7 +58,26 @@ report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 1 
 
 set plan {}
 set skipped 0
-if {$corner in {FF TT}} {
+if {[info exists ::env(TOUCHUP_PORTS)] && $::env(TOUCHUP_PORTS) eq "1"} {
+    if {$mode ne "func" || $corner ne "SS"} {
+        error "$tag: the port registers are read in the functional mode at SS"
+    }
+    set port_late_limit 38
+    lassign [port_offsets] mean offsets
+    set latest -1e6
+    set earliest 1e6
+    dict for {inst offset} $offsets {
+        set latest [expr {max($latest, $offset)}]
+        set earliest [expr {min($earliest, $offset)}]
+        if {$offset < -44.44} {
+            puts [format "%s: %s reads %.1f ps early, past the limit; not mended here" $tag $inst $offset]
+            incr skipped
+        }
+    }
+    puts [format "%s: %d port registers, mean %.1f ps, latest %+.1f ps, earliest %+.1f ps" $tag \
+        [dict size $offsets] $mean $latest $earliest]
+    set plan [port_move_plan $offsets $port_late_limit]
+} elseif {$corner in {FF TT}} {
     # Endpoints and slacks first: a later timing query invalidates the path objects that the search returned
     set ends {}
     foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 \
