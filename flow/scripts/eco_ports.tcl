@@ -1,19 +1,18 @@
 # Port register balance on the routed wires, after the ECO's timing sessions and before its route
 # The tree's port balance (balance_ports.tcl) works on placement estimates, with every clock wire on M5. The
 # routed wire from a fan-out buffer east of the context RAM to leaf buffers at the West edge runs around the
-# RAM's top on M4 and M5 (112 um of wire for 41 um between the pins in the seventh closure run), and the port
-# registers behind those leaves read up to 34 ps later on the extracted wires than on the estimate. This session
-# reads eco_capture_ff.odb at SS with its routed wires extracted and the functional mode's constraints, as
-# sign-off's clocks check reads the port registers, and moves the clock gate of each port register later than
-# port_route_late_limit (or the register itself, where it hangs on a leaf buffer) one tree level up, as the
-# balance does. The nets that gain or lose a pin lose their wires and are routed by eco_route.tcl with the
-# ECO's other changed nets. A later sign-off mode session's changes keep their wires cleared, so their clock
-# nets read as placement estimates here; the session counts them. Writes eco_ports.odb.
+# RAM's top on M4 and M5, so the port registers behind those leaves read later on the extracted wires than on
+# the estimate. This session reads eco_capture_ff.odb at SS with its routed wires extracted and the functional
+# mode's constraints, as sign-off's clocks check reads the port registers, and moves the clock gate of each port
+# register later than port_route_late_limit (or the register itself, where it hangs on a leaf buffer) one tree
+# level up, as the balance does. The nets that gain or lose a pin lose their wires and are routed by
+# eco_route.tcl with the ECO's other changed nets. The clock nets that an earlier session cleared read as
+# placement estimates here; the session counts them. Writes eco_ports.odb.
 source flow/scripts/load_corner.tcl
 source flow/scripts/extract.tcl
 # A port register later than this on the extracted wires gets its gate one level up, which brings it about one
 # leaf buffer (25 to 30 ps at SS) earlier; sign-off's limit is 5% of the period either side of the mean
-# (44.44 ps), and the registers that the balance left within 15 ps read up to 34 ps later once routed
+# (44.44 ps)
 set port_route_late_limit 30
 if {$corner ne "SS"} {
     error "eco_ports: the port registers are read at SS, not $corner"
