@@ -68,9 +68,12 @@ Times are UTC, from the logs' dates in the build folder.
      - 0 violations after the router's own end (53,264 after iteration 0, 9,260, 7,316, 202, 2, then 1 until
        the last of 17 iterations; sixth run 53,172, 10,070, 8,308, 191); 3 hours 3 minutes, peak 47.7 GB by
        the router's count, up to 12 GB swapped beside CI
-   * - ECO sessions
-     - from 23:15
-     - running when this record was written
+   * - ECO sessions FF and TT
+     - 23:15 to 23:37
+     - FF: hold -24.6 to +5.0 ps (305 endpoints, 1,130 buffers); TT: 133 registers moved for clock slew
+   * - Session stop
+     - 23:40
+     - the run stopped with the machine's session during the ECO's SS session; the build folder was kept
 
 Port registers on the routed database
 -------------------------------------
@@ -144,3 +147,81 @@ No pin fails. The setup path runs through about 45 buffers of the ``scan_en`` ne
 leaves it 2.6 ns of the 6 ns that the 40% budget gives. The hold path is the shortest branch, behind the two hold
 buffers that the flow's hold repair put after the input (the flow's own mode leaves ``scan_en`` free). The
 same reading on the routed and final databases is still to be made.
+
+Resumed on 25 December
+----------------------
+
+The build folder was found whole on the same machine the next day (swap file still on), and the run went on
+from the ECO's SS session on a clean clone of main, with ``build/`` linked to the same folder. Two things were
+done to the folder by hand before that, and nothing else:
+
+- Since ``design.json`` had gained a bench entry (commit 44cb313), its content stamp sent ``make`` back to
+  synthesis. The first start was stopped at once, but its synthesis ran on to the end and wrote ``synth.v`` at
+  00:59 UTC. Every one of that file's 99,655 instances is in ``floorplan.odb`` with the same master (the 11,024
+  others are tap and end cells), so the file's date was set back to 17:52 UTC and the design.json stamp's to
+  17:47. Commit 125e612 makes synthesis depend on design.json's file list alone (``stamps/rtl_files.txt``),
+  whose stamp was written with the same list and dated 17:47.
+- Nothing was copied into the folder.
+
+``make build/flow/eco_capture_ff.odb OPENROAD_THREADS=8`` ran the remaining six ECO sessions on the scripts of
+b606370 (the ECO scripts are those of 4922c18), then ``make -j3 build/flow/touchup.odb OPENROAD_THREADS=5`` on
+35c14e4, which adds the port session below before the ECO route and a port plan to the touch-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - End (UTC)
+     - Result
+   * - SS
+     - 01:08
+     - setup -100.8 to +1.2 ps (142 endpoints), 48 to 3 slew or capacitance violations, 276 buffers
+   * - TAP at FF, TT, SS
+     - 01:14, 01:20, 01:26
+     - FF: hold -0.9 to +5.0 ps, 124 buffers; TT and SS: nothing to repair. At SS the TAP mode reads setup
+       -0.6 ps at one endpoint (``drain_ready`` to ``u_drain.buffer_head[0]_reg/D``, whose clock arrives at
+       327.5 ps); sign-off modes repair hold alone, so it is left to the VT step and sign-off
+   * - Shift, capture at FF
+     - 01:32, 01:38
+     - hold +3.8 to +5.1 ps (6 buffers) and -0.4 to +5.0 ps (181 buffers)
+   * - Port session (``eco_ports.tcl``)
+     - 01:48
+     - see below
+
+Port registers on the routed wires
+----------------------------------
+
+The cause of the late port registers is read on ``routed.odb``. The fan-out buffer ``clkbuf_7_2__f_core_clk``
+stands at (42.2, 64.3) um, just east of the context RAM (x 24.3 to 41.0 um, y 4.3 to 88.3 um), and its net
+feeds four leaf buffers and two gate copies west of the RAM. Its routed wire (a dump of the net's wire
+segments) runs north on M5 from the driver to y = 91.2 um, west on M4 along y = 91.8 um above the RAM's top,
+down on M5 at x = 19.6 um, and on through the West loads to ``clkbuf_leaf_8_core_clk`` at (19.9, 45.1) um: about
+112 um of wire from the driver to that leaf (M5 65 um, M4 40 um, M3 10 um, M2 4 um in the whole net) for 41 um
+between the two pins. The placement estimate draws the same net as a straight Steiner tree on M5 across the
+RAM. So the registers behind these leaves read 20 to 35 ps later on the extracted wires than the balance saw.
+
+``flow/scripts/eco_ports.tcl`` (commit 125e612) reads the ECO's last database at SS with its routed wires
+extracted and the functional mode's constraints, as sign-off reads the port registers, and moves the clock
+gate of each port register later than 30 ps one tree level up, as the balance does. Tried first on
+``routed.odb`` in a scratch folder, it read the same figures as ``make port-skew`` (mean 377.7 ps, latest
++48.8 ps, 25 registers later than 30 ps). In the run, on ``eco_capture_ff.odb`` (21 clock nets without wires,
+cleared by the TT session's register moves, timed on their placement estimate)::
+
+    eco_ports: 1001 port registers, mean 376.7 ps, latest +47.4 ps, earliest -28.2 ps, 18 later than 30 ps
+    balance_ports: 5 clock gates and 0 registers of late port registers moved one level up
+    eco_ports: wires of clknet_7_2__leaf_core_clk cleared (7 pins, now 12)
+
+The five gate copies (``_090815__group8``, ``group9``, ``group11``, ``group12``, ``group16``, all
+``u_intake.command_data`` and ``command_parity`` input registers) now hang on ``clknet_7_2__leaf_core_clk``,
+whose wire is laid again by the ECO route with the other changed nets. A ``command_data`` register takes its data
+from its port through buffers alone (the fifth run's hold report of ``command_data[123]``), so the earlier
+clock leaves a wide setup slack on that input; the parity registers' inputs were not read. The hold of the
+paths that these registers launch shrinks by the same amount and is read again by the touch-up.
+
+The touch-up gains a port plan (commit 0fe406f): the functional mode at SS on the routed database lists the
+port registers still later than 38 ps, and their gates move one level up in the touch-up's edit, with the hold
+plans found after those moves. On ``routed.odb`` in a scratch folder it listed ``_161029__group9`` and
+``_161029__group8``; a scratch copy of ``touchup.tcl`` that stops before routing made the two moves and cleared
+the two clock nets. The same scratch showed that ``insert_buffer`` adds nothing, with a warning only, for a pin
+name that it cannot find, while ``touchup.tcl`` printed the delay cell as placed; ``touchup.tcl`` now stops
+where fewer cells are added than planned (seen to stop on that scratch plan).
