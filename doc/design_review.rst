@@ -409,15 +409,18 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
    * - E12
      - Port skew at SS failed the fifth closure run's sign-off by 0.03 ps (``u_intake.command_data[83]_reg``,
        44.47 ps after the mean). The tree's port balance reads the port registers on placement estimates with
-       clock wires on M5 and moved a late group's clock gate one level up only past 30 ps. In the sixth closure
-       run that register's group read 18.2 ps late on the estimate and 32.5 ps late on the routed wires, since
-       the input wire of its leaf buffer reaches the West edge, while the earliest register moved by about
-       1 ps. Port registers that hang on a leaf buffer with no gate were never moved.
+       clock wires on M5. In the sixth closure run that register's group read 18.2 ps late on the estimate and
+       32.5 ps late on the routed wires; in the seventh, with late groups moved from 15 ps, the latest read
+       15.6 ps on the estimate and 48.8 ps on the routed database, six registers past 44.44 ps.
      - medium
-     - Open. ``balance_ports.tcl`` moves late groups from 15 ps (``port_balance_late_limit``), and moves a late port
-       register on a leaf buffer to the buffer's input net as it moves a gate. In the seventh closure run's
-       balance, two gates and six registers moved, and the latest port register read 15.6 ps after the mean on
-       the estimate (26.7 ps before). On that run's routed database the latest read 48.8 ps after the mean and six registers were past 44.44 ps, worse than the sixth run's 32.5 ps, so the change is not shown to work. The latest, a gate copy that the balance left at 15.6 ps, hangs on a West-edge leaf buffer whose input wire from ``clkbuf_7_2__f_core_clk`` reads 71.1 ps on the extracted wires (27 to 33 ps on other leaves), which no placement estimate shows.
+     - Open. ``balance_ports.tcl`` moves late groups from 15 ps (``port_balance_late_limit``) and a late port
+       register on a leaf buffer as it moves a gate, on placement estimates. The estimate cannot see the
+       cause: the fan-out buffer ``clkbuf_7_2__f_core_clk`` stands east of the context RAM and its routed wire
+       reaches the West-edge leaves around the RAM's top (about 112 um for 41 um between the pins of
+       ``clkbuf_leaf_8_core_clk``), so the port registers behind them read 20 to 35 ps later once routed. Two
+       moves on the routed wires now follow: the ECO's port session (``eco_ports.tcl``) moves the gate of each
+       port register later than 30 ps at SS one tree level up before the ECO route, and the touch-up's port
+       plan does the same for any still later than 38 ps. Not yet read on a routed result.
      - ``runs/closure_7.rst``; sign-off ``clocks``
    * - E13
      - An armed ``ECC_INJECT`` was not taken by a clean beat of a command after one poisoned beat, and stayed
