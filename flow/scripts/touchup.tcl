@@ -5,7 +5,8 @@
 # names for it), and each listed register moved. Only
 # the new and moved cells are legalized. The nets whose pins changed or moved lose their wires; every other net
 # keeps its wires, patches and saved guides, the open nets get guides from a global route, and the detailed
-# route works from there. No extraction runs in this session, so the router's patches reach touchup.odb.
+# route works from there. The nets that the ECO route left with a violation are cleared and routed again too. No
+# extraction runs in this session, so the router's patches reach touchup.odb.
 source flow/scripts/load.tcl
 source flow/scripts/vt_apply.tcl
 read_db $out/eco_routed.odb
@@ -73,8 +74,19 @@ foreach pin [dict keys $holds] {
     }
 }
 set port_plans [lsort -unique $port_plans]
-puts "touchup: [dict size $holds] delay cells and [dict size $moves] moves planned, port clock moves in [llength $port_plans] plans"
-if {[dict size $holds] + [dict size $moves] + [llength $port_plans] == 0} {
+
+# Nets that the ECO route left with a violation (its report, eco_route_drc.rpt, which is empty after a clean
+# route) are routed again here with the changed nets
+set drc_report $reports/eco_route_drc.rpt
+if {![file exists $drc_report]} {
+    error "touchup: no report of the ECO route ($drc_report)"
+}
+set f [open $drc_report]
+set drc_nets [lsort -unique [regexp -all -inline {net:\S+} [read $f]]]
+close $f
+set drc_nets [lmap word $drc_nets {string range $word 4 end}]
+puts "touchup: [dict size $holds] delay cells and [dict size $moves] moves planned, port clock moves in [llength $port_plans] plans, [llength $drc_nets] nets with a violation of the ECO route"
+if {[dict size $holds] + [dict size $moves] + [llength $port_plans] + [llength $drc_nets] == 0} {
     puts "touchup: no edit; touchup.odb is the routed database with the masters"
     write_db $out/touchup.odb
     exit
@@ -204,6 +216,19 @@ if {[file exists $access_file]} {
         dict set changed [$net getName] $net
         puts "touchup: wires of [$net getName] cleared for $pin, which had no access point"
     }
+}
+
+foreach name $drc_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "touchup: no net $name ($drc_report)"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    dict set changed $name $net
+    puts "touchup: wires of $name cleared, which the ECO route left with a violation"
 }
 
 # Save the guides of the routed nets, lay guides for the open ones, and give the routed nets theirs back
