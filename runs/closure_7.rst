@@ -187,6 +187,15 @@ b606370 (the ECO scripts are those of 4922c18), then ``make -j3 build/flow/touch
    * - Port session (``eco_ports.tcl``)
      - 01:48
      - see below
+   * - ECO route (every net again, ten threads)
+     - 01:48 to 04:49
+     - 3,770 open nets got guides; 54,020 violations after iteration 0, then 9,758, 7,797, 143, 4, and 1 from
+       the sixth to the last of 64 iterations: one M2 spacing violation between ``net14065`` and the macro
+       ``u_bank2.u_data1.u_ram`` at (53.02, 157.79) um. Peak 47.8 GB by the router's count, up to 12 GB swapped
+   * - VT steps SS and FF
+     - 04:57, 05:03
+     - SS: setup -42.2 to +2.2 ps on the flow constraints, 374 RVT cells to LVT; FF: hold -16.5 ps at 13
+       endpoints on the flow constraints, no cell set back (left to the touch-up)
 
 Port registers on the routed wires
 ----------------------------------
@@ -225,3 +234,20 @@ plans found after those moves. On ``routed.odb`` in a scratch folder it listed `
 the two clock nets. The same scratch showed that ``insert_buffer`` adds nothing, with a warning only, for a pin
 name that it cannot find, while ``touchup.tcl`` printed the delay cell as placed; ``touchup.tcl`` now stops
 where fewer cells are added than planned (seen to stop on that scratch plan).
+
+Read on the ECO's routed database, before the VT steps (``make port-skew PORT_DB=build/flow/eco_routed.odb
+OPENROAD_THREADS=4``, func at SS, extracted)::
+
+    port_skew: eco_routed.odb func SS: 1001 port registers (0 without a clk latency), mean 377.6 ps, latest +30.9 ps, earliest -23.3 ps, worst 30.91 ps
+    port_skew: 15 port registers farther than 30 ps from the mean
+    port_skew: 0 port registers farther than 35 ps from the mean
+
+The latest is now ``u_scheduler.out_descriptor0[83]_reg`` (+30.9 ps), which the port session had left at
++30.3 ps on the ECO's sessions' database (it read under 30 ps there). So the port session brought the latest
+port register from +47.4 ps to under 35 ps on the routed wires, against the limit of 44.44 ps and the fifth
+run's sign-off reading of 44.47 ps. The touch-up's port plan (38 ps) has nothing to move on this reading.
+
+The ECO route's one violation is left to the touch-up, whose session now clears and routes again every net that
+the ECO route's report names (commit e606156). The make was stopped at the start of the VT step at TT (05:03)
+to take that change, so that the touch-up's content stamp names the script that runs, and started again
+(``make -j3 build/flow/touchup.odb OPENROAD_THREADS=5``).
