@@ -242,8 +242,8 @@ OPENROAD_THREADS=4``, func at SS, extracted)::
     port_skew: 15 port registers farther than 30 ps from the mean
     port_skew: 0 port registers farther than 35 ps from the mean
 
-The latest is now ``u_scheduler.out_descriptor0[83]_reg`` (+30.9 ps), which the port session had left at
-+30.3 ps on the ECO's sessions' database (it read under 30 ps there). So the port session brought the latest
+The latest is now ``u_scheduler.out_descriptor0[83]_reg`` (+30.9 ps), which read +30.3 ps on ``routed.odb``
+and under 30 ps on the ECO sessions' database, so the port session left it. So the port session brought the latest
 port register from +47.4 ps to under 35 ps on the routed wires, against the limit of 44.44 ps and the fifth
 run's sign-off reading of 44.47 ps. The touch-up's port plan (38 ps) has nothing to move on this reading.
 
