@@ -2,7 +2,8 @@
 # Reads the routed database (eco_routed.odb), gives it the threshold-voltage steps' masters (vt_tt.masters), and
 # makes the edits of the plans that touchup_find.tcl wrote (TOUCHUP_PLANS, in the flow folder): the port plan's
 # clock pin moves, a delay cell in front of each listed data pin under the edit margin (the largest that any plan
-# names for it), and each listed register moved. Only
+# names for it), each listed register moved, and a clock buffer in front of the listed registers on each trunk
+# net. Only
 # the new and moved cells are legalized. The nets whose pins changed or moved lose their wires; every other net
 # keeps its wires, patches and saved guides, the open nets get guides from a global route, and the detailed
 # route works from there. The nets that the ECO route left with a violation are cleared and routed again too. No
@@ -38,6 +39,7 @@ set functional [dict create]
 set holds [dict create]
 set moves [dict create]
 set port_plans {}
+set clock_buffers [dict create]
 set cell_rank {HB1xp67_ASAP7_75t_R 1 HB2xp67_ASAP7_75t_R 2 HB3xp67_ASAP7_75t_R 3 HB4xp67_ASAP7_75t_R 4}
 foreach plan $::env(TOUCHUP_PLANS) {
     set f [open $out/$plan]
@@ -60,6 +62,8 @@ foreach plan $::env(TOUCHUP_PLANS) {
             }
         } elseif {[regexp {^move (\S+) (-?\d+) (-?\d+) (\S+)$} $line -> name x y slew]} {
             dict set moves $name [list $x $y]
+        } elseif {[regexp {^clockbuf (\S+) (\S+)$} $line -> name slew]} {
+            dict set clock_buffers $name $slew
         } elseif {[regexp {^clock (\S+) (\S+) (\S+) (\S+)$} $line]} {
             lappend port_plans $plan
         } else {
@@ -85,8 +89,8 @@ set f [open $drc_report]
 set drc_nets [lsort -unique [regexp -all -inline {net:\S+} [read $f]]]
 close $f
 set drc_nets [lmap word $drc_nets {string range $word 4 end}]
-puts "touchup: [dict size $holds] delay cells and [dict size $moves] moves planned, port clock moves in [llength $port_plans] plans, [llength $drc_nets] nets with a violation of the ECO route"
-if {[dict size $holds] + [dict size $moves] + [llength $port_plans] + [llength $drc_nets] == 0} {
+puts "touchup: [dict size $holds] delay cells, [dict size $moves] moves and [dict size $clock_buffers] registers for clock buffers planned, port clock moves in [llength $port_plans] plans, [llength $drc_nets] nets with a violation of the ECO route"
+if {[dict size $holds] + [dict size $moves] + [dict size $clock_buffers] + [llength $port_plans] + [llength $drc_nets] == 0} {
     puts "touchup: no edit; touchup.odb is the routed database with the masters"
     write_db $out/touchup.odb
     exit
@@ -129,13 +133,40 @@ dict for {pin cell} $holds {
     puts "touchup: $cell (touchup_hold_$added) in front of $pin"
     incr added
 }
+# Registers on a trunk of the tree get a clock buffer of their own, one for those of each trunk net, at their
+# mean place
+set clock_buffer_cell BUFx4f_ASAP7_75t_L
+set groups [dict create]
+dict for {name slew} $clock_buffers {
+    set iterm [[db_inst $name] findITerm CLK]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name iterms} $groups {
+    set pins {}
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+        lassign [[$iterm getInst] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set count [llength $iterms]
+    insert_buffer -buffer_cell $clock_buffer_cell -load_pins $pins \
+        -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+        -buffer_name touchup_clock_$added -net_name touchup_clock_${added}_net
+    puts "touchup: $clock_buffer_cell (touchup_clock_$added) in front of $count registers on $net_name"
+    incr added
+}
+
 # insert_buffer warns and adds nothing where it finds no load pin, so the new cells are counted
 set new_cells 0
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} { incr new_cells }
 }
 if {$new_cells != $added} {
-    error "touchup: $added delay cells planned, $new_cells new cells in the database"
+    error "touchup: $added delay cells and clock buffers planned, $new_cells new cells in the database"
 }
 
 # Moved registers
