@@ -251,3 +251,40 @@ The ECO route's one violation is left to the touch-up, whose session now clears 
 the ECO route's report names (commit e606156). The make was stopped at the start of the VT step at TT (05:03)
 to take that change, so that the touch-up's content stamp names the script that runs, and started again
 (``make -j3 build/flow/touchup.odb OPENROAD_THREADS=5``).
+
+Touch-up, first start (05:04 to 05:36)
+--------------------------------------
+
+The VT step at TT read hold -6.8 ps at one endpoint (flow constraints) and set no cell back. The find sessions
+(scripts of e606156) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - Result
+   * - ports (func, SS)
+     - setup +2.2 ps, hold +5.7 ps; latest port register +30.9 ps, earliest -23.3 ps; nothing to move
+   * - func, tap, mbist, capture at FF
+     - hold -16.5 ps at 13 endpoints (``u_scheduler.out_descriptor0[7]_reg/SI``, then SI pins of the same unit
+       at -9.9 to -0.2 ps); 1,118 to 1,128 pins under 10 ps; the 46 to 49 left unplanned are macro input pins
+       at +4.5 to +9.9 ps
+   * - shift at FF
+     - hold +0.8 ps, 22 pins under 10 ps
+   * - func at TT
+     - hold -6.8 ps at one endpoint; five registers whose clock pins read over 55 ps:
+       ``u_bank0.u_data0.compare_delay[2]_reg`` 282.7 ps and ``u_drain.buffer_head[0]``, ``[5]``, ``[4]``,
+       ``[6]`` at 89.4, 88.4, 57.9 and 57.2 ps
+
+The edit session planned 53 delay cells, the five moves and the one net with a violation of the ECO route.
+The five registers hang on trunk nets of the register tree: ``compare_delay[2]`` alone on
+``clknet_4_3_0_core_clk_regs``, whose driver stands at (71.3, 77.2) um and whose other eight loads are leaf
+buffers spread to (177.6, 110.7) um, and ``buffer_head[0]`` and ``[5]`` on ``clknet_4_6_0_core_clk_regs`` with
+16 leaf buffers (the port balance moved the ``buffer_head`` registers up from their leaves). The ECO's TT session
+had already moved ``compare_delay[2]`` to the median of its net's other loads (285.5 ps before, 282.7 ps
+after), so a move does not mend a register on a trunk. The session was stopped in its route's pin access,
+and commit 1b33018 gives such a register a clock buffer of its own (BUFx4f, LVT) at its place instead of a
+move. A scratch copy of ``touchup.tcl`` that stops before routing put one buffer before ``compare_delay[2]``
+and one before the two ``buffer_head`` registers of the same net on ``eco_routed.odb``, and counted them.
+The touch-up started again at 05:37 (``make -j3 build/flow/touchup.odb OPENROAD_THREADS=5``), from its find
+sessions.
