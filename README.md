@@ -16,7 +16,7 @@ Main is not signed off. Its RTL differs from the release's by one fix (`response
 `ECC_INJECT` is taken by the first clean beat after a poisoned one, design review E13), its capture mode times
 `scan_en` to every SE pin (E14), and its flow balances the port registers again on the routed wires (E12).
 No layout of main's RTL and constraints has reached sign-off. The seventh closure run (`runs/closure_7.rst`)
-lays them out from an empty build folder; its detailed route ended with 0 violations, its ECO sessions repaired setup at SS to +1.2 ps and hold in every mode at FF on the extracted wires, a session on the routed wires moved the clock gates of five late port register groups up the tree, and the ECO's full route was running when these figures were written (commit of this README). The whole `make signoff` takes eleven to twelve hours on
+lays them out from an empty build folder; its detailed route and its ECO's full route are done (the ECO route left one M2 spacing violation, which the touch-up routes again), its port registers read within 30.9 ps of the mean on the ECO's routed wires, and its touch-up ECO was running when these figures were written. The whole `make signoff` takes eleven to twelve hours on
 this machine, longer than a working session, so the run is carried across sessions in a kept build folder.
 
 `signoff/pending` lists the two misses that stay open until a signed-off layout shows them gone: hold -0.64 ps
@@ -26,7 +26,7 @@ from the fifth closure run's whole `make signoff` of RTL a03adc0 (`runs/closure_
 | | |
 |---|---|
 | Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off |
-| Open | A layout of main's RTL and constraints signed off by one `make signoff` (the seventh closure run is at the ECO route); the two misses in `signoff/pending`, to be read again on that layout: hold -0.64 ps at FF in shift and capture (design review E10, `touchup.tcl` changed since) and port register skew 44.47 ps at SS (E12: on the seventh run's routed database, before the ECO, the latest port register read 48.8 ps after the mean, since the clock wire to the West-edge leaves runs around the context RAM; the port session and the touch-up's port plan now move such registers up the tree on the routed wires, not yet read on a routed result); `scan_en` timed in capture mode on a final database (E14: on the seventh run's routed database, extracted, setup +3,397.9 ps and hold +16.4 ps at FF at all 33,078 SE pins); six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
+| Open | A layout of main's RTL and constraints signed off by one `make signoff` (the seventh closure run is at the touch-up ECO); the two misses in `signoff/pending`, to be read again on that layout: hold -0.64 ps at FF in shift and capture (design review E10, `touchup.tcl` changed since) and port register skew 44.47 ps at SS (E12: on the seventh run's ECO-routed wires the latest port register reads 30.9 ps after the mean, none past 35 ps, after the ECO's port session moved five late gate copies up the tree; not yet read by sign-off); five registers on trunk nets of the register tree whose clock pins read 57 to 283 ps at TT on the ECO-routed wires, which the touch-up now gives clock buffers of their own (not yet read on a routed result); `scan_en` timed in capture mode on a final database (E14: on the seventh run's routed database, extracted, setup +3,397.9 ps and hold +16.4 ps at FF at all 33,078 SE pins); six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
 
 ## Targets
 
@@ -36,10 +36,10 @@ stage the row names.
 
 | Target | Required | Release 1.0 | Main |
 |---|---|---|---|
-| Setup slack, every mode and corner | at least 0 | +9.6 ps at SS, the worst over the five modes (**met**) | -27.5 ps at SS after global routing's repair; +1.2 ps at SS on the flow constraints after the ECO's SS session, before its route; the TAP mode reads -0.6 ps at one endpoint there (not met yet) |
-| Hold slack, every mode and corner | at least 0 | +4.0 ps at FF, +14.6 ps at TT, +15.3 ps at SS (**met**) | +5.0 ps at FF in the functional, TAP, shift and capture modes after the ECO sessions, before their route (not read on a routed result yet) |
-| Port registers against the mean `clk` arrival | within 5% of the period (44.44 ps) | sign-off `clocks` passes | routed database before the ECO: latest +48.8 ps, six registers past the limit (`make port-skew`, **not met** there); the ECO's port session then read +47.4 ps and moved five gate copies up the tree (not read on a routed result yet) |
-| Clock-pin slew at TT | at most 60 ps | every clock pin within 60 ps (**met**) | 133 registers moved by the ECO's TT session for clock slew; not read on a routed result yet |
+| Setup slack, every mode and corner | at least 0 | +9.6 ps at SS, the worst over the five modes (**met**) | ECO-routed database with the VT swaps: +2.2 ps at SS in the functional mode (touch-up find); not yet read by sign-off in every mode |
+| Hold slack, every mode and corner | at least 0 | +4.0 ps at FF, +14.6 ps at TT, +15.3 ps at SS (**met**) | ECO-routed database with the VT swaps: -16.5 ps at FF at 13 scan-input endpoints in the functional, TAP, MBIST and capture modes, +0.8 ps in shift, -6.8 ps at TT at one endpoint (touch-up find, **not met** there); the touch-up puts delay cells at the pins under 5 ps, not yet read on its result |
+| Port registers against the mean `clk` arrival | within 5% of the period (44.44 ps) | sign-off `clocks` passes | ECO-routed database: latest +30.9 ps, earliest -23.3 ps, none past 35 ps (`make port-skew`, func at SS); before the ECO's port session +48.8 ps with six past the limit; not yet read by sign-off |
+| Clock-pin slew at TT | at most 60 ps | every clock pin within 60 ps (**met**) | ECO-routed database: five registers on trunk nets at 57.2 to 282.7 ps (touch-up find at TT, **not met** there); the touch-up gives them clock buffers of their own, not yet read on its result |
 | `scan_en` to every SE pin in capture mode | setup at SS and hold at FF at least 0 | not timed (held by case analysis then) | routed database before the ECO, extracted: setup +3,397.9 ps and hold +16.4 ps at FF at all 33,078 SE pins (`make scan-en-timing`); at SS on the tree's placement estimates +2,648.5 ps; not yet read on a final database |
 | SLVT share of cells | at most 28% | 0 of 120,850 cells (RVT 85.12%, LVT 14.88%), `make check-final` | not yet read |
 | Static IR drop at 1.25 times the worse workload | at most 3% per rail | VDD 2.06%, VSS 2.28% (sign-off `ir` at the workload, 1.65% and 1.82%, times 1.25; third closure run, `runs/closure_3.rst`) (**met**) | not yet read |
@@ -55,7 +55,7 @@ stage the row names.
 | Outline | 1.2:1, 54% utilization, die 65,300 to 65,400 um2 | 280.152 x 233.280 um (65,354 um2, 1.201:1), 53.4% at the floorplan, 58.96% routed (**met**) | the same outline |
 | Northeast keep-out | no cells, no routing below M5 | free (`make check-final`) (**met**) | not yet read |
 | Global routing overflow | none before detailed routing | none | none (27.10% of the tracks) (**met**) |
-| Detailed routing | no violations | 0; `routing`, `drc` and `lvs` pass (**met**) | 0 violations after 17 iterations (detailed route); the ECO route running |
+| Detailed routing | no violations | 0; `routing`, `drc` and `lvs` pass (**met**) | 0 violations after 17 iterations (detailed route); the ECO route ended with one M2 spacing violation after 64 iterations, which the touch-up clears and routes again (not yet read) |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7; mesh on M8 and M9 with checkerboard bumps at 50 um (`flow/settings.tcl`) (**met**) | the same |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (`--release`, 30 checks) (**met**) | not run on this layout (**not met**) |
 
