@@ -322,11 +322,12 @@ overflow and DRC count need clock trees and routing, which the placement runs do
    * - Seventh closure run, RTL ca5b862 (injection fix), capture mode timing ``scan_en``, port balance of
        4922c18, one ``make -j3 signoff`` on a clean clone with an empty build folder (32 GB swap file added
        before the run)
-     - Detailed route with 0 violations; ECO sessions running when recorded
-     - -27.5 at global routing
-     - -0.25 at global routing
-     - not read
+     - ECO route (resumed from the kept build folder with the port session of 125e612); touch-up running
+       when recorded
+     - -27.5 at global routing; +1.2 after the ECO's SS session; +2.2 after the VT steps (func at SS)
+     - -0.25 at global routing; 0 after the VT steps
+     - -16.5 at FF at 13 endpoints on the ECO-routed wires, before the touch-up
      - 0
-     - 0 router violations after the detailed route (17 iterations)
+     - 0 router violations after the detailed route (17 iterations); 1 after the ECO route (64 iterations)
      - not measured
      - closure_7.rst
