@@ -8,7 +8,7 @@
 #     least 300 ps (as the VT hold step, this leaves the slow corner met). Plan lines: hold PIN CELL SLACK_PS.
 #   At TT, where the clock slew limit is judged: each register whose clock pin reads over 55 ps (the limit is 60)
 #     is moved to the median place of its clock net's other loads. Plan lines: move INSTANCE X Y SLEW_PS
-#     (database units). Where every other load of its clock net is a buffer (a trunk of the tree), it gets a
+#     (database units). Where its clock net also feeds the tree's own buffers (a trunk of the tree), it gets a
 #     clock buffer of its own instead. Plan lines: clockbuf INSTANCE SLEW_PS.
 #   With TOUCHUP_PORTS=1 (functional mode at SS): each port register later than 38 ps after the mean clk
 #     arrival gets its clock gate one tree level up (port_moves.tcl), as eco_ports.tcl does before the ECO route.
@@ -121,17 +121,18 @@ if {$corner eq "TT"} {
         set inst [$iterm getInst]
         set xs {}
         set ys {}
-        set registers 0
+        set tree_buffers 0
         foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal] || [$other getInst] eq $inst} continue
             lassign [[$other getInst] getLocation] x y
             lappend xs $x
             lappend ys $y
-            if {![string match BUFx* [[[$other getInst] getMaster] getName]]} { incr registers }
+            if {[regexp {^BUFx(12f|16f|24)_} [[[$other getInst] getMaster] getName]]} { incr tree_buffers }
         }
-        # A register on a net whose other loads are all buffers hangs on a trunk of the tree, whose wires
-        # are long wherever the register stands, so it gets a clock buffer of its own beside it
-        if {[llength $xs] > 0 && $registers == 0} {
+        # A register on a net that also feeds the tree's own buffers (BUFx12f, BUFx16f, BUFx24) hangs on a
+        # trunk of the tree, whose wires are long wherever the register stands, so it gets a clock buffer of
+        # its own beside it
+        if {$tree_buffers > 0} {
             lappend plan [format "clockbuf %s %.1f" [$inst getName] $slew]
             continue
         }
