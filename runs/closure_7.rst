@@ -287,4 +287,7 @@ and commit 1b33018 gives such a register a clock buffer of its own (BUFx4f, LVT)
 move. A scratch copy of ``touchup.tcl`` that stops before routing put one buffer before ``compare_delay[2]``
 and one before the two ``buffer_head`` registers of the same net on ``eco_routed.odb``, and counted them.
 The touch-up started again at 05:37 (``make -j3 build/flow/touchup.odb OPENROAD_THREADS=5``), from its find
-sessions.
+sessions. Its find at TT planned a clock buffer for ``compare_delay[2]`` but moves for the four
+``buffer_head`` registers, since each shares its trunk net with another of them and the rule asked for every
+other load to be a buffer. Commit 1242634 counts a register as on a trunk where its clock net also feeds the
+tree's own buffers (BUFx12f, BUFx16f, BUFx24), and the touch-up started again at 05:59 from its find sessions.
