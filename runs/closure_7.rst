@@ -291,3 +291,25 @@ sessions. Its find at TT planned a clock buffer for ``compare_delay[2]`` but mov
 ``buffer_head`` registers, since each shares its trunk net with another of them and the rule asked for every
 other load to be a buffer. Commit 1242634 counts a register as on a trunk where its clock net also feeds the
 tree's own buffers (BUFx12f, BUFx16f, BUFx24), and the touch-up started again at 05:59 from its find sessions.
+
+Touch-up, third start (from 05:59)
+----------------------------------
+
+The find sessions (scripts of 1242634) read as in the first start: ports nothing to move; func, tap, mbist and
+capture at FF hold -16.5 ps at 13 endpoints with 1,118 to 1,128 pins under 10 ps; shift +0.8 ps; func at TT hold
+-6.8 ps at one endpoint, and now a clock buffer for each of the five trunk registers. The edit session
+(from 06:15)::
+
+    touchup: 53 delay cells, 0 moves and 5 registers for clock buffers planned, port clock moves in 0 plans, 1 nets with a violation of the ECO route
+    touchup: BUFx4f_ASAP7_75t_L (touchup_clock_53) in front of 1 registers on clknet_4_3_0_core_clk_regs
+    touchup: BUFx4f_ASAP7_75t_L (touchup_clock_54) in front of 2 registers on clknet_4_6_0_core_clk_regs
+    touchup: BUFx4f_ASAP7_75t_L (touchup_clock_55) in front of 2 registers on clknet_4_7_0_core_clk_regs
+    touchup: wires of 56 of 112 changed nets cleared
+    touchup: wires of net14065 cleared, which the ECO route left with a violation
+
+Its detailed route was running when the session that ran it ended, so it stopped there; the find sessions'
+plans stay in the build folder. Still to do on this run, in order: the touch-up's edit and route
+(``make build/flow/touchup.odb``, about an hour), then on its result ``make port-skew`` (the ``buffer_head``
+registers are port registers, and their new clock buffers move them later), ``make touchup-check`` (hold at FF
+and clock slew at TT), ``make scan-en-timing`` at SS and FF, and, where those read no miss, the pending rows
+taken out and one ``make signoff``.
