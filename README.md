@@ -97,7 +97,7 @@ The RTL was frozen at commit 381e7ec. Each later change has a sign-off report or
 A stage is redone when the content of its scripts, settings, constraints or RTL file list changes, not their
 dates (`build/flow/stamps/`), so a clean checkout keeps the databases of a build folder it is linked to.
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 125e612 with an empty HOME it passed in 23.9 minutes (1,432 s), niced, beside the ECO's sessions on eight threads.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit efa62ef with an empty HOME it passed in 23.3 minutes (1,398 s), niced, beside the touch-up's find sessions.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
