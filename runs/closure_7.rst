@@ -307,8 +307,8 @@ capture at FF hold -16.5 ps at 13 endpoints with 1,118 to 1,128 pins under 10 ps
     touchup: wires of 56 of 112 changed nets cleared
     touchup: wires of net14065 cleared, which the ECO route left with a violation
 
-Its detailed route was running when the session that ran it ended, so it stopped there; the find sessions'
-plans stay in the build folder. Still to do on this run, in order: the touch-up's edit and route
+Its detailed route could not end before the working session did, and was stopped at 06:23 UTC, in its first
+iteration, so that a CI run had the machine; the find sessions' plans stay in the build folder. Still to do on this run, in order: the touch-up's edit and route
 (``make build/flow/touchup.odb``, about an hour), then on its result ``make port-skew`` (the ``buffer_head``
 registers are port registers, and their new clock buffers move them later), ``make touchup-check`` (hold at FF
 and clock slew at TT), ``make scan-en-timing`` at SS and FF, and, where those read no miss, the pending rows

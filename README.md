@@ -16,7 +16,7 @@ Main is not signed off. Its RTL differs from the release's by one fix (`response
 `ECC_INJECT` is taken by the first clean beat after a poisoned one, design review E13), its capture mode times
 `scan_en` to every SE pin (E14), and its flow balances the port registers again on the routed wires (E12).
 No layout of main's RTL and constraints has reached sign-off. The seventh closure run (`runs/closure_7.rst`)
-lays them out from an empty build folder; its detailed route and its ECO's full route are done (the ECO route left one M2 spacing violation, which the touch-up routes again), its port registers read within 30.9 ps of the mean on the ECO's routed wires, and its touch-up ECO (53 delay cells, clock buffers for five registers on trunk nets of the tree, the ECO route's one violation routed again) was in its detailed route when these figures were written; its find sessions' plans are kept in the build folder. The whole `make signoff` takes eleven to twelve hours on
+lays them out from an empty build folder; its detailed route and its ECO's full route are done (the ECO route left one M2 spacing violation, which the touch-up routes again), its port registers read within 30.9 ps of the mean on the ECO's routed wires, and its touch-up ECO (53 delay cells, clock buffers for five registers on trunk nets of the tree, the ECO route's one violation routed again) was stopped in its detailed route when these figures were written; its find sessions' plans are kept in the build folder. The whole `make signoff` takes eleven to twelve hours on
 this machine, longer than a working session, so the run is carried across sessions in a kept build folder.
 
 `signoff/pending` lists the two misses that stay open until a signed-off layout shows them gone: hold -0.64 ps
