@@ -218,12 +218,42 @@ $(FLOW_DIR)/touchup.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_
 	    sort -u $(FLOW_DIR)/touchup_access.txt $(FLOW_DIR)/touchup_access.new -o $(FLOW_DIR)/touchup_access.txt; \
 	done; exit 1
 
+# Second pass of the touch-up on the first pass's routed result (touchup.odb): the first pass's route clears and
+# routes again every net whose pins changed, clock trunks among them, so clock arrivals move and pins that read
+# over 10 ps of hold before it can miss after it. The same find sessions at FF and TT (TOUCHUP_PASS=2, plans
+# touchup2_MODE_CORNER.plan) and one edit session (touchup2.odb), with the same rule for pins without an
+# access point (touchup2_access.txt)
+TOUCHUP2_PLANS = touchup2_func_ff.plan touchup2_tap_ff.plan touchup2_mbist_ff.plan touchup2_shift_ff.plan \
+    touchup2_capture_ff.plan touchup2_func_tt.plan
+
+$(FLOW_DIR)/touchup2_%_ff.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/touchup.odb
+	TOUCHUP_PASS=2 TOUCHUP_MODE=$* ECO_CORNER=FF TOUCHUP_PLAN=touchup2_$*_ff.plan \
+	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup2_$*_ff.log
+
+$(FLOW_DIR)/touchup2_%_tt.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/touchup.odb
+	TOUCHUP_PASS=2 TOUCHUP_MODE=$* ECO_CORNER=TT TOUCHUP_PLAN=touchup2_$*_tt.plan \
+	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup2_$*_tt.log
+
+$(FLOW_DIR)/touchup2.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_apply.tcl flow/scripts/port_moves.tcl \
+    $(SETTINGS)) \
+    $(FLOW_DIR)/touchup.odb $(addprefix $(FLOW_DIR)/,$(TOUCHUP2_PLANS))
+	$(check_route_memory)
+	touch $(FLOW_DIR)/touchup2_access.txt
+	for attempt in 1 2 3 4 5 6; do \
+	    if TOUCHUP_PASS=2 TOUCHUP_PLANS="$(TOUCHUP2_PLANS)" $(OPENROAD) flow/scripts/touchup.tcl 2>&1 | \
+	        tee $(FLOW_DIR)/logs/touchup2.log; then exit 0; fi; \
+	    grep -o 'Pin [^ ]* does not have access point' $(FLOW_DIR)/logs/touchup2.log | cut -d' ' -f2 | \
+	        sort -u > $(FLOW_DIR)/touchup2_access.new; \
+	    if ! grep -qvxFf $(FLOW_DIR)/touchup2_access.txt $(FLOW_DIR)/touchup2_access.new; then exit 1; fi; \
+	    sort -u $(FLOW_DIR)/touchup2_access.txt $(FLOW_DIR)/touchup2_access.new -o $(FLOW_DIR)/touchup2_access.txt; \
+	done; exit 1
+
 # Hold path into one pin as the touch-up's find session reads it, e.g.
 #   make pin-hold PIN='u_bank2.entry1[199]_reg/D' PIN_MODE=capture PIN_DB=$(FLOW_DIR)/eco_routed.odb \
 #       PIN_MASTERS=$(FLOW_DIR)/vt_tt.masters
 PIN_MODE ?= func
 PIN_CORNER ?= FF
-PIN_DB ?= $(FLOW_DIR)/touchup.odb
+PIN_DB ?= $(FLOW_DIR)/touchup2.odb
 PIN_MASTERS ?=
 .PHONY: pin-hold
 pin-hold:
@@ -258,10 +288,10 @@ scan-en-timing:
 	ECO_CORNER=$(SE_CORNER) SE_DB=$(SE_DB) SE_SPEF=$(FLOW_DIR)/scan_en_timing/$(SE_CORNER).spef \
 	    $(OPENROAD) flow/scripts/scan_en_timing.tcl 2>&1 | tee $(FLOW_DIR)/scan_en_timing/$(SE_CORNER).txt
 
-# Timing of the touched database in the functional and shift modes at FF and the functional mode at SS, as a
-# report: each session prints what a plan would hold (logs/touchup_MODE_CORNER_check.log)
+# Timing of the touch-up's last result (touchup2.odb) in the functional and shift modes at FF and the functional
+# mode at SS, as a report: each session prints what a plan would hold (logs/touchup_MODE_CORNER_check.log)
 .PHONY: touchup-check
-touchup-check: $(FLOW_DIR)/touchup.odb
+touchup-check: $(FLOW_DIR)/touchup2.odb
 	TOUCHUP_CHECK=1 TOUCHUP_MODE=func ECO_CORNER=FF $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | \
 	    tee $(FLOW_DIR)/logs/touchup_func_ff_check.log
 	TOUCHUP_CHECK=1 TOUCHUP_MODE=shift ECO_CORNER=FF $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | \
@@ -269,7 +299,7 @@ touchup-check: $(FLOW_DIR)/touchup.odb
 	TOUCHUP_CHECK=1 TOUCHUP_MODE=func ECO_CORNER=SS $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | \
 	    tee $(FLOW_DIR)/logs/touchup_func_ss_check.log
 
-$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/touchup.odb
+$(FLOW_DIR)/final.odb: $(call stamps,flow/scripts/finish.tcl $(SETTINGS)) $(FLOW_DIR)/touchup2.odb
 	$(OPENROAD) flow/scripts/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/finish.log
 
 # Stream the GDS with the platform's layer map; the LEF paths in the technology file count from the DEF's folder

@@ -1,8 +1,9 @@
 # Fill and final views
-# The touch-up ECO's database is the routed one with the threshold-voltage steps' masters and the touch-up edits,
-# written by sessions that extract nothing, so that it keeps the router's patch shapes (vt_swap.tcl).
+# The touch-up ECO's last database (touchup2.odb, its second pass) is the routed one with the threshold-voltage
+# steps' masters and the touch-up edits, written by sessions that extract nothing, so that it keeps the router's
+# patch shapes (vt_swap.tcl).
 source flow/scripts/load.tcl
-read_db $out/touchup.odb
+read_db $out/touchup2.odb
 
 # Fill the rows with decap first, then fillers
 filler_placement $fill_cells

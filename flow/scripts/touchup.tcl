@@ -7,12 +7,30 @@
 # the new and moved cells are legalized. The nets whose pins changed or moved lose their wires; every other net
 # keeps its wires, patches and saved guides, the open nets get guides from a global route, and the detailed
 # route works from there. The nets that the ECO route left with a violation are cleared and routed again too. No
-# extraction runs in this session, so the router's patches reach touchup.odb.
+# extraction runs in this session, so the router's patches reach touchup.odb. A second pass works the same way
+# on touchup.odb and writes touchup2.odb (below).
 source flow/scripts/load.tcl
 source flow/scripts/vt_apply.tcl
-read_db $out/eco_routed.odb
+# A second pass (TOUCHUP_PASS=2) makes the edits of the touchup2 plans on the first pass's result (touchup.odb,
+# masters set) and writes touchup2.odb; the nets that the first pass's route left with a violation are cleared
+# and routed again as the ECO route's are in the first pass
+set pass [expr {[info exists ::env(TOUCHUP_PASS)] ? $::env(TOUCHUP_PASS) : 1}]
+if {$pass == 1} {
+    set prefix touchup
+    set source eco_routed.odb
+    set source_drc eco_route_drc.rpt
+} elseif {$pass == 2} {
+    set prefix touchup2
+    set source touchup.odb
+    set source_drc touchup_route_drc.rpt
+} else {
+    error "touchup: TOUCHUP_PASS is 1 or 2, not $pass"
+}
+read_db $out/$source
 set block [ord::get_db_block]
-vt_apply $block $out/vt_tt.masters
+if {$pass == 1} {
+    vt_apply $block $out/vt_tt.masters
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 
@@ -50,7 +68,7 @@ foreach plan $::env(TOUCHUP_PLANS) {
         if {[regexp {^hold (\S+) (\S+) (\S+)$} $line -> pin cell slack]} {
             # A functional plan lists a pin only where its setup guard held, so that listing clears the pin for
             # a delay cell even where its functional hold stands above the edit margin
-            if {[regexp {^touchup_(func|tap|mbist)_} $plan]} {
+            if {[regexp {^touchup2?_(func|tap|mbist)_} $plan]} {
                 dict set functional $pin 1
             }
             if {$slack >= $edit_margin} continue
@@ -71,17 +89,27 @@ foreach plan $::env(TOUCHUP_PLANS) {
         }
     }
 }
+# A data pin that a scan mode alone lists keeps its delay cell where it is the input of a sync_2ff's first stage
+# (u_sync, u_request_sync, u_ack_sync and the like; not reset_sync's): in the functional modes its path crosses
+# clocks, with no hold requirement and a setup bound of the faster clock's period without clock latency
+# (mimas_wdf.sdc, Clock crossings), with room for a delay cell of at most 42 ps unless the path nears that bound;
+# sign-off times it. The TAP's
+# status synchronizers read -3.5 and -0.3 ps at FF in shift and capture after the seventh closure run's first
+# pass, and +757.6 ps of setup at SS in the functional mode.
 foreach pin [dict keys $holds] {
-    if {![string match */SI $pin] && ![dict exists $functional $pin]} {
-        puts "touchup: $pin is listed by a scan mode alone; no delay cell"
-        dict unset holds $pin
+    if {[string match */SI $pin] || [dict exists $functional $pin]} continue
+    if {[regexp {(^|\.)u_(\w+_)?sync\.first_stage_reg/D$} $pin]} {
+        puts "touchup: $pin is a synchronizer's first stage, listed by a scan mode alone; delay cell kept"
+        continue
     }
+    puts "touchup: $pin is listed by a scan mode alone; no delay cell"
+    dict unset holds $pin
 }
 set port_plans [lsort -unique $port_plans]
 
 # Nets that the ECO route left with a violation (its report, eco_route_drc.rpt, which is empty after a clean
 # route) are routed again here with the changed nets
-set drc_report $reports/eco_route_drc.rpt
+set drc_report $reports/$source_drc
 if {![file exists $drc_report]} {
     error "touchup: no report of the ECO route ($drc_report)"
 }
@@ -91,8 +119,8 @@ close $f
 set drc_nets [lmap word $drc_nets {string range $word 4 end}]
 puts "touchup: [dict size $holds] delay cells, [dict size $moves] moves and [dict size $clock_buffers] registers for clock buffers planned, port clock moves in [llength $port_plans] plans, [llength $drc_nets] nets with a violation of the ECO route"
 if {[dict size $holds] + [dict size $moves] + [dict size $clock_buffers] + [llength $port_plans] + [llength $drc_nets] == 0} {
-    puts "touchup: no edit; touchup.odb is the routed database with the masters"
-    write_db $out/touchup.odb
+    puts "touchup: no edit; $prefix.odb is the routed database $source"
+    write_db $out/$prefix.odb
     exit
 }
 
@@ -129,8 +157,8 @@ dict for {pin cell} $holds {
     set sta_pin [get_pins [string map {[ \\[ ] \\]} $pin]]
     insert_buffer -buffer_cell $cell -load_pins $sta_pin \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name touchup_hold_$added -net_name touchup_hold_${added}_net
-    puts "touchup: $cell (touchup_hold_$added) in front of $pin"
+        -buffer_name ${prefix}_hold_$added -net_name ${prefix}_hold_${added}_net
+    puts "touchup: $cell (${prefix}_hold_$added) in front of $pin"
     incr added
 }
 # Registers on a trunk of the tree get a clock buffer of their own, one for those of each trunk net, at their
@@ -155,8 +183,8 @@ dict for {net_name iterms} $groups {
     set count [llength $iterms]
     insert_buffer -buffer_cell $clock_buffer_cell -load_pins $pins \
         -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
-        -buffer_name touchup_clock_$added -net_name touchup_clock_${added}_net
-    puts "touchup: $clock_buffer_cell (touchup_clock_$added) in front of $count registers on $net_name"
+        -buffer_name ${prefix}_clock_$added -net_name ${prefix}_clock_${added}_net
+    puts "touchup: $clock_buffer_cell (${prefix}_clock_$added) in front of $count registers on $net_name"
     incr added
 }
 
@@ -227,8 +255,8 @@ puts "touchup: wires of $cleared of [dict size $changed] changed nets cleared"
 
 # The router can stop on a pin that has no access point (DRT-1231) on a net that no edit touched, as the closing
 # notes of the sign-off command describe; the Makefile then lists the pins that the log names in
-# touchup_access.txt and runs this session again, and the wires of those pins' nets are cleared here too.
-set access_file $out/touchup_access.txt
+# touchup_access.txt (touchup2_access.txt in the second pass) and runs this session again, and the wires of those pins' nets are cleared here too.
+set access_file $out/${prefix}_access.txt
 if {[file exists $access_file]} {
     set f [open $access_file]
     set pins [split [string trim [read $f]] \n]
@@ -275,7 +303,7 @@ foreach net [$block getNets] {
     }
     dict set saved [$net getName] $guides
 }
-global_route -congestion_iterations $route_iterations -congestion_report_file $reports/touchup_congestion.rpt -verbose
+global_route -congestion_iterations $route_iterations -congestion_report_file $reports/${prefix}_congestion.rpt -verbose
 dict for {name guides} $saved {
     set net [$block findNet $name]
     $net clearGuides
@@ -298,8 +326,8 @@ dict for {name net} $changed {
 # Eight threads, pinned so that the route repeats. The router held about 40 GB at a fifth of its first
 # iteration at eight threads and at four alike, and was stopped for memory beside a sign-off run: run it alone.
 set_thread_count 8
-detailed_route -output_drc $reports/touchup_route_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $reports/${prefix}_route_drc.rpt -save_guide_updates -verbose 1
 if {![design_is_routed]} {
     error "touchup: some nets are not routed"
 }
-write_db $out/touchup.odb
+write_db $out/$prefix.odb

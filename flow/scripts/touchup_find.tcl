@@ -15,7 +15,11 @@
 #     Plan lines: clock INSTANCE PIN NET OFFSET_PS. The other sessions make these moves (TOUCHUP_PORT_PLAN)
 #     before they time the design, so that their hold plans count the moved clocks; the moved pins' nets are
 #     timed on the old wires.
-# With TOUCHUP_CHECK=1 the session only reports, on touchup.odb, what a plan would hold.
+# TOUCHUP_PASS=2 reads the first pass's routed result (touchup.odb) for a second pass: the first pass's route
+# clears and routes again every net whose pins changed, clock trunks among them, so clock arrivals downstream of
+# them move, and pins that read over 10 ps of hold before it can fall below 0 (seventh closure run: five at FF,
+# to -12.5 ps). The second pass's plans name touchup2_MODE_CORNER.
+# With TOUCHUP_CHECK=1 the session only reports, on the last result (touchup2.odb), what a plan would hold.
 source flow/scripts/load_corner.tcl
 source flow/scripts/extract.tcl
 source flow/scripts/vt_apply.tcl
@@ -23,9 +27,17 @@ source flow/scripts/balance_ports.tcl
 source flow/scripts/port_moves.tcl
 set mode $::env(TOUCHUP_MODE)
 set check [expr {[info exists ::env(TOUCHUP_CHECK)] && $::env(TOUCHUP_CHECK) eq "1"}]
-set tag touchup_${mode}_[string tolower $corner][expr {$check ? "_check" : ""}]
+# The first pass (touchup) reads the ECO-routed database with the VT masters; the second (touchup2) reads the
+# first pass's routed result, whose masters are set already (TOUCHUP_PASS=2)
+set pass [expr {[info exists ::env(TOUCHUP_PASS)] ? $::env(TOUCHUP_PASS) : 1}]
+set prefix [expr {$pass == 1 ? "touchup" : "touchup$pass"}]
+set tag ${prefix}_${mode}_[string tolower $corner][expr {$check ? "_check" : ""}]
 
 if {$check} {
+    # The check reads the touch-up's last result
+    read_db $out/touchup2.odb
+    set block [ord::get_db_block]
+} elseif {$pass == 2} {
     read_db $out/touchup.odb
     set block [ord::get_db_block]
 } else {
