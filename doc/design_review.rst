@@ -6,7 +6,7 @@ review and are fixed in the specification. Cases C1 to C5 came from a second rea
 the same way. Finding D1 came from a scratch bench run while coverage was raised. Findings F1 to F10 came from
 reading the first routed pass through sign-off, D2 to D6 from the bench work that followed, K1 to K5 from a
 review of the redesigned clock structure against the requirements and the plan, and E1 to E4 from reading the
-second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, E10 from the fifth closure run's sign-off, E11 and E12 from the sixth closure run, and E13 to E15 from a reading of the RTL, constraints and coverage configuration against the interface. Each row names the testbench run or flow run that covers it. Run names are those of the
+second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, E10 from the fifth closure run's sign-off, E11 and E12 from the sixth closure run, E13 to E15 from a reading of the RTL, constraints and coverage configuration against the interface, and E16 from the seventh closure run's sign-off. Each row names the testbench run or flow run that covers it. Run names are those of the
 testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
 
 .. list-table::
@@ -388,8 +388,8 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
      - high
      - ``touchup.tcl`` notes a functional plan's listing before it applies the edit margin. Read on the fifth
        run's six plans with the parsing part of the script alone (``tclsh``): 57 delay cells before the change
-       (as the run placed), 58 after it, the one added being this pin. The touch-up and the stages after it
-       have not been run again with the change, so the miss stands in ``signoff/pending``.
+       (as the run placed), 58 after it, the one added being this pin. The seventh closure run's sign-off reads
+       this endpoint at +45.8 ps at FF in shift and capture; its hold at FF misses elsewhere (E16).
      - ``runs/closure_5.rst``; sign-off ``slack``
    * - E11
      - The sixth closure run's detailed route (ten threads, on a new machine of 47 GB with no swap) was killed
@@ -420,7 +420,9 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        ``clkbuf_leaf_8_core_clk``), so the port registers behind them read 20 to 35 ps later once routed. Two
        moves on the routed wires now follow: the ECO's port session (``eco_ports.tcl``) moves the gate of each
        port register later than 30 ps at SS one tree level up before the ECO route, and the touch-up's port
-       plan does the same for any still later than 38 ps. Not yet read on a routed result.
+       plan does the same for any still later than 38 ps. In the seventh closure run the ECO's session moved
+       five gate copies, and ``make port-skew`` on the touch-up's first result reads the latest port register
+       at +31.4 ps and the earliest at -25.6 ps, none past 35 ps. Sign-off's ``clocks`` on that layout was not yet read.
      - ``runs/closure_7.rst``; sign-off ``clocks``
    * - E13
      - An armed ``ECC_INJECT`` was not taken by a clean beat of a command after one poisoned beat, and stayed
@@ -438,7 +440,9 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        shift edge and the capture edge. The flow's own mode left it free only up to the ECO.
      - high
      - Capture mode leaves ``scan_en`` free (``mimas_wdf.sdc``), so sign-off and the ECO's capture session time
-       it from ``tck`` with its 40% budget, setup and hold at every corner. Not yet signed off on a layout.
+       it from ``tck`` with its 40% budget, setup and hold at every corner. The seventh closure run's sign-off
+       times all 33,078 SE pins from ``scan_en`` on its final database: setup +2,154.3 ps at SS and hold
+       +18.3 ps at FF; that layout is not signed off (E16).
      - ``runs/closure_7.rst``; sign-off ``slack`` (capture)
    * - E15
      - Two coverage exclusions (the scheduler's context parity check and the March C- compare of the RAM
@@ -450,3 +454,21 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        of a tag map entry in use, with the fatal outcomes checked. Both exclusions are removed, and coverage is
        100% of lines and branches without them.
      - ``test=parity``; sign-off ``coverage``
+   * - E16
+     - The seventh closure run's sign-off reads hold -12.5 ps at FF at 43 endpoints in the functional, TAP and
+       MBIST modes and 45 in shift and capture (``u_registers.status_fail[0]_reg`` to
+       ``u_drain.selected_word[63]_reg/SI`` the worst), none of which the touch-up's plans had put under 5 ps.
+       The touch-up gave three registers on trunk nets of the register tree clock buffers of their own; the
+       trunk nets' pins changed, so their wires were cleared and routed again without the long branches to
+       those registers, and every leaf under them is clocked earlier (``clkbuf_4_3_0_core_clk_regs`` drove
+       ``u_bank0.u_data0.compare_delay[2]_reg`` at 282.7 ps of clock slew at TT before, and reads 9.5 ps at FF
+       into 43.2 fF after). The touch-up's plans read the clocks before the edit. The same sign-off reads setup
+       +2.4 ps at SS and hold +1.4 ps at TT.
+     - high
+     - A second pass of the touch-up on the first pass's routed result (``TOUCHUP_PASS=2``: find sessions at
+       FF and TT on ``touchup.odb``, delay cells only, ``touchup2.odb``), which ``finish.tcl`` reads. A
+       synchronizer's first stage that a scan mode alone lists keeps its delay cell, since its functional path
+       is a clock crossing with no hold requirement (two ``u_tap.g_status_sync`` first stages miss in shift
+       and capture). Tried on ``touchup.odb`` up to the route (77 delay cells); not yet routed or signed off,
+       so the miss stands in ``signoff/pending``.
+     - ``runs/closure_7.rst``; sign-off ``slack``

@@ -308,8 +308,142 @@ capture at FF hold -16.5 ps at 13 endpoints with 1,118 to 1,128 pins under 10 ps
     touchup: wires of net14065 cleared, which the ECO route left with a violation
 
 Its detailed route could not end before the working session did, and was stopped at 06:23 UTC, in its first
-iteration, so that a CI run had the machine; the find sessions' plans stay in the build folder. Still to do on this run, in order: the touch-up's edit and route
-(``make build/flow/touchup.odb``, about an hour), then on its result ``make port-skew`` (the ``buffer_head``
-registers are port registers, and their new clock buffers move them later), ``make touchup-check`` (hold at FF
-and clock slew at TT), ``make scan-en-timing`` at SS and FF, and, where those read no miss, the pending rows
-taken out and one ``make signoff``.
+iteration, so that a CI run had the machine; the find sessions' plans stayed in the build folder.
+
+Touch-up, fourth start (from 07:23, 25 December)
+------------------------------------------------
+
+``make build/flow/touchup.odb OPENROAD_THREADS=5`` on a clean clone of 736a71a, with ``build/`` linked to the
+run's folder; the stamps held, so make started at the edit session, with the plans above. The edit session
+printed the same edits as the third start (53 delay cells: 1 HB4xp67, 4 HB3xp67, 8 HB2xp67, 40 HB1xp67; the three
+clock buffers; net14065 cleared). Legalization moved cells 25.8 um in all, 1.7 um at most.
+
+The router stopped three times on a pin without an access point (DRT-1231), each an SE pin on a scan-enable net
+that no edit touched: ``u_bank1.entry2[21]_reg/SE`` (net3544, about 08:00, at 10 to 20% of iteration 0),
+``u_tracker.next_slot[187]_reg/SE`` (net3229, about 08:40, at 30 to 40%) and
+``u_tracker.tail_context[126]_reg/SE`` (net3226, about 09:02, at 50%). After each, the Makefile's rule listed
+the pin in ``touchup_access.txt`` and the next attempt cleared that net's wires too. A scratch session on
+``eco_routed.odb`` read a preferred access point stored for each of the three pins, and none of the 446,848
+pins of standard cells without one; the three registers stand 30 to 48 um from the nearest new cell. What the
+router lacked there was not found. After the third stop the rule was stopped by hand (a watcher's kill also
+ended make's loop); the third pin was added to ``touchup_access.txt`` by hand, as the rule would have done, and
+make started again at 09:07. The fourth attempt routed: 436 violations after iteration 0, then 140, 106 and 0
+(1 h 32 min on eight threads from 09:27, peak 47.8 GB, with about 10 GB in swap); ``touchup.odb`` was written at
+10:59.
+
+Readings on ``touchup.odb``, each from the scripts of 736a71a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Result
+   * - ``make port-skew PORT_DB=build/flow/touchup.odb`` (func, SS)
+     - 1,001 port registers, mean 377.8 ps; latest +31.4 ps (``u_scheduler.out_descriptor0[83]_reg``),
+       earliest -25.6 ps (``u_drain.buffer_head[2]_reg``, still on the trunk net ``clknet_4_7_0_core_clk_regs``);
+       18 past 30 ps, none past 35 ps
+   * - ``touchup_find.tcl`` check mode, func at TT
+     - setup +114.0 ps, hold +1.4 ps; no clock pin over 55 ps, so the five trunk registers' clock pins are
+       mended
+   * - ``touchup_find.tcl`` check mode, tap at SS
+     - setup +2.4 ps, hold +17.3 ps; the -0.6 ps that the ECO's TAP session read at SS before the VT steps is
+       gone
+
+Sign-off of the first pass's result
+----------------------------------
+
+``make signoff`` on the clone at 134e96a (736a71a with both rows of ``signoff/pending`` taken out), from 11:00:
+fill and GDS (``final.odb`` 11:07, ``final.gds`` 11:10), then ``signoff run signoff/mimas_wdf.toml -j 8 --out
+build/signoff/full`` and ``make own-checks``. Read so far from its reports (``timing/MODE/CORNER/sta.tsv``,
+worst over all endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at TT
+     - Hold at FF
+   * - func, tap, mbist
+     - +2.4 ps
+     - +1.4 ps
+     - **-12.5 ps**, 43 endpoints
+   * - shift
+     - +4,702.4 ps
+     - +1.4 ps
+     - **-12.5 ps**, 45 endpoints
+   * - capture
+     - +2,154.3 ps
+     - not read
+     - **-12.5 ps**, 45 endpoints
+
+``scan_en`` to the SE pins in capture mode (sign-off's ``sta.tsv``): all 33,078 timed, setup +2,154.3 ps at SS
+(``u_intake.command_data[145]_reg/SE``), hold +18.3 ps at FF (``u_drain.landed_queue[76][3]_reg/SE``).
+``make scan-en-timing`` on ``final.odb`` reads the same: SS setup +2,154.3 ps and hold +45.8 ps, FF setup
++3,454.1 ps and hold +18.3 ps, at all 33,078 SE pins. The fifth run's miss (E10), ``cmd_data[123]`` to
+``u_intake.command_data[123]_reg/D``, reads +45.8 ps at FF in shift and capture.
+
+The hold misses at FF are new. The worst is ``u_registers.status_fail[0]_reg`` to
+``u_drain.selected_word[63]_reg/SI``: launched from ``clkbuf_leaf_22_core_clk_regs`` under
+``clkbuf_4_3_0_core_clk_regs`` at 279.8 ps, captured 338.6 ps through the gated ``core_clk`` tree. That trunk
+net is the one on which the first pass put ``touchup_clock_53`` in front of
+``u_bank0.u_data0.compare_delay[2]_reg`` (282.7 ps of clock slew at TT before). Its pins changed, so the
+first pass cleared its wires and routed it again, without the long branch to that register; its driver now
+reads 9.5 ps of slew at FF into 43.2 fF, and the leaves under it are clocked earlier. The same holds for the
+two other trunk nets with new clock buffers. The find sessions on ``touchup.odb`` (scratch, second-pass
+scripts below) read 43 endpoints below 0 ps in the functional mode at FF, as sign-off does; 32 of them had read
+over 10 ps before the first pass and 10 between 5 and 10 ps (for example ``u_tracker.head_one[25]_reg/SI``,
++6.8 ps before and -9.9 ps after). In shift and capture, two more: the D pins of
+``u_tap.g_status_sync[0]`` and ``[1]``'s first stages, at -3.5 and -0.3 ps, which the first pass's rule would
+leave, since a scan mode alone lists them.
+
+Second pass (not run)
+---------------------
+
+A second pass of the touch-up mends this in the same layout: the find sessions at FF and TT on ``touchup.odb``
+(``TOUCHUP_PASS=2``, plans ``touchup2_MODE_CORNER.plan``) and one edit session that writes ``touchup2.odb``,
+which ``finish.tcl`` reads. It places delay cells only, so no clock net changes. A synchronizer's first stage
+listed by a scan mode alone now keeps its delay cell (``touchup.tcl``). Tried in a scratch folder on
+``touchup.odb`` with two of its plans (func and shift at FF), up to the route: 77 delay cells
+(``touchup2_hold_*``; the nine ``u_tap.g_status_sync`` first stages under 5 ps in shift among them), 154
+changed nets, 77 of them with wires cleared; legalization moved cells 31.9 um in all, 0.9 um at most. Neither its
+route nor sign-off has run.
+
+The first pass under the changed scripts (b06686b) was run again in a scratch folder on ``eco_routed.odb``:
+its seven find sessions wrote plans byte for byte equal to the build folder's, and its edit session, stopped
+before the route, printed the same edits in the same order with the same names as the fourth start's log
+(``touchup_access.txt`` with its three pins). The route works from that state with eight threads pinned.
+
+Verdict of the first pass's sign-off
+------------------------------------
+
+As printed by the command (``build/signoff/full``), in the order the checks ended:
+
+- pass: lock, rebuilt, size, design (14 of 14), structure (7 of 7), coverage, bench (17 of 17), placement,
+  equiv (6 of 6), gatesim (24 of 24, 2,854 s), power, ``drc`` (3 of 3, 4,287 s), mutants, ``lvs`` (7 of 7,
+  4,547 s), grid, crossings (19 of 19), macros (15 of 15), parasitics, electrical (31 of 31), corners (20 of 20);
+  not applicable: frozen, antenna.
+- ``slack``: FAIL, 109 of 114 items::
+
+      fail hold/func/FF: -0.012538 ns (at least 0), u_registers.status_fail[0]_reg/QN to u_drain.selected_word[63]_reg/SI; 43 of 63412 endpoints miss, by 0.1992 ns in all
+      fail hold/shift/FF: -0.012538 ns (at least 0), u_registers.status_fail[0]_reg/QN to u_drain.selected_word[63]_reg/SI; 45 of 63459 endpoints miss, by 0.203 ns in all
+
+  (the same in tap and mbist as in func, and in capture as in shift).
+- ``rtl``: FAIL, 4 of 6 items::
+
+      fail registers: 3526 of 29034 registers' next states differ from the RTL: u_scheduler.landed_onehot, u_bank0.entry0[295], u_bank0.entry1[295], u_bank0.entry2[295], u_bank0.u_check.fail and 3521 more
+      fail macros: 107 of 1498 macro inputs differ from the RTL: u_tracker.u_tag_map.u_ram/wd_in[32], ...
+
+  ``rtl/points.txt`` lists one register as differing (``u_scheduler.landed_onehot``), 80 undecided
+  (``u_drain.checked_syndrome`` bits among them), 3,525 unmatched and 107 unmatched macro inputs. 295 registers
+  of the RTL have no partner (``u_scheduler.landed_onehot[0]`` to ``[31]``, 26 bits of
+  ``u_tracker.u_tag_map.ram_wdata``, the RAM wrappers' ``ram_addr``, ``expect_delay`` and ``compare_delay``,
+  ``u_drain.issue0`` and ``issue1``), and 36 of the netlist: ``u_scheduler.landed_onehot[0]`` to ``[31]`` under
+  the same names, two registers, a clock gate copy and a lockup latch. The
+  bench passes on the final netlist (gatesim) and that netlist is proved equal to the synthesised one (equiv).
+  The fifth closure run's sign-off passed ``rtl`` on RTL a03adc0, from which ca5b862 differs in
+  ``response_tracker`` alone, with the same synthesis script. The cause was not read in this session.
+
+The ``clocks``, ``routing``, ``ir``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record`` checks and
+the project's own checks (``make own-checks``, after the command) had not ended when this record was written.
+

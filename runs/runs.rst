@@ -322,12 +322,14 @@ overflow and DRC count need clock trees and routing, which the placement runs do
    * - Seventh closure run, RTL ca5b862 (injection fix), capture mode timing ``scan_en``, port balance of
        4922c18, one ``make -j3 signoff`` on a clean clone with an empty build folder (32 GB swap file added
        before the run)
-     - ECO route (resumed from the kept build folder with the port session of 125e612); touch-up running
-       when recorded
-     - -27.5 at global routing; +1.2 after the ECO's SS session; +2.2 after the VT steps (func at SS)
-     - -0.25 at global routing; 0 after the VT steps
-     - -16.5 at FF at 13 endpoints on the ECO-routed wires, before the touch-up
+     - ECO route (resumed from the kept build folder with the port session of 125e612); touch-up's first pass
+       and ``make signoff`` at 134e96a: SIGNOFF FAIL on hold at FF (E16) and ``rtl``; second pass not run
+     - -27.5 at global routing; +1.2 after the ECO's SS session; +2.4 at sign-off (SS)
+     - -0.25 at global routing; 0 at sign-off
+     - -16.5 at FF at 13 endpoints on the ECO-routed wires; -12.5 at FF at 43 to 45 endpoints at sign-off
+       after the first pass
      - 0
-     - 0 router violations after the detailed route (17 iterations); 1 after the ECO route (64 iterations)
+     - 0 router violations after the detailed route (17 iterations); 1 after the ECO route (64 iterations);
+       0 after the touch-up's route (4 iterations); sign-off ``drc`` and ``lvs`` pass; sign-off `routing` not yet read
      - not measured
      - closure_7.rst
