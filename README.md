@@ -25,7 +25,7 @@ E16). A second touch-up pass on that result (`TOUCHUP_PASS=2`, delay cells only)
 and the fill; it was tried up to its route (77 delay cells) and has not been routed or signed off.
 
 `signoff/pending` lists the misses that stay open until a signed-off layout shows them gone, with the seventh
-closure run's figures (hold at FF, and the `rtl` check's register and macro-input mismatches, whose cause is not yet read).
+closure run's figures (hold at FF, and the `rtl` check's register and macro-input mismatches, whose cause is not yet read), and the fifth closure run's port register skew (44.47 ps at SS against 44.44 ps) until sign-off's `clocks` reads that layout.
 
 | | |
 |---|---|
