@@ -412,7 +412,10 @@ route nor sign-off has run.
 The first pass under the changed scripts (b06686b) was run again in a scratch folder on ``eco_routed.odb``:
 its seven find sessions wrote plans byte for byte equal to the build folder's, and its edit session, stopped
 before the route, printed the same edits in the same order with the same names as the fourth start's log
-(``touchup_access.txt`` with its three pins). The route works from that state with eight threads pinned.
+(``touchup_access.txt`` with its three pins). The route works from that state with eight threads pinned. On
+that reading the build folder's stamps of ``touchup.tcl`` and ``touchup_find.tcl`` were set by hand to the
+md5 sums of b06686b's files, with their old dates kept, so that make takes the first pass's plans and
+``touchup.odb`` as that commit's scripts make them and starts at the second pass's find sessions.
 
 Verdict of the first pass's sign-off
 ------------------------------------

@@ -46,10 +46,10 @@ database is not main's final layout, which adds the touch-up's second pass.
 | Port registers against the mean `clk` arrival | within 5% of the period (44.44 ps) | sign-off `clocks` passes | first touch-up result: latest +31.4 ps, earliest -25.6 ps, none past 35 ps (`make port-skew`, func at SS); sign-off `clocks` not yet read |
 | Clock-pin slew at TT | at most 60 ps | every clock pin within 60 ps (**met**) | first touch-up result: no clock pin over 55 ps at TT (touch-up find in check mode); the five trunk registers got clock buffers of their own; sign-off `clocks` not yet read |
 | `scan_en` to every SE pin in capture mode | setup at SS and hold at FF at least 0 | not timed (held by case analysis then) | all 33,078 SE pins timed by sign-off in capture mode: setup +2,154.3 ps at SS, hold +18.3 ps at FF (`make scan-en-timing` on `final.odb` reads the same) (**met**) |
-| SLVT share of cells | at most 28% | 0 of 120,850 cells (RVT 85.12%, LVT 14.88%), `make check-final` | not yet read |
+| SLVT share of cells | at most 28% | 0 of 120,850 cells (RVT 85.12%, LVT 14.88%), `make check-final` | 0 of 121,210 cells (RVT 85.06%, LVT 14.94%), `make check-final` on the first touch-up result's final database (**met**) |
 | Static IR drop at 1.25 times the worse workload | at most 3% per rail | VDD 2.06%, VSS 2.28% (sign-off `ir` at the workload, 1.65% and 1.82%, times 1.25; third closure run, `runs/closure_3.rst`) (**met**) | not yet read |
-| Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops, one DLLx1 lockup latch; all 16 shift on the final netlist (`make scan-shift`, `make final-test`) (**met**) | all 16 chains and their lockup latch shift on the final netlist (`make final-test`); lengths and the chain check of `make scan-shift` not yet read |
-| No control output unknown after reset | none | none in all three reset orders (`make reset-x` on the final netlist) (**met**) | not yet read |
+| Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops, one DLLx1 lockup latch; all 16 shift on the final netlist (`make scan-shift`, `make final-test`) (**met**) | 16 chains of 1,801 to 1,802 flops, one lockup latch; all 16 shift on the final netlist (`make check-final`, `make scan-shift`, `make final-test`) (**met**) |
+| No control output unknown after reset | none | none in all three reset orders (`make reset-x` on the final netlist) (**met**) | none in all three reset orders (`make reset-x` on the final netlist) (**met**) |
 | Code coverage | 90% of lines and branches | sign-off `coverage` passes (RTL a03adc0) | 100% of 1,539 lines and 827 branches, no exclusion (sign-off `coverage`, 44cb313) (**met**) |
 | Mutants | 85% over all modules, 70% in control logic | sign-off `mutants` passes (RTL a03adc0) | 27 of 30 (90%) and 17 of 20 (85%) at 44cb313; the six survivors change no port behaviour that the interface specifies (`tb/plan.rst`, Mutants) (**met**) |
 | March C- MBIST | all 14 macros, at most seven at once, through the TAP | both groups pass through the TAP on the final netlist, and a stuck macro bit reads fail in its group alone (`make final-test`) (**met**) | both groups pass through the TAP on the final netlist, and a stuck macro bit reads fail in its group alone (`make final-test`, 6 of 6 checks) (**met**) |
@@ -58,7 +58,7 @@ database is not main's final layout, which adds the touch-up's second pass.
 | No input port on a clock-gate enable | none | none | none in the synthesized netlist (`make check-gate-enables`, in CI) (**met**) |
 | Size | about 50,000 cells, corrected to 100,000 | sign-off `size` passes | 99,655 cells after synthesis at `NUM_QP` = 32, the least accepted; the requirements' estimate of about 50,000 did not allow for this design at that count (`doc/specification.rst`, Outline) |
 | Outline | 1.2:1, 54% utilization, die 65,300 to 65,400 um2 | 280.152 x 233.280 um (65,354 um2, 1.201:1), 53.4% at the floorplan, 58.96% routed (**met**) | the same outline |
-| Northeast keep-out | no cells, no routing below M5 | free (`make check-final`) (**met**) | not yet read |
+| Northeast keep-out | no cells, no routing below M5 | free (`make check-final`) (**met**) | free of cells and of signal, clock and power wires below M5 (`make check-final`) (**met**) |
 | Global routing overflow | none before detailed routing | none | none (27.10% of the tracks) (**met**) |
 | Detailed routing | no violations | 0; `routing`, `drc` and `lvs` pass (**met**) | 0 violations after the touch-up's route (4 iterations); sign-off `drc` (3 of 3) and `lvs` (7 of 7) pass; sign-off `routing` not yet read |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7; mesh on M8 and M9 with checkerboard bumps at 50 um (`flow/settings.tcl`) (**met**) | the same |
@@ -102,7 +102,7 @@ The RTL was frozen at commit 381e7ec. Each later change has a sign-off report or
 A stage is redone when the content of its scripts, settings, constraints or RTL file list changes, not their
 dates (`build/flow/stamps/`), so a clean checkout keeps the databases of a build folder it is linked to.
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 134e96a with an empty HOME it passed in 31.4 minutes (1,886 s), niced, beside the seventh closure run's sign-off.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 199173e with an empty HOME it passed in 18.4 minutes (1,101 s), niced, beside the seventh closure run's sign-off.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
