@@ -447,6 +447,16 @@ As printed by the command (``build/signoff/full``), in the order the checks ende
   The fifth closure run's sign-off passed ``rtl`` on RTL a03adc0, from which ca5b862 differs in
   ``response_tracker`` alone, with the same synthesis script. The cause was not read in this session.
 
-The ``clocks``, ``routing``, ``ir``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record`` checks and
-the project's own checks (``make own-checks``, after the command) had not ended when this record was written.
+The ``clocks``, ``routing``, ``ir``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record`` checks had
+not ended when the session had to end (14:40): the command's audit sessions of the SS timing views took about 55
+minutes each, two at a time, and ``make signoff`` was stopped with them. The ``ir`` check's logs read a worst
+drop of 15.6 mV on VDD and 12.7 mV on VSS of 0.63 V; its verdict was not printed.
+
+The project's checks ran beside the command from the same clone (``make -k own-checks``, from 13:55), as
+``make signoff`` runs them after it: ``check-final`` passes (SLVT 0 of 121,210 cells, RVT 85.06%, LVT 14.94%;
+utilization 53.40% at the floorplan and 58.96% final; keep-out free of cells and wires below M5; 16 chains of
+1,801 to 1,802 flops, one lockup latch, the chain file in the database's order), ``scan-shift`` passes on all 16
+chains, ``reset-x`` passes in every order, each beside its bad input, which fails as it must. POWER_MBIST
+``make final-test`` passed before them (6 of 6 checks, 1,611 s): the lockup latch, shift through all 16 chains,
+MBIST of both groups through the TAP and the stuck-bit run.
 

@@ -18,7 +18,7 @@ Main is not signed off. Its RTL differs from the release's by one fix (`response
 No layout of main's RTL and constraints has reached sign-off. The seventh closure run (`runs/closure_7.rst`)
 lays them out from an empty build folder, carried across sessions in a kept build folder since the whole flow and
 sign-off take eleven to twelve hours on this machine. Its first touch-up pass and one `make signoff` ran at
-commit 134e96a (scripts of 736a71a, `signoff/pending` empty): its sign-off fails `slack` (hold at FF) and `rtl`, and passes lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical and corners; `clocks`, `routing`, `ir` and the constraint checks had not ended when these figures were written.
+commit 134e96a (scripts of 736a71a, `signoff/pending` empty): its sign-off fails `slack` (hold at FF) and `rtl`, and passes lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical and corners; `clocks`, `routing`, `ir`, `sdc`, `constrained`, `exceptions`, `goals` and `record` had not ended when the run was stopped at the end of the working session.
 The timing misses are hold at FF, -12.5 ps at 43 to 45 endpoints, which the touch-up's own clock buffers caused: they
 changed three trunk nets of the register tree, whose new wires clock the leaves below them earlier (design review
 E16). A second touch-up pass on that result (`TOUCHUP_PASS=2`, delay cells only) now stands between the touch-up
@@ -30,7 +30,7 @@ closure run's figures (hold at FF, and the `rtl` check's register and macro-inpu
 | | |
 |---|---|
 | Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and on the touch-up's first result (`make port-skew`, func at SS) the port registers within 31.4 ps of the mean against the limit of 44.44 ps, and no clock pin over 55 ps at TT |
-| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
+| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); sign-off's `clocks`, `routing` and `ir` on a final database of main; six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
 
 ## Targets
 
