@@ -456,7 +456,7 @@ The project's checks ran beside the command from the same clone (``make -k own-c
 ``make signoff`` runs them after it: ``check-final`` passes (SLVT 0 of 121,210 cells, RVT 85.06%, LVT 14.94%;
 utilization 53.40% at the floorplan and 58.96% final; keep-out free of cells and wires below M5; 16 chains of
 1,801 to 1,802 flops, one lockup latch, the chain file in the database's order), ``scan-shift`` passes on all 16
-chains, ``reset-x`` passes in every order, each beside its bad input, which fails as it must. POWER_MBIST
+chains, ``reset-x`` passes in every order, each beside its bad input, which fails as it must. ``power-mbist`` (MBIST power and IR drop at the workloads' factor) was in its simulation when the session ended.
 ``make final-test`` passed before them (6 of 6 checks, 1,611 s): the lockup latch, shift through all 16 chains,
 MBIST of both groups through the TAP and the stuck-bit run.
 
