@@ -18,7 +18,7 @@ Main is not signed off. Its RTL differs from the release's by one fix (`response
 No layout of main's RTL and constraints has reached sign-off. The seventh closure run (`runs/closure_7.rst`)
 lays them out from an empty build folder, carried across sessions in a kept build folder since the whole flow and
 sign-off take eleven to twelve hours on this machine. Its first touch-up pass and one `make signoff` ran at
-commit 134e96a (scripts of 736a71a, `signoff/pending` empty): its sign-off fails `slack` (hold at FF) and `rtl`, and passes lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical and corners; `clocks`, `routing`, `ir`, `sdc`, `constrained`, `exceptions`, `goals` and `record` had not ended when the run was stopped at the end of the working session.
+commit 134e96a (scripts of 736a71a, `signoff/pending` empty): its sign-off fails `slack` (hold at FF) and `rtl`, and passes lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical, corners and sdc; `clocks`, `routing`, `ir`, `constrained`, `exceptions`, `goals` and `record` had not ended when the run was stopped at the end of the working session.
 The timing misses are hold at FF, -12.5 ps at 43 to 45 endpoints, which the touch-up's own clock buffers caused: they
 changed three trunk nets of the register tree, whose new wires clock the leaves below them earlier (design review
 E16). A second touch-up pass on that result (`TOUCHUP_PASS=2`, delay cells only) now stands between the touch-up
