@@ -413,7 +413,7 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        32.5 ps late on the routed wires; in the seventh, with late groups moved from 15 ps, the latest read
        15.6 ps on the estimate and 48.8 ps on the routed database, six registers past 44.44 ps.
      - medium
-     - Open. ``balance_ports.tcl`` moves late groups from 15 ps (``port_balance_late_limit``) and a late port
+     - ``balance_ports.tcl`` moves late groups from 15 ps (``port_balance_late_limit``) and a late port
        register on a leaf buffer as it moves a gate, on placement estimates. The estimate cannot see the
        cause: the fan-out buffer ``clkbuf_7_2__f_core_clk`` stands east of the context RAM and its routed wire
        reaches the West-edge leaves around the RAM's top (about 112 um for 41 um between the pins of
@@ -422,7 +422,7 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        port register later than 30 ps at SS one tree level up before the ECO route, and the touch-up's port
        plan does the same for any still later than 38 ps. In the seventh closure run the ECO's session moved
        five gate copies, and ``make port-skew`` on the touch-up's first result reads the latest port register
-       at +31.4 ps and the earliest at -25.6 ps, none past 35 ps. Sign-off's ``clocks`` on that layout was not yet read.
+       at +31.4 ps and the earliest at -25.6 ps, none past 35 ps, and sign-off's ``clocks`` passes on that layout's final database (43 of 43 items).
      - ``runs/closure_7.rst``; sign-off ``clocks``
    * - E13
      - An armed ``ECC_INJECT`` was not taken by a clean beat of a command after one poisoned beat, and stayed

@@ -425,7 +425,7 @@ As printed by the command (``build/signoff/full``), in the order the checks ende
 - pass: lock, rebuilt, size, design (14 of 14), structure (7 of 7), coverage, bench (17 of 17), placement,
   equiv (6 of 6), gatesim (24 of 24, 2,854 s), power, ``drc`` (3 of 3, 4,287 s), mutants, ``lvs`` (7 of 7,
   4,547 s), grid, crossings (19 of 19), macros (15 of 15), parasitics, electrical (31 of 31), corners (20 of 20),
-  ``sdc`` (49 of 49, 11,718 s); not applicable: frozen, antenna.
+  ``clocks`` (43 of 43, 11,715 s), ``sdc`` (49 of 49, 11,718 s); not applicable: frozen, antenna.
 - ``slack``: FAIL, 109 of 114 items::
 
       fail hold/func/FF: -0.012538 ns (at least 0), u_registers.status_fail[0]_reg/QN to u_drain.selected_word[63]_reg/SI; 43 of 63412 endpoints miss, by 0.1992 ns in all
@@ -447,7 +447,7 @@ As printed by the command (``build/signoff/full``), in the order the checks ende
   The fifth closure run's sign-off passed ``rtl`` on RTL a03adc0, from which ca5b862 differs in
   ``response_tracker`` alone, with the same synthesis script. The cause was not read in this session.
 
-The ``clocks``, ``routing``, ``ir``, ``constrained``, ``exceptions``, ``goals`` and ``record`` checks had
+The ``routing``, ``ir``, ``constrained``, ``exceptions``, ``goals`` and ``record`` checks had
 not ended when the session had to end (14:40): the command's audit sessions of the SS timing views took about 55
 minutes each, two at a time, and ``make signoff`` was stopped with them. The ``ir`` check's logs read a worst
 drop of 15.6 mV on VDD and 12.7 mV on VSS of 0.63 V; its verdict was not printed.

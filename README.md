@@ -18,19 +18,19 @@ Main is not signed off. Its RTL differs from the release's by one fix (`response
 No layout of main's RTL and constraints has reached sign-off. The seventh closure run (`runs/closure_7.rst`)
 lays them out from an empty build folder, carried across sessions in a kept build folder since the whole flow and
 sign-off take eleven to twelve hours on this machine. Its first touch-up pass and one `make signoff` ran at
-commit 134e96a (scripts of 736a71a, `signoff/pending` empty): its sign-off fails `slack` (hold at FF) and `rtl`, and passes lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical, corners and sdc; `clocks`, `routing`, `ir`, `constrained`, `exceptions`, `goals` and `record` had not ended when the run was stopped at the end of the working session.
+commit 134e96a (scripts of 736a71a, `signoff/pending` empty): its sign-off fails `slack` (hold at FF) and `rtl`, and passes lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical, corners, clocks and sdc; `routing`, `ir`, `constrained`, `exceptions`, `goals` and `record` had not ended when the run was stopped at the end of the working session.
 The timing misses are hold at FF, -12.5 ps at 43 to 45 endpoints, which the touch-up's own clock buffers caused: they
 changed three trunk nets of the register tree, whose new wires clock the leaves below them earlier (design review
 E16). A second touch-up pass on that result (`TOUCHUP_PASS=2`, delay cells only) now stands between the touch-up
 and the fill; it was tried up to its route (77 delay cells) and has not been routed or signed off.
 
 `signoff/pending` lists the misses that stay open until a signed-off layout shows them gone, with the seventh
-closure run's figures (hold at FF, and the `rtl` check's register and macro-input mismatches, whose cause is not yet read), and the fifth closure run's port register skew (44.47 ps at SS against 44.44 ps) until sign-off's `clocks` reads that layout.
+closure run's figures (hold at FF, and the `rtl` check's register and macro-input mismatches, whose cause is not yet read). Sign-off's `clocks` passes on that layout (43 of 43 items), so the fifth closure run's port skew row is out.
 
 | | |
 |---|---|
-| Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and on the touch-up's first result (`make port-skew`, func at SS) the port registers within 31.4 ps of the mean against the limit of 44.44 ps, and no clock pin over 55 ps at TT |
-| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); sign-off's `clocks`, `routing` and `ir` on a final database of main; six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
+| Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and sign-off's `clocks` (43 of 43 items: port registers within 44.44 ps of the mean at SS, `make port-skew` reads +31.4 ps at worst; clock-pin slew at TT; E12) |
+| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); sign-off's `routing` and `ir` on a final database of main; six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
 
 ## Targets
 
@@ -43,8 +43,8 @@ database is not main's final layout, which adds the touch-up's second pass.
 |---|---|---|---|
 | Setup slack, every mode and corner | at least 0 | +9.6 ps at SS, the worst over the five modes (**met**) | +2.4 ps at SS in the functional, TAP and MBIST modes, +2,154.3 ps in capture, +4,702.4 ps in shift (sign-off `slack`) (**met**) |
 | Hold slack, every mode and corner | at least 0 | +4.0 ps at FF, +14.6 ps at TT, +15.3 ps at SS (**met**) | -12.5 ps at FF at 43 endpoints in the functional, TAP and MBIST modes and 45 in shift and capture (sign-off `slack`, **not met**, E16); +1.4 ps at TT, +17.3 ps at SS |
-| Port registers against the mean `clk` arrival | within 5% of the period (44.44 ps) | sign-off `clocks` passes | first touch-up result: latest +31.4 ps, earliest -25.6 ps, none past 35 ps (`make port-skew`, func at SS); sign-off `clocks` not yet read |
-| Clock-pin slew at TT | at most 60 ps | every clock pin within 60 ps (**met**) | first touch-up result: no clock pin over 55 ps at TT (touch-up find in check mode); the five trunk registers got clock buffers of their own; sign-off `clocks` not yet read |
+| Port registers against the mean `clk` arrival | within 5% of the period (44.44 ps) | sign-off `clocks` passes | first touch-up result: latest +31.4 ps, earliest -25.6 ps, none past 35 ps (`make port-skew`, func at SS); sign-off `clocks` passes (**met**) |
+| Clock-pin slew at TT | at most 60 ps | every clock pin within 60 ps (**met**) | first touch-up result: no clock pin over 55 ps at TT (touch-up find in check mode); the five trunk registers got clock buffers of their own; sign-off `clocks` passes (**met**) |
 | `scan_en` to every SE pin in capture mode | setup at SS and hold at FF at least 0 | not timed (held by case analysis then) | all 33,078 SE pins timed by sign-off in capture mode: setup +2,154.3 ps at SS, hold +18.3 ps at FF (`make scan-en-timing` on `final.odb` reads the same) (**met**) |
 | SLVT share of cells | at most 28% | 0 of 120,850 cells (RVT 85.12%, LVT 14.88%), `make check-final` | 0 of 121,210 cells (RVT 85.06%, LVT 14.94%), `make check-final` on the first touch-up result's final database (**met**) |
 | Static IR drop at 1.25 times the worse workload | at most 3% per rail | VDD 2.06%, VSS 2.28% (sign-off `ir` at the workload, 1.65% and 1.82%, times 1.25; third closure run, `runs/closure_3.rst`) (**met**) | not yet read |
