@@ -450,7 +450,9 @@ As printed by the command (``build/signoff/full``), in the order the checks ende
 The ``routing``, ``ir``, ``constrained``, ``exceptions``, ``goals`` and ``record`` checks had
 not ended when the session had to end (14:40): the command's audit sessions of the SS timing views took about 55
 minutes each, two at a time, and ``make signoff`` was stopped with them. The ``ir`` check's logs read a worst
-drop of 15.6 mV on VDD and 12.7 mV on VSS of 0.63 V; its verdict was not printed.
+drop of 15.6 mV on VDD (2.5% of 0.63 V) and 12.7 mV on VSS (2.0%), against 1.65% and 1.82% in the third closure
+run's sign-off; if the VDD figure is the workload's, 1.25 times it is 3.1%, over the 3% target. Its verdict was
+not printed.
 
 The project's checks ran beside the command from the same clone (``make -k own-checks``, from 13:55), as
 ``make signoff`` runs them after it: ``check-final`` passes (SLVT 0 of 121,210 cells, RVT 85.06%, LVT 14.94%;
