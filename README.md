@@ -30,7 +30,7 @@ closure run's figures (hold at FF, and the `rtl` check's register and macro-inpu
 | | |
 |---|---|
 | Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and sign-off's `clocks` (43 of 43 items: port registers within 44.44 ps of the mean at SS, `make port-skew` reads +31.4 ps at worst; clock-pin slew at TT; E12) |
-| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); sign-off's `routing` and `ir` on a final database of main; six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
+| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); sign-off's `routing` and `ir` on a final database of main, and static IR at the workloads' factor (the `ir` check's logs on the first pass's result read 2.5% on VDD, against 1.65% in the third closure run); six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
 
 ## Targets
 
@@ -47,7 +47,7 @@ database is not main's final layout, which adds the touch-up's second pass.
 | Clock-pin slew at TT | at most 60 ps | every clock pin within 60 ps (**met**) | first touch-up result: no clock pin over 55 ps at TT (touch-up find in check mode); the five trunk registers got clock buffers of their own; sign-off `clocks` passes (**met**) |
 | `scan_en` to every SE pin in capture mode | setup at SS and hold at FF at least 0 | not timed (held by case analysis then) | all 33,078 SE pins timed by sign-off in capture mode: setup +2,154.3 ps at SS, hold +18.3 ps at FF (`make scan-en-timing` on `final.odb` reads the same) (**met**) |
 | SLVT share of cells | at most 28% | 0 of 120,850 cells (RVT 85.12%, LVT 14.88%), `make check-final` | 0 of 121,210 cells (RVT 85.06%, LVT 14.94%), `make check-final` on the first touch-up result's final database (**met**) |
-| Static IR drop at 1.25 times the worse workload | at most 3% per rail | VDD 2.06%, VSS 2.28% (sign-off `ir` at the workload, 1.65% and 1.82%, times 1.25; third closure run, `runs/closure_3.rst`) (**met**) | not yet read |
+| Static IR drop at 1.25 times the worse workload | at most 3% per rail | VDD 2.06%, VSS 2.28% (sign-off `ir` at the workload, 1.65% and 1.82%, times 1.25; third closure run, `runs/closure_3.rst`) (**met**) | not read: sign-off `ir` did not end; its logs read a worst drop of 2.5% on VDD and 2.0% on VSS, which at 1.25 times would be 3.1% on VDD if that is the workload's figure |
 | Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops, one DLLx1 lockup latch; all 16 shift on the final netlist (`make scan-shift`, `make final-test`) (**met**) | 16 chains of 1,801 to 1,802 flops, one lockup latch; all 16 shift on the final netlist (`make check-final`, `make scan-shift`, `make final-test`) (**met**) |
 | No control output unknown after reset | none | none in all three reset orders (`make reset-x` on the final netlist) (**met**) | none in all three reset orders (`make reset-x` on the final netlist) (**met**) |
 | Code coverage | 90% of lines and branches | sign-off `coverage` passes (RTL a03adc0) | 100% of 1,539 lines and 827 branches, no exclusion (sign-off `coverage`, 44cb313) (**met**) |
