@@ -447,9 +447,21 @@ As printed by the command (``build/signoff/full``), in the order the checks ende
   The fifth closure run's sign-off passed ``rtl`` on RTL a03adc0, from which ca5b862 differs in
   ``response_tracker`` alone, with the same synthesis script. The cause was not read in this session.
 
-The ``routing``, ``ir``, ``constrained``, ``exceptions``, ``goals`` and ``record`` checks had
-not ended when the session had to end (14:40): the command's audit sessions of the SS timing views took about 55
-minutes each, two at a time, and ``make signoff`` was stopped with them. The ``ir`` check's logs read a worst
+The command ended at 14:45 UTC: ``SIGNOFF FAIL mimas_wdf (not signed off): 26 passed; failed: rtl, ir, slack,
+record; not applicable: frozen, antenna, levels, faults``. Also passing: ``exceptions`` (3 of 3), ``constrained``
+(40 of 40), ``routing`` (6 of 6, 12,841 s) and ``goals`` (4 of 4). The command's audit sessions of the SS timing
+views took about 55 minutes each, two at a time. ``ir`` fails 1 of 2 items::
+
+      fail drop/VDD: 2.4757 % (at most 2.4), 15.6 mV at clkload24 (149.796, 155.79)
+
+``record`` fails 2 of 21 items::
+
+      fail exceptions: 18, recorded as 19 (within 0.02)
+      fail timed_endpoints: 3.5316e+05, recorded as 3.2062e+05 (within 6.41e+03)
+
+Both figures moved with the capture mode that leaves ``scan_en`` free (E14); ``runs/signoff.csv`` is renewed
+with ``--record`` on the layout that signs off. ``make own-checks`` then started inside ``make signoff`` and
+was stopped with the session. The ``ir`` check's logs read a worst
 drop of 15.6 mV on VDD (2.5% of 0.63 V) and 12.7 mV on VSS (2.0%), against 1.65% and 1.82% in the third closure
 run's sign-off; if the VDD figure is the workload's, 1.25 times it is 3.1%, over the 3% target. Its verdict was
 not printed.

@@ -18,19 +18,19 @@ Main is not signed off. Its RTL differs from the release's by one fix (`response
 No layout of main's RTL and constraints has reached sign-off. The seventh closure run (`runs/closure_7.rst`)
 lays them out from an empty build folder, carried across sessions in a kept build folder since the whole flow and
 sign-off take eleven to twelve hours on this machine. Its first touch-up pass and one `make signoff` ran at
-commit 134e96a (scripts of 736a71a, `signoff/pending` empty): its sign-off fails `slack` (hold at FF) and `rtl`, and passes lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical, corners, clocks and sdc; `routing`, `ir`, `constrained`, `exceptions`, `goals` and `record` had not ended when the run was stopped at the end of the working session.
+commit 134e96a (scripts of 736a71a, `signoff/pending` empty): it printed `SIGNOFF FAIL mimas_wdf (not signed off): 26 passed; failed: rtl, ir, slack, record`, with lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical, corners, exceptions, constrained, clocks, sdc, routing and goals passing.
 The timing misses are hold at FF, -12.5 ps at 43 to 45 endpoints, which the touch-up's own clock buffers caused: they
 changed three trunk nets of the register tree, whose new wires clock the leaves below them earlier (design review
 E16). A second touch-up pass on that result (`TOUCHUP_PASS=2`, delay cells only) now stands between the touch-up
 and the fill; it was tried up to its route (77 delay cells) and has not been routed or signed off.
 
 `signoff/pending` lists the misses that stay open until a signed-off layout shows them gone, with the seventh
-closure run's figures (hold at FF, and the `rtl` check's register and macro-input mismatches, whose cause is not yet read). Sign-off's `clocks` passes on that layout (43 of 43 items), so the fifth closure run's port skew row is out.
+closure run's figures: hold at FF; the `rtl` check's register and macro-input mismatches and the `ir` check's VDD drop (2.48% against 2.4%), whose causes are not yet read; and the `record` check's two figures that the capture mode's timing of `scan_en` moved. Sign-off's `clocks` passes on that layout (43 of 43 items), so the fifth closure run's port skew row is out.
 
 | | |
 |---|---|
 | Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and sign-off's `clocks` (43 of 43 items: port registers within 44.44 ps of the mean at SS, `make port-skew` reads +31.4 ps at worst; clock-pin slew at TT; E12) |
-| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); sign-off's `routing` and `ir` on a final database of main, and static IR at the workloads' factor (the `ir` check's logs on the first pass's result read 2.5% on VDD, against 1.65% in the third closure run); six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
+| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); the `ir` check's VDD drop on that layout (2.48% against at most 2.4%, 15.6 mV at `clkload24`; 1.65% in the third closure run), and static IR at the workloads' factor; `runs/signoff.csv` to renew with `--record` on the layout that signs off; six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
 
 ## Targets
 
@@ -47,7 +47,7 @@ database is not main's final layout, which adds the touch-up's second pass.
 | Clock-pin slew at TT | at most 60 ps | every clock pin within 60 ps (**met**) | first touch-up result: no clock pin over 55 ps at TT (touch-up find in check mode); the five trunk registers got clock buffers of their own; sign-off `clocks` passes (**met**) |
 | `scan_en` to every SE pin in capture mode | setup at SS and hold at FF at least 0 | not timed (held by case analysis then) | all 33,078 SE pins timed by sign-off in capture mode: setup +2,154.3 ps at SS, hold +18.3 ps at FF (`make scan-en-timing` on `final.odb` reads the same) (**met**) |
 | SLVT share of cells | at most 28% | 0 of 120,850 cells (RVT 85.12%, LVT 14.88%), `make check-final` | 0 of 121,210 cells (RVT 85.06%, LVT 14.94%), `make check-final` on the first touch-up result's final database (**met**) |
-| Static IR drop at 1.25 times the worse workload | at most 3% per rail | VDD 2.06%, VSS 2.28% (sign-off `ir` at the workload, 1.65% and 1.82%, times 1.25; third closure run, `runs/closure_3.rst`) (**met**) | not read: sign-off `ir` did not end; its logs read a worst drop of 2.5% on VDD and 2.0% on VSS, which at 1.25 times would be 3.1% on VDD if that is the workload's figure |
+| Static IR drop at 1.25 times the worse workload | at most 3% per rail | VDD 2.06%, VSS 2.28% (sign-off `ir` at the workload, 1.65% and 1.82%, times 1.25; third closure run, `runs/closure_3.rst`) (**met**) | sign-off `ir` fails VDD at 2.48% against its limit of 2.4% (VSS passes) on the first touch-up pass's result; not read at the workloads' factor (**not met**) |
 | Scan chains | 16, lengths within 1%, lockup latch at each clock crossing | 16 chains of 1,801 to 1,802 flops, one DLLx1 lockup latch; all 16 shift on the final netlist (`make scan-shift`, `make final-test`) (**met**) | 16 chains of 1,801 to 1,802 flops, one lockup latch; all 16 shift on the final netlist (`make check-final`, `make scan-shift`, `make final-test`) (**met**) |
 | No control output unknown after reset | none | none in all three reset orders (`make reset-x` on the final netlist) (**met**) | none in all three reset orders (`make reset-x` on the final netlist) (**met**) |
 | Code coverage | 90% of lines and branches | sign-off `coverage` passes (RTL a03adc0) | 100% of 1,539 lines and 827 branches, no exclusion (sign-off `coverage`, 44cb313) (**met**) |
@@ -60,9 +60,9 @@ database is not main's final layout, which adds the touch-up's second pass.
 | Outline | 1.2:1, 54% utilization, die 65,300 to 65,400 um2 | 280.152 x 233.280 um (65,354 um2, 1.201:1), 53.4% at the floorplan, 58.96% routed (**met**) | the same outline |
 | Northeast keep-out | no cells, no routing below M5 | free (`make check-final`) (**met**) | free of cells and of signal, clock and power wires below M5 (`make check-final`) (**met**) |
 | Global routing overflow | none before detailed routing | none | none (27.10% of the tracks) (**met**) |
-| Detailed routing | no violations | 0; `routing`, `drc` and `lvs` pass (**met**) | 0 violations after the touch-up's route (4 iterations); sign-off `drc` (3 of 3) and `lvs` (7 of 7) pass; sign-off `routing` not yet read |
+| Detailed routing | no violations | 0; `routing`, `drc` and `lvs` pass (**met**) | 0 violations after the touch-up's route (4 iterations); sign-off `routing` (6 of 6), `drc` (3 of 3) and `lvs` (7 of 7) pass (**met**) |
 | Layers | signals M1 to M7, power M8 and M9 | signal layers capped at M7; mesh on M8 and M9 with checkerboard bumps at 50 um (`flow/settings.tcl`) (**met**) | the same |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (`--release`, 30 checks) (**met**) | not signed off: on the first touch-up pass's result `slack` and `rtl` fail (`runs/closure_7.rst`) (**not met**) |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` (`--release`, 30 checks) (**met**) | `SIGNOFF FAIL` on the first touch-up pass's result, 26 checks passing; `rtl`, `ir`, `slack` and `record` fail (`runs/closure_7.rst`) (**not met**) |
 
 Paths through a macro rest on the kit's fakeram views, which have a typical corner only and are derated by
 10%, so those figures are estimates.
