@@ -90,20 +90,21 @@ $(FLOW_DIR)/global_route.odb: $(call stamps,flow/scripts/global_route.tcl flow/s
 	$(OPENROAD) flow/scripts/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/global_route.log
 
 # Memory for the detailed router
-# The router holds about 51 GB at its peak whatever its thread count: 48.9 GB resident with 2 GB swapped at ten
-# threads (first closure run); the sixth closure run's route was killed by the kernel at 49.0 GB resident, late
-# in its first iteration, on a machine of 47 GB with no swap. Each routing stage stops at once where memory and
-# swap together hold less than ROUTE_MEMORY_GB, instead of after 40 minutes of routing.
-ROUTE_MEMORY_GB ?= 56
+# Each routing stage routes one iteration at a time with smaller workers where most of the die is open
+# (flow/scripts/route_steps.tcl), and runs with a fixed allocator threshold (ROUTE_ENV) so that the workers'
+# large blocks go back to the system as each batch of workers ends. It stops at once where memory and swap
+# together hold less than ROUTE_MEMORY_GB, instead of after many minutes of routing.
+ROUTE_MEMORY_GB ?= 40
+ROUTE_ENV ?= MALLOC_MMAP_THRESHOLD_=131072
 define check_route_memory
 	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ {kb += $$2} END {gb = kb / 1048576; \
-	    if (gb < need) {printf "route memory: %.1f GB of memory and swap, the router needs about %d GB; add swap\n", gb, need; exit 1} \
+	    if (gb < need) {printf "route memory: %.1f GB of memory and swap, the router needs about %d GB\n", gb, need; exit 1} \
 	    printf "route memory: %.1f GB of memory and swap\n", gb}' /proc/meminfo
 endef
 
-$(FLOW_DIR)/routed.odb: $(call stamps,flow/scripts/detail_route.tcl $(SETTINGS)) $(FLOW_DIR)/global_route.odb
+$(FLOW_DIR)/routed.odb: $(call stamps,flow/scripts/detail_route.tcl flow/scripts/route_steps.tcl $(SETTINGS)) $(FLOW_DIR)/global_route.odb
 	$(check_route_memory)
-	$(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/detail_route.log
+	$(ROUTE_ENV) $(OPENROAD) flow/scripts/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/detail_route.log
 
 # Timing ECO on the routed database, one corner a session: hold at FF, then at TT, then slew, setup and hold at
 # SS on the flow constraints; then hold on the TAP mode's constraints at FF, TT and SS, whose port budgets count
@@ -150,9 +151,9 @@ $(FLOW_DIR)/eco_ports.odb: $(ECO_INPUTS) $(call stamps,flow/scripts/eco_ports.tc
     $(FLOW_DIR)/eco_capture_ff.odb
 	ECO_CORNER=SS $(OPENROAD) flow/scripts/eco_ports.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_ports.log
 
-$(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl $(SETTINGS)) $(FLOW_DIR)/eco_ports.odb
+$(FLOW_DIR)/eco_routed.odb: $(call stamps,flow/scripts/eco_route.tcl flow/scripts/route_steps.tcl $(SETTINGS)) $(FLOW_DIR)/eco_ports.odb
 	$(check_route_memory)
-	$(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log
+	$(ROUTE_ENV) $(OPENROAD) flow/scripts/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_route.log
 
 # Threshold-voltage swaps on the routed wires: RVT cells on paths under the setup margin at SS become LVT,
 # then any swapped cell on a hold path under the margin at FF, and then at TT, goes back to RVT. Twins share
@@ -205,12 +206,12 @@ $(FLOW_DIR)/touchup_%_tt.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/eco_routed.odb
 	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup_$*_tt.log
 
 $(FLOW_DIR)/touchup.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_apply.tcl flow/scripts/port_moves.tcl \
-    $(SETTINGS)) \
+    flow/scripts/route_steps.tcl $(SETTINGS)) \
     $(FLOW_DIR)/eco_routed.odb $(FLOW_DIR)/vt_tt.masters $(addprefix $(FLOW_DIR)/,$(TOUCHUP_PLANS))
 	$(check_route_memory)
 	touch $(FLOW_DIR)/touchup_access.txt
 	for attempt in 1 2 3 4 5 6; do \
-	    if TOUCHUP_PLANS="$(TOUCHUP_PLANS)" $(OPENROAD) flow/scripts/touchup.tcl 2>&1 | \
+	    if TOUCHUP_PLANS="$(TOUCHUP_PLANS)" $(ROUTE_ENV) $(OPENROAD) flow/scripts/touchup.tcl 2>&1 | \
 	        tee $(FLOW_DIR)/logs/touchup.log; then exit 0; fi; \
 	    grep -o 'Pin [^ ]* does not have access point' $(FLOW_DIR)/logs/touchup.log | cut -d' ' -f2 | \
 	        sort -u > $(FLOW_DIR)/touchup_access.new; \
@@ -235,12 +236,12 @@ $(FLOW_DIR)/touchup2_%_tt.plan: $(TOUCHUP_FIND_INPUTS) $(FLOW_DIR)/touchup.odb
 	    $(OPENROAD) flow/scripts/touchup_find.tcl 2>&1 | tee $(FLOW_DIR)/logs/touchup2_$*_tt.log
 
 $(FLOW_DIR)/touchup2.odb: $(call stamps,flow/scripts/touchup.tcl flow/scripts/vt_apply.tcl flow/scripts/port_moves.tcl \
-    $(SETTINGS)) \
+    flow/scripts/route_steps.tcl $(SETTINGS)) \
     $(FLOW_DIR)/touchup.odb $(addprefix $(FLOW_DIR)/,$(TOUCHUP2_PLANS))
 	$(check_route_memory)
 	touch $(FLOW_DIR)/touchup2_access.txt
 	for attempt in 1 2 3 4 5 6; do \
-	    if TOUCHUP_PASS=2 TOUCHUP_PLANS="$(TOUCHUP2_PLANS)" $(OPENROAD) flow/scripts/touchup.tcl 2>&1 | \
+	    if TOUCHUP_PASS=2 TOUCHUP_PLANS="$(TOUCHUP2_PLANS)" $(ROUTE_ENV) $(OPENROAD) flow/scripts/touchup.tcl 2>&1 | \
 	        tee $(FLOW_DIR)/logs/touchup2.log; then exit 0; fi; \
 	    grep -o 'Pin [^ ]* does not have access point' $(FLOW_DIR)/logs/touchup2.log | cut -d' ' -f2 | \
 	        sort -u > $(FLOW_DIR)/touchup2_access.new; \

@@ -87,3 +87,39 @@ test-setup-bad:
 	    --stil $(LAYOUT_CHECK_DIR)/bad.stil --order $(LAYOUT_CHECK_DIR)/bad_order.txt; then \
 	    echo "test-setup-bad: a chain report with a gap passed"; exit 1; \
 	else echo "test-setup-bad: the chain report with a gap failed, as expected"; fi
+
+# Single-step routing (flow/scripts/route_steps.tcl) against the router's own loop, on the kit's gcd design
+# routed to its global route by OpenROAD-flow-scripts in the check's own folder: route_in_steps at the table's
+# own worker sizes must write the same DEF as one detailed_route call; the bad input changes one table entry
+# and must make the DEFs differ. gcd's route ends after four iterations, so the check covers the table's first
+# four rows; the later rows are copied from the router's strategy table in its source (FlexDR.cpp) and are
+# not run here.
+ROUTE_CHECK_DIR ?= build/route_steps_check
+ROUTE_CHECK_ODB = $(ROUTE_CHECK_DIR)/results/asap7/gcd/base/5_1_grt.odb
+.PHONY: route-steps-check route-steps-check-bad
+
+$(ROUTE_CHECK_ODB):
+	mkdir -p $(ROUTE_CHECK_DIR)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	    WORK_HOME=$(abspath $(ROUTE_CHECK_DIR)) NUM_CORES=4 grt > $(ROUTE_CHECK_DIR)/gcd_flow.log 2>&1 || \
+	    { tail -20 $(ROUTE_CHECK_DIR)/gcd_flow.log; exit 1; }
+
+$(ROUTE_CHECK_DIR)/router.def: $(ROUTE_CHECK_ODB)
+	CHECK_ODB=$(ROUTE_CHECK_ODB) CHECK_MODE=router CHECK_DEF=$@.new $(CHECK_OPENROAD) scripts/route_steps_check.tcl \
+	    > $(ROUTE_CHECK_DIR)/router.log 2>&1 || { tail -20 $(ROUTE_CHECK_DIR)/router.log; exit 1; }
+	mv $@.new $@
+
+route-steps-check: $(ROUTE_CHECK_DIR)/router.def
+	CHECK_ODB=$(ROUTE_CHECK_ODB) CHECK_MODE=steps CHECK_DEF=$(ROUTE_CHECK_DIR)/steps.def CHECK_TABLE=$(CHECK_TABLE) \
+	    $(CHECK_OPENROAD) scripts/route_steps_check.tcl > $(ROUTE_CHECK_DIR)/steps.log 2>&1 || \
+	    { tail -20 $(ROUTE_CHECK_DIR)/steps.log; exit 1; }
+	@grep -h 'route_steps_check:' $(ROUTE_CHECK_DIR)/router.log $(ROUTE_CHECK_DIR)/steps.log
+	@if cmp -s $(ROUTE_CHECK_DIR)/router.def $(ROUTE_CHECK_DIR)/steps.def; then \
+	    echo "route-steps-check: pass (single steps wrote the router's DEF)"; \
+	else echo "route-steps-check: FAIL (single steps and the router's loop wrote different DEFs)"; exit 1; fi
+
+route-steps-check-bad: $(ROUTE_CHECK_DIR)/router.def
+	@if $(MAKE) --no-print-directory route-steps-check CHECK_TABLE=$(abspath tests/cases/route_strategy_bad.tcl) \
+	    ROUTE_CHECK_DIR=$(ROUTE_CHECK_DIR); then \
+	    echo "route-steps-check-bad: FAIL (the check passed a changed table)"; exit 1; \
+	else echo "route-steps-check-bad: pass (the check failed on tests/cases/route_strategy_bad.tcl)"; fi

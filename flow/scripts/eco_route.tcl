@@ -1,12 +1,9 @@
 # Routing of the nets that the timing ECO changed
 # The ECO's corner sessions and its port session (eco_ports.tcl) clear the wires of every net whose pins changed
-# or moved and keep the rest of the routed database, with the guides that the detailed route saved. This session lays guides for the open nets
-# and gives every routed net its saved guides back before the detailed route.
-# The first version routed globally and went straight to the detailed route: the global router saw only the
-# nets without wires (1.3% of M2's tracks) and left the routed nets without their guides, and the detailed route
-# counted over two million violations halfway through its first iteration. An incremental global route does
-# not serve in a new session: tried on the global-route database, with or without the saved guides loaded by
-# read_guides, it rerouted none of five nets marked by taking a pin off and putting it back.
+# or moved and keep the rest of the routed database, with the guides that the detailed route saved. A global
+# route in a new session routes only the nets without wires and leaves the routed nets without guides, and an
+# incremental global route in a new session reroutes none of them, so this session saves the routed nets'
+# guides, routes globally for the open nets, and gives every routed net its saved guides back.
 source flow/scripts/load.tcl
 read_db $out/eco_ports.odb
 set block [ord::get_db_block]
@@ -66,10 +63,8 @@ if {$unguided > 0} {
 }
 
 # Route every net again from its guides
-# With the routed nets' wires kept, the detailed route counted 2.3 million violations at 40% of its first
-# iteration and 5.1 million at 90%, with the saved guides restored as with new ones, and ran out of memory. The
-# closing notes give a full route from kept guides as the fallback (on a small block, 20 minutes, slack within
-# 7 ps), so every signal wire is destroyed and the guides alone lead the router.
+# Every signal wire is destroyed and the guides alone lead the router: with the routed nets' wires kept, the
+# router's first iteration counts millions of violations where the changed nets cross the kept wires.
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -81,12 +76,13 @@ foreach net [$block getNets] {
 }
 puts "eco_route: wires of $destroyed nets destroyed; every net is routed again from its guides"
 
-# Route with ten threads, as detail_route.tcl does
+# Route with fourteen threads, as detail_route.tcl does, one iteration at a time (route_steps.tcl)
 # The router can stop on a pin that has no access point (DRT-1231) on a net that was not touched: clear the
 # wires of the nets it names and route again, once.
-set_thread_count 10
+source flow/scripts/route_steps.tcl
+set_thread_count 14
 set route_args [list -output_drc $reports/eco_route_drc.rpt -save_guide_updates -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
+if {[catch {route_in_steps $route_args 0 ""} message]} {
     puts "eco_route: detailed route stopped: $message"
     set named 0
     foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
@@ -101,7 +97,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
         error "eco_route: detailed route stopped and names no net: $message"
     }
     puts "eco_route: wires of $named named nets cleared; routing again"
-    detailed_route {*}$route_args
+    route_in_steps $route_args 0 ""
 }
 if {![design_is_routed]} {
     error "eco_route: some nets are not routed"

@@ -322,11 +322,11 @@ dict for {name net} $changed {
     }
 }
 
-# Detailed route with the other nets' wires kept
-# Eight threads, pinned so that the route repeats. The router held about 40 GB at a fifth of its first
-# iteration at eight threads and at four alike, and was stopped for memory beside a sign-off run: run it alone.
+# Detailed route with the other nets' wires kept, one iteration at a time (route_steps.tcl)
+# Eight threads, pinned so that the route repeats.
+source flow/scripts/route_steps.tcl
 set_thread_count 8
-detailed_route -output_drc $reports/${prefix}_route_drc.rpt -save_guide_updates -verbose 1
+route_in_steps [list -output_drc $reports/${prefix}_route_drc.rpt -save_guide_updates -verbose 1] 1 ""
 if {![design_is_routed]} {
     error "touchup: some nets are not routed"
 }
