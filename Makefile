@@ -94,7 +94,7 @@ $(FLOW_DIR)/global_route.odb: $(call stamps,flow/scripts/global_route.tcl flow/s
 # (flow/scripts/route_steps.tcl), and runs with a fixed allocator threshold (ROUTE_ENV) so that the workers'
 # large blocks go back to the system as each batch of workers ends. It stops at once where memory and swap
 # together hold less than ROUTE_MEMORY_GB, instead of after many minutes of routing.
-ROUTE_MEMORY_GB ?= 40
+ROUTE_MEMORY_GB ?= 44
 ROUTE_ENV ?= MALLOC_MMAP_THRESHOLD_=131072
 define check_route_memory
 	@awk -v need=$(ROUTE_MEMORY_GB) '/^(MemTotal|SwapTotal):/ {kb += $$2} END {gb = kb / 1048576; \

@@ -400,12 +400,19 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        ten threads keep it within memory, which is wrong. A trial with ``MALLOC_ARENA_MAX=2`` slowed pin
        access by more than half and was stopped before its memory could be read.
      - high
-     - The three routing rules of the Makefile stop at once where memory and swap together hold less than
-       56 GB (``ROUTE_MEMORY_GB``), seen to stop with the figure set to 100 on this machine; the README names
-       the need. With a 32 GB swap file the second attempt passed its first iteration at 47.8 GB by the
-       router's count, 1 GB swapped. The router's memory itself was not brought down; the comment in
-       ``detail_route.tcl`` now says that the route needs swap.
-     - ``runs/closure_6.rst``
+     - The router keeps each worker's data until its whole batch of up to 1,024 workers has finished, so the
+       memory follows the area of a batch. Each detailed route (``detail_route.tcl``, ``eco_route.tcl``,
+       ``touchup.tcl``) runs the router's own schedule one iteration at a time (``route_steps.tcl``, the
+       router's single-step interface) with workers of four global-routing cells instead of seven in the
+       iterations that open a worker on most of the die, and with a fixed allocator threshold. The eighth
+       closure run's detailed route, on a machine of 47 GB, peaked at 43.0 GB by the router's count and
+       42.0 GB resident, with no memory swapped (37.5 GB through its first iteration, against 44.8 GB at 90%
+       of it when the sixth run's was killed); the second iteration, which rips up every net of the workers
+       that hold violations, is the peak. Workers of five cells read about 2 GB more. The margin to the
+       machine's memory is about 4 GB. The routing rules of the Makefile stop at once where memory and swap
+       together hold less than 44 GB (``ROUTE_MEMORY_GB``). The ECO and touch-up routes have not yet run with
+       the change.
+     - ``runs/closure_6.rst``, ``runs/closure_8.rst``
    * - E12
      - Port skew at SS failed the fifth closure run's sign-off by 0.03 ps (``u_intake.command_data[83]_reg``,
        44.47 ps after the mean). The tree's port balance reads the port registers on placement estimates with

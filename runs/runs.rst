@@ -333,3 +333,15 @@ overflow and DRC count need clock trees and routing, which the placement runs do
        0 after the touch-up's route (4 iterations); sign-off ``drc`` and ``lvs`` pass; sign-off `routing` not yet read
      - not measured
      - closure_7.rst
+   * - Eighth closure run, RTL ca5b862, one ``make global_route`` on a clean clone of fd6f99b and ``make -j3
+       signoff`` from the detailed route on with the single-step routing of 34733ef, empty build folder, on a
+       new machine (47 GB, no swap; a swap file added as a guard before the third route attempt, unused by the route)
+     - Detailed route, third attempt (0 violations, peak 43.0 GB by the router's count, none swapped); ECO
+       sessions running when recorded
+     - -12.0 at global routing (seventh run -27.5)
+     - -0.08 at global routing
+     - not read
+     - 0
+     - 0 router violations after the detailed route (8 iterations)
+     - not measured
+     - closure_8.rst

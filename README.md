@@ -16,13 +16,21 @@ Main is not signed off. Its RTL differs from the release's by one fix (`response
 `ECC_INJECT` is taken by the first clean beat after a poisoned one, design review E13), its capture mode times
 `scan_en` to every SE pin (E14), and its flow balances the port registers again on the routed wires (E12).
 No layout of main's RTL and constraints has reached sign-off. The seventh closure run (`runs/closure_7.rst`)
-lays them out from an empty build folder, carried across sessions in a kept build folder since the whole flow and
-sign-off take eleven to twelve hours on this machine. Its first touch-up pass and one `make signoff` ran at
+laid them out from an empty build folder, carried across sessions in a kept build folder since the whole flow and
+sign-off take eleven to twelve hours on this machine; that build folder is not on the current machine. Its first
+touch-up pass and one `make signoff` ran at
 commit 134e96a (scripts of 736a71a, `signoff/pending` empty): it printed `SIGNOFF FAIL mimas_wdf (not signed off): 26 passed; failed: rtl, ir, slack, record`, with lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical, corners, exceptions, constrained, clocks, sdc, routing and goals passing.
 The timing misses are hold at FF, -12.5 ps at 43 to 45 endpoints, which the touch-up's own clock buffers caused: they
 changed three trunk nets of the register tree, whose new wires clock the leaves below them earlier (design review
 E16). A second touch-up pass on that result (`TOUCHUP_PASS=2`, delay cells only) now stands between the touch-up
 and the fill; it was tried up to its route (77 delay cells) and has not been routed or signed off.
+
+The detailed routes run within the memory of a machine of 47 GB without swap. Each one runs the router's own
+schedule of iterations one at a time, with workers of four global-routing cells instead of seven in the
+iterations that open a worker on most of the die (`flow/scripts/route_steps.tcl`, design review E11). The eighth
+closure run (`runs/closure_8.rst`) lays out main's RTL again from an empty build folder on such a machine: its
+detailed route ended with no violation after eight iterations in 1 hour 35 minutes on fourteen threads, at a peak of 43.0 GB by the router's count and 42.0 GB resident, with no memory swapped; the router's own loop was killed at 49.0 GB resident on such a machine (sixth closure run). A whole `make signoff` from a clean checkout takes longer than one working session on
+this machine and has not yet run to its end on main's current scripts; the eighth run went on from its detailed route to the ECO sessions.
 
 `signoff/pending` lists the misses that stay open until a signed-off layout shows them gone, with the seventh
 closure run's figures: hold at FF; the `rtl` check's register and macro-input mismatches and the `ir` check's VDD drop (2.48% against 2.4%), whose causes are not yet read; and the `record` check's two figures that the capture mode's timing of `scan_en` moved. Sign-off's `clocks` passes on that layout (43 of 43 items), so the fifth closure run's port skew row is out.
@@ -30,7 +38,7 @@ closure run's figures: hold at FF; the `rtl` check's register and macro-input mi
 | | |
 |---|---|
 | Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and sign-off's `clocks` (43 of 43 items: port registers within 44.44 ps of the mean at SS, `make port-skew` reads +31.4 ps at worst; clock-pin slew at TT; E12) |
-| Open | A layout of main's RTL and constraints signed off by one `make signoff`: the seventh closure run needs the touch-up's second pass (its route, about an hour and a half), fill, GDS and sign-off; hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); the `ir` check's VDD drop on that layout (2.48% against at most 2.4%, 15.6 mV at `clkload24`; 1.65% in the third closure run), and static IR at the workloads' factor; `runs/signoff.csv` to renew with `--record` on the layout that signs off; six surviving mutants, each shown to change no specified port behaviour; the detailed router's memory (about 51 GB, design review E11), met only with swap; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
+| Open | A layout of main's RTL and constraints signed off by one `make signoff` from a clean checkout (the eighth closure run, from an empty build folder without swap, past its detailed route; its ECO route, touch-up routes, fill, GDS and sign-off still to run); hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); the `ir` check's VDD drop on that layout (2.48% against at most 2.4%, 15.6 mV at `clkload24`; 1.65% in the third closure run), and static IR at the workloads' factor; `runs/signoff.csv` to renew with `--record` on the layout that signs off; six surviving mutants, each shown to change no specified port behaviour; the ECO and touch-up routes with the single-step routing of E11, not yet run (the detailed route is); the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
 
 ## Targets
 
@@ -93,6 +101,7 @@ The RTL was frozen at commit 381e7ec. Each later change has a sign-off report or
 | `make test-setup` | The scan order and a STIL test setup (`doc/scan/`), written from the flow's chain report by `scripts/test_setup.py`; `make test-setup-bad` shows it stop on a chain with a gap |
 | `make check-place`, `make report-timing`, `make image` | Floorplan and scan checks, placed timing by unit, the layout picture |
 | `make check-gate-enables` | No input port may reach a clock-gate enable in the synthesized netlist; `make check-gate-enables-bad` shows it fail on `tests/cases/gate_enable_from_port.v` |
+| `make route-steps-check` | The single-step routing of `flow/scripts/route_steps.tcl` at the router's own worker sizes against one `detailed_route` call, on the kit's `gcd` design routed globally in `build/route_steps_check/`: the two DEFs must be equal; `make route-steps-check-bad` shows it fail on a table with one changed offset (about four minutes, outside CI) |
 | `make clock-report` | `clk` arrival at SS by kind of sink (gated, ungated, port registers, macros) after the clock balance |
 | `make port-skew` | `clk` port registers against the mean register arrival on a routed database, one corner (SS by default) with extracted wires and a sign-off mode's constraints, as sign-off's `clocks` check reads them; lists those farther than `PORT_SHOW` ps with their clock nets and prints the latest one's clock path (`PORT_DB`, `PORT_MASTERS`) |
 | `make scan-en-timing` | Setup and hold from `scan_en` at every SE pin in capture mode at one corner (`SE_CORNER`, FF by default) on any stage's database (`SE_DB`): extracted where it is routed, placement estimates before |
@@ -107,11 +116,13 @@ dates (`build/flow/stamps/`), so a clean checkout keeps the databases of a build
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
 OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur` package.
-The detailed routes (`detail_route`, `eco`, `touchup`, `touchup2`) hold about 51 GB at their peak whatever the thread
-count, so a machine of 47 GB needs swap: each routing rule stops at once where memory and swap together hold
-less than 56 GB (`ROUTE_MEMORY_GB`), for example after
-`fallocate -l 32G /var/cache/swapfile; chmod 600 /var/cache/swapfile; mkswap /var/cache/swapfile; swapon /var/cache/swapfile`.
-CI does not route.
+The detailed routes (`detail_route`, `eco`, `touchup`, `touchup2`) route one iteration at a time
+(`flow/scripts/route_steps.tcl`); the eighth closure run's detailed route peaked at 43.0 GB by the router's count
+and 42.0 GB resident, with no swap in use. Each routing rule stops at once where memory and swap together hold
+less than 44 GB (`ROUTE_MEMORY_GB`). CI does not route. `make route-steps-check` routes the kit's `gcd` design
+with one `detailed_route` call and with `route_in_steps` at the router's own worker sizes and compares the two
+DEFs (equal); `make route-steps-check-bad` shows it fail on a table with one changed offset
+(`tests/cases/route_strategy_bad.tcl`). Neither is in CI.
 
 <img src="doc/images/routed.png" width="400" alt="Routed layout">
 
