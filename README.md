@@ -25,12 +25,12 @@ changed three trunk nets of the register tree, whose new wires clock the leaves 
 E16). A second touch-up pass on that result (`TOUCHUP_PASS=2`, delay cells only) now stands between the touch-up
 and the fill; it was tried up to its route (77 delay cells) and has not been routed or signed off.
 
-The detailed routes run within the memory of a machine of 47 GB without swap. Each one runs the router's own
-schedule of iterations one at a time, with workers of four global-routing cells instead of seven in the
-iterations that open a worker on most of the die (`flow/scripts/route_steps.tcl`, design review E11). The eighth
-closure run (`runs/closure_8.rst`) lays out main's RTL again from an empty build folder on such a machine: its
-detailed route ended with no violation after eight iterations in 1 hour 35 minutes on fourteen threads, at a peak of 43.0 GB by the router's count and 42.0 GB resident, with no memory swapped; the router's own loop was killed at 49.0 GB resident on such a machine (sixth closure run). A whole `make signoff` from a clean checkout takes longer than one working session on
-this machine and has not yet run to its end on main's current scripts; the eighth run went on from its detailed route to the ECO sessions.
+Each detailed route (the detailed, ECO and touch-up routes) runs the router's own schedule of iterations one at a
+time, with workers of four global-routing cells instead of seven in the iterations that open a worker on most of
+the die (`flow/scripts/route_steps.tcl`, design review E11), so that it fits the memory of a machine of 47 GB
+without swap. The eighth closure run (`runs/closure_8.rst`) lays out main's RTL again from an empty build folder
+on such a machine: its detailed route ended with no violation after eight iterations in 1 hour 35 minutes on fourteen threads, at a peak of 43.0 GB by the router's count and 42.0 GB resident, with no memory swapped; the router's own loop was killed at 49.0 GB resident on such a machine (sixth closure run). A whole `make signoff` from a clean checkout takes longer than one working session on
+this machine and has not yet run to its end on main's current scripts; the eighth run went on from its detailed route to the ECO sessions; its ECO and touch-up routes have not yet run with the change.
 
 `signoff/pending` lists the misses that stay open until a signed-off layout shows them gone, with the seventh
 closure run's figures: hold at FF; the `rtl` check's register and macro-input mismatches and the `ir` check's VDD drop (2.48% against 2.4%), whose causes are not yet read; and the `record` check's two figures that the capture mode's timing of `scan_en` moved. Sign-off's `clocks` passes on that layout (43 of 43 items), so the fifth closure run's port skew row is out.
