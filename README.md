@@ -111,7 +111,7 @@ The RTL was frozen at commit 381e7ec. Each later change has a sign-off report or
 A stage is redone when the content of its scripts, settings, constraints or RTL file list changes, not their
 dates (`build/flow/stamps/`), so a clean checkout keeps the databases of a build folder it is linked to.
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit 199173e with an empty HOME it passed in 18.4 minutes (1,101 s), niced, beside the seventh closure run's sign-off.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit f8d208b with an empty HOME it passed in about 14.5 minutes (11:07 to 11:22 UTC), niced, beside the eighth closure run's ECO sessions.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
