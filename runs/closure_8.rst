@@ -122,6 +122,8 @@ assignment (3.4 to 3.5 GB):
 The memory rises by about 3 GB as each of the four checkerboard groups of workers starts and holds within a
 group. Four cells hold about 2 GB less than five and leave more violations to the repair iterations. The
 second iteration, which rips up every net of the workers that hold violations, reads about 4 GB more than the
-first. The fixed allocator threshold changed none of these readings by more than 1 GB; at ten and at fourteen
-threads the first iteration left the same violations at each step. The sixth closure run's 44.8 GB at 90% of
+first. The fixed allocator threshold changed none of these readings by more than 1 GB, though with it the resident
+memory fell by up to 3 GB below the router's count between batches (34.7 GB resident against 38.0 GB counted
+early in iteration 1); it made pin access slower (8.4 minutes at fourteen threads, against 4.7 at ten without
+it). At ten and at fourteen threads the first iteration left the same violations at each step. The sixth closure run's 44.8 GB at 90% of
 the first iteration, against 34.6 GB here, is the saving of the smaller workers.
