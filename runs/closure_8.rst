@@ -50,9 +50,12 @@ Times are UTC, from the logs' dates in the build folder.
        0; iterations 0 to 3 at four cells, the rest at the table's seven), in 1 hour 35 minutes with pin access
        (8 minutes); 1,248,454 um of wire and 1,625,630 vias. Peak 43.0 GB by the router's count, in iteration 1;
        42.0 GB resident (``VmHWM``)
-   * - ECO sessions
-     - from 11:02
-     - running when this record was written
+   * - ECO sessions at FF and TT
+     - 11:02 to 11:12
+     - not read further here
+   * - ECO session at SS
+     - from 11:12
+     - running at 12:20, when this record was last written (the kept build folder holds the run)
 
 A 32 GB swap file was added to the machine by hand at 09:27 (``/var/cache/swapfile``, not part of the
 repository) so that the third attempt would not be lost to the kernel if it ran out of memory. A sampler read
