@@ -317,11 +317,9 @@ module mimas_wdf #(
     // TAP to core MBIST control
     wire         mbist_request;
     wire         mbist_group;
-    wire         mbist_status_busy;
-    wire         mbist_status_done;
-    wire         mbist_status_refused;
-    wire         mbist_status_group;
-    wire [6:0]   mbist_status_fail;
+    wire         mbist_status_request;
+    wire [10:0]  mbist_status_word;
+    wire         mbist_status_ack;
 
     // Units
     wire intake_cmd_ready;
@@ -682,11 +680,9 @@ module mimas_wdf #(
         .mbist_done1          (mbist_done1),
         .mbist_result0        (mbist_result0),
         .mbist_result1        (mbist_result1),
-        .mbist_status_busy    (mbist_status_busy),
-        .mbist_status_done    (mbist_status_done),
-        .mbist_status_refused (mbist_status_refused),
-        .mbist_status_group   (mbist_status_group),
-        .mbist_status_fail    (mbist_status_fail)
+        .mbist_status_request (mbist_status_request),
+        .mbist_status_word    (mbist_status_word),
+        .mbist_status_ack     (mbist_status_ack)
     );
 
     tap_controller u_tap (
@@ -697,11 +693,9 @@ module mimas_wdf #(
         .tdo                  (tdo),
         .mbist_request        (mbist_request),
         .mbist_group          (mbist_group),
-        .mbist_status_busy    (mbist_status_busy),
-        .mbist_status_done    (mbist_status_done),
-        .mbist_status_refused (mbist_status_refused),
-        .mbist_status_group   (mbist_status_group),
-        .mbist_status_fail    (mbist_status_fail)
+        .mbist_status_request (mbist_status_request),
+        .mbist_status_word    (mbist_status_word),
+        .mbist_status_ack     (mbist_status_ack)
     );
 
     mbist_engine u_mbist0 (

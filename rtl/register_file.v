@@ -51,11 +51,9 @@ module register_file #(
     input  wire                mbist_done1,
     input  wire [6:0]          mbist_result0,
     input  wire [6:0]          mbist_result1,
-    output wire                mbist_status_busy,
-    output wire                mbist_status_done,
-    output wire                mbist_status_refused,
-    output wire                mbist_status_group,
-    output wire [6:0]          mbist_status_fail
+    output wire                mbist_status_request,
+    output wire [10:0]         mbist_status_word,
+    input  wire                mbist_status_ack
 );
 
     localparam [7:0] QP_COUNT = NUM_QP[7:0];
@@ -404,10 +402,29 @@ module register_file #(
 
     assign mbist_start0 = start0;
     assign mbist_start1 = start1;
-    assign mbist_status_busy = status_busy;
-    assign mbist_status_done = status_done;
-    assign mbist_status_refused = status_refused;
-    assign mbist_status_group = status_group;
-    assign mbist_status_fail = status_fail;
+
+    // Hand the status to the TAP
+    // The word is loaded only on the edge that raises the request, so the TAP
+    // takes only values that this side held. Neither register is reset, so the
+    // handshake runs on through a core reset and its clear crosses in one word.
+    wire       status_ack_synced;
+    reg        status_request;
+    reg [10:0] status_word;
+
+    sync_2ff u_status_ack_sync (
+        .clk     (clk),
+        .reset_n (1'b1),
+        .d       (mbist_status_ack),
+        .q       (status_ack_synced)
+    );
+
+    always @(posedge clk) begin
+        status_request <= ~status_ack_synced;
+        if (!status_request && !status_ack_synced)
+            status_word <= {status_fail, status_group, status_refused, status_done, status_busy};
+    end
+
+    assign mbist_status_request = status_request;
+    assign mbist_status_word = status_word;
 
 endmodule

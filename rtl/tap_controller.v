@@ -9,11 +9,9 @@ module tap_controller (
 
     output wire       mbist_request,
     output wire       mbist_group,
-    input  wire       mbist_status_busy,
-    input  wire       mbist_status_done,
-    input  wire       mbist_status_refused,
-    input  wire       mbist_status_group,
-    input  wire [6:0] mbist_status_fail
+    input  wire        mbist_status_request,
+    input  wire [10:0] mbist_status_word,
+    output wire        mbist_status_ack
 );
 
     localparam TEST_LOGIC_RESET = 4'd0;
@@ -93,38 +91,36 @@ module tap_controller (
             instruction <= instruction_shift;
     end
 
-    // Synchronize the MBIST status from clk
-    wire [10:0] status_raw;
-    wire [10:0] status_synced;
+    // Take the MBIST status from clk
+    // The TAP reset sets the acknowledge and the request synchronizer, so
+    // after it the TAP first waits for the core to drop its request and takes
+    // a word only from the next one, which the core holds stable.
+    wire       status_request_synced;
+    reg        status_ack;
+    reg [10:0] status_value;
 
-    assign status_raw = {mbist_status_fail, mbist_status_group, mbist_status_refused, mbist_status_done, mbist_status_busy};
+    sync_2ff #(
+        .RESET_VALUE (1'b1)
+    ) u_status_request_sync (
+        .clk     (tck),
+        .reset_n (reset_n),
+        .d       (mbist_status_request),
+        .q       (status_request_synced)
+    );
 
-    genvar i;
-    generate
-        for (i = 0; i < 11; i = i + 1) begin : g_status_sync
-            sync_2ff u_sync (
-                .clk     (tck),
-                .reset_n (1'b1),
-                .d       (status_raw[i]),
-                .q       (status_synced[i])
-            );
+    always @(posedge tck or negedge reset_n) begin
+        if (!reset_n) begin
+            status_ack <= 1'b1;
+            status_value <= 11'd0;
+        end else if (status_request_synced && !status_ack) begin
+            status_ack <= 1'b1;
+            status_value <= mbist_status_word;
+        end else if (!status_request_synced && status_ack) begin
+            status_ack <= 1'b0;
         end
-    endgenerate
-
-    // Delay done and refused by two stages
-    // Each status bit has its own synchronizer, and the fail bits and group
-    // change in the same clk cycle as done or refused. The delay makes a
-    // capture that shows done or refused also show the final fail bits.
-    reg  [1:0]  result_delay_first;
-    reg  [1:0]  result_delay_second;
-    wire [10:0] status_value;
-
-    always @(posedge tck) begin
-        result_delay_first <= status_synced[2:1];
-        result_delay_second <= result_delay_first;
     end
 
-    assign status_value = {status_synced[10:3], result_delay_second, status_synced[0]};
+    assign mbist_status_ack = status_ack;
 
     // Data registers share one shift register
     reg        request;
