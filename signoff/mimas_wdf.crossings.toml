@@ -67,5 +67,15 @@ reason = "MBIST request and group from the TAP on tck, a two-stage synchronizer 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.status_busy_reg", "u_registers.status_done_reg", "u_registers.status_refused_reg", "u_registers.status_group_reg", "u_registers.status_fail[*]_reg"]
-reason = "MBIST status from the clk domain, a two-stage synchronizer per bit in u_tap. Done and refused pass two more tck stages, so a capture that shows either also shows the settled fail bits and group."
+from = ["u_registers.status_request_reg"]
+reason = "Request of the four-phase MBIST status handshake from the clk domain, two-stage synchronizer u_status_request_sync in u_tap."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.status_ack_reg"]
+reason = "Acknowledge of the four-phase MBIST status handshake from the tck domain, two-stage synchronizer u_status_ack_sync in u_registers. It is set by the TAP reset, so after that reset the TAP takes a word only from a request raised after the core has seen the acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.status_word[*]_reg"]
+reason = "MBIST status word, loaded by u_registers on the clk edge that raises the status request and held until the acknowledge has dropped. u_tap loads it only when its synchronized request from u_status_request_sync is high and its acknowledge is low, so every capture shows one value that the clk side held."
