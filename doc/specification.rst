@@ -53,7 +53,7 @@ Units
      - Register ring node on ``ring_clk``.
    * - ``u_registers``
      - ``register_file``
-     - Registers on ``clk``, the ring handshake's core side, and the core side of MBIST control.
+     - Registers on ``clk``, the ring handshake's core side, and the core side of MBIST control and status.
    * - ``u_tap``
      - ``tap_controller``
      - IEEE 1149.1 TAP on ``tck`` with ``IDCODE``, ``BYPASS`` and the MBIST registers.

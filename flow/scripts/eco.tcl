@@ -196,19 +196,30 @@ if {$mode eq "flow" && $corner eq "FF"} {
 # Two read-data registers of u_bank1 sat 21 um west of the 16 others on their gate's clock net, and their
 # clock pins read 74.4 ps of slew at TT against 60 (sign-off, second closure run). At TT, where the limit is
 # judged, a register whose clock slew reads over 52 ps is moved to the median place of the net's other loads.
+# A register on a net that also feeds the tree's own buffers (BUFx12f, BUFx16f, BUFx24) hangs on a trunk,
+# whose wires are long wherever the register stands, so those of each trunk net get a clock buffer of their
+# own at their mean place instead. This is done here, ahead of the ECO route, because the trunk's new wire
+# clocks every leaf below it earlier, and the later hold sessions and the touch-up must time that wire.
 if {$mode eq "flow" && $corner eq "TT"} {
     set moved 0
+    set trunk_registers [dict create]
     foreach pin [all_registers -clock_pins] {
         if {[get_property $pin slew_max] <= 52} continue
         set iterm [sta::sta_to_db_pin $pin]
         set inst [$iterm getInst]
         set xs {}
         set ys {}
+        set tree_buffers 0
         foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal] || [$other getInst] eq $inst} continue
             lassign [[$other getInst] getLocation] x y
             lappend xs $x
             lappend ys $y
+            if {[regexp {^BUFx(12f|16f|24)_} [[[$other getInst] getMaster] getName]]} { incr tree_buffers }
+        }
+        if {$tree_buffers > 0} {
+            dict lappend trunk_registers [[$iterm getNet] getName] [list $pin [get_property $pin slew_max]]
+            continue
         }
         if {[llength $xs] < 2} continue
         set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
@@ -219,7 +230,38 @@ if {$mode eq "flow" && $corner eq "TT"} {
         incr moved
     }
     puts "$tag: $moved registers moved to their clock net's loads"
-    if {$moved > 0} {
+
+    # Buffer the trunk registers
+    set dbu [$block getDbUnitsPerMicron]
+    set trunk_buffers 0
+    dict for {net_name entries} $trunk_registers {
+        set pins {}
+        set x 0
+        set y 0
+        foreach entry $entries {
+            lassign $entry pin slew
+            lappend pins $pin
+            lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+            incr x $px
+            incr y $py
+            puts [format "%s: %s on trunk net %s (clock slew %.1f ps)" $tag [get_full_name $pin] $net_name $slew]
+        }
+        set count [llength $pins]
+        # insert_buffer adds nothing, with a warning only, where it finds no load pin, and appends a number to
+        # the name, so the cells are counted
+        set name eco_clock_$trunk_buffers
+        set cells [llength [$block getInsts]]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pins \
+            -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]] \
+            -buffer_name $name -net_name ${name}_net
+        if {[llength [$block getInsts]] != $cells + 1} {
+            error "$tag: no clock buffer added in front of the registers on $net_name"
+        }
+        puts "$tag: BUFx4f_ASAP7_75t_L ($name) in front of $count registers on $net_name"
+        incr trunk_buffers
+    }
+    puts "$tag: $trunk_buffers clock buffers for registers on trunk nets"
+    if {$moved > 0 || $trunk_buffers > 0} {
         legalize_changes
     }
 }
