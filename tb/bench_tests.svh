@@ -1601,8 +1601,10 @@
   // Capture MBIST_STATUS between a request's edge and its start check
   // The check comes four clk cycles after the request is seen, far inside
   // one tck cycle, so clk is stopped in its fifth cycle while the TAP selects
-  // MBIST_STATUS and captures it. The previous test was of the same group,
-  // so the group bit must read 1 all through.
+  // MBIST_STATUS and captures it. The TAP then shows the last word that the
+  // core handed over, from before the request (done) or from before the
+  // check. The previous test was of the same group, so the group bit must
+  // read 1 all through.
   task automatic mbist_status_in_check(int group);
     logic [63:0] captured;
     logic [11:0] status;
@@ -1629,14 +1631,269 @@
     tap_data(12, 64'h0, captured);
     clk_stop = 1'b0;
     status = captured[11:0];
-    if (!status[11] || status[3] != group[0] || status[2:0] != 3'b000)
-      fail($sformatf("MBIST_STATUS %b before the start check: expected request 1, group %0d, not busy, done or refused",
+    if (!status[11] || status[3] != group[0] || status[0] || status[2] || status[10:4] != 0)
+      fail($sformatf("MBIST_STATUS %b before the start check: expected request 1, group %0d, not busy or refused, no fail",
                      status, group));
+    else
+      note($sformatf("mbist: MBIST_STATUS 0x%03h with clk stopped before the start check", status));
 
     // The start goes on as usual
     mbist_wait(status);
     mbist_expect(status, 1'b1, 1'b0, group, "a test with clk stopped before its start");
     mbist_control(group, 1'b0);
+  endtask
+
+  // MBIST_STATUS polled through the end of a test
+  // A capture shows a status word that the core held, at most
+  // STATUS_AGE_TCK tck cycles before it.
+  localparam int STATUS_AGE_TCK = 10;
+  bit status_capture_seen[0:1][0:511];
+  bit reset_offset_seen[0:31];
+  int status_last_busy[0:1];
+  int status_first_done[0:1];
+  int status_phase_count[0:1][0:7];
+  int reset_last_kept;
+  int reset_first_clear;
+
+  // Assert rst_n at a set time and release it after two rising clk edges
+  task automatic core_reset_at(realtime when);
+    #(when - $realtime);
+    note("rst_n asserted");
+    rst_n = 1'b0;
+    model_core_reset();
+    repeat (2)
+      @(posedge clk);
+    #(clk_period_ns * 0.41);
+    rst_n = 1'b1;
+    note("rst_n released");
+  endtask
+
+  // Gaps in Run-Test/Idle that put a capture at a given tck count after the request
+  // The first poll follows the instruction scan, whose capture is 13 tck
+  // cycles after the request, and each later one is 16 to 19 cycles on.
+  task automatic plan_polls(int target, output int first_idle, output int gaps[$]);
+    int count;
+    int left;
+    int place;
+    gaps.delete();
+    count = (target - 13) / 17;
+    while (count > 0 && 16 * count > target - 13)
+      count--;
+    while (19 * count + 3 < target - 13)
+      count++;
+    for (int i = 0; i < count; i++)
+      gaps.push_back(random_range(0, 3));
+    left = target - 13 - 16 * count;
+    foreach (gaps[i])
+      left -= gaps[i];
+    while (left < 0 || left > 3) begin
+      place = random_range(0, count - 1);
+      if (left < 0 && gaps[place] > 0) begin
+        gaps[place]--;
+        left++;
+      end else if (left > 3 && gaps[place] < 3) begin
+        gaps[place]++;
+        left--;
+      end
+    end
+    first_idle = left;
+  endtask
+
+  // One test of a group, polled back to back through its end
+  // Every capture must read busy up to the first that reads done, and done
+  // after it. With reset_offset above 0, the request is then lowered and the
+  // core reset between two polls, the first capture after the reset falling
+  // reset_offset - 1 to reset_offset tck cycles after rst_n falls. Those
+  // captures must read the kept result, then 0, and nothing else.
+  task automatic mbist_end_trial(int group, int target, int phase_part, int reset_offset);
+    logic [11:0] busy_word;
+    logic [11:0] done_word;
+    logic [11:0] kept_word;
+    logic [11:0] status;
+    realtime request_time;
+    realtime capture_time;
+    realtime reset_time;
+    int first_idle;
+    int gaps[$];
+    int offset;
+    int polls;
+    bit done_seen;
+    int done_polls;
+    int last_busy;
+    int first_done;
+    bit unused;
+
+    busy_word = 12'h801 | 12'((group & 1) << 3);
+    done_word = 12'h802 | 12'((group & 1) << 3);
+    kept_word = done_word & 12'h7FF;
+    plan_polls(target, first_idle, gaps);
+
+    // Raise the request at the chosen phase of clk
+    tap_idle_to_phase(17, phase_part, 8);
+    status_phase_count[group][phase_part]++;
+    mbist_control(group, 1'b1);
+    request_time = $realtime;
+    tap_instruction(IR_MBIST_STATUS);
+
+    // Poll through the end
+    polls = 0;
+    done_seen = 1'b0;
+    done_polls = 0;
+    last_busy = -1;
+    first_done = -1;
+    while (done_polls < 2) begin
+      tap_status_poll(polls == 0 ? first_idle : (polls <= gaps.size() ? gaps[polls - 1] : random_range(0, 3)),
+                      status, capture_time);
+      offset = int'((capture_time - request_time) / TCK_PERIOD_NS);
+      polls++;
+      if (offset < 512)
+        status_capture_seen[group][offset] = 1'b1;
+      if (polls == gaps.size() + 1 && offset != target)
+        fail($sformatf("MBIST_STATUS poll planned for %0d tck after the request captured at %0d", target, offset));
+      if (!done_seen && status == busy_word) begin
+        last_busy = offset;
+      end else if (status == done_word) begin
+        if (!done_seen)
+          first_done = offset;
+        done_seen = 1'b1;
+        done_polls++;
+      end else begin
+        fail($sformatf("MBIST_STATUS 0x%03h captured %0d tck after the request of group %0d, expected 0x%03h%s",
+                       status, offset, group, done_seen ? done_word : busy_word,
+                       done_seen ? " after done" : $sformatf(" or 0x%03h", done_word)));
+        if (!done_seen)
+          done_polls = 2;
+      end
+      if (offset > 400) begin
+        fail($sformatf("MBIST of group %0d not done %0d tck after the request", group, offset));
+        break;
+      end
+    end
+    tap_leave_update();
+    if (last_busy > status_last_busy[group])
+      status_last_busy[group] = last_busy;
+    if (first_done >= 0 && first_done < status_first_done[group])
+      status_first_done[group] = first_done;
+
+    // Lower the request
+    mbist_control(group, 1'b0);
+    if (reset_offset <= 0)
+      return;
+
+    // Read the kept result, then reset the core between polls
+    begin
+      int gap_before;
+      int gap_after;
+      realtime next_capture;
+      bit cleared;
+      tap_instruction(IR_MBIST_STATUS);
+      tap_status_poll(random_range(0, 3), status, capture_time);
+      if (status != kept_word)
+        fail($sformatf("MBIST_STATUS 0x%03h after the request of group %0d was lowered, expected 0x%03h", status,
+                       group, kept_word));
+      gap_before = random_range(0, 3);
+      gap_after = random_range(0, 3);
+      next_capture = $realtime + TCK_PERIOD_NS * (gap_before + 3 + 16 + gap_after);
+      reset_time = next_capture - TCK_PERIOD_NS * (real'(reset_offset) - 0.05 - 0.009 * real'(random_range(0, 100)));
+      reset_offset_seen[reset_offset] = 1'b1;
+      fork
+        core_reset_at(reset_time);
+      join_none
+      tap_status_poll(gap_before, status, capture_time);
+      if (status != kept_word)
+        fail($sformatf("MBIST_STATUS 0x%03h before a core reset, expected 0x%03h", status, kept_word));
+      cleared = 1'b0;
+      offset = 0;
+      polls = 0;
+      while (offset < 3 * STATUS_AGE_TCK) begin
+        tap_status_poll(polls == 0 ? gap_after : random_range(0, 3), status, capture_time);
+        offset = int'($floor((capture_time - reset_time) / TCK_PERIOD_NS));
+        polls++;
+        if (!cleared && status == kept_word) begin
+          if (offset > reset_last_kept)
+            reset_last_kept = offset;
+          if (offset >= STATUS_AGE_TCK)
+            fail($sformatf("MBIST_STATUS 0x%03h captured %0d to %0d tck after rst_n fell, expected 0x000",
+                           status, offset, offset + 1));
+        end else if (status == 12'h000) begin
+          if (!cleared && offset < reset_first_clear)
+            reset_first_clear = offset;
+          cleared = 1'b1;
+        end else begin
+          fail($sformatf("MBIST_STATUS 0x%03h captured %0d to %0d tck after rst_n fell, expected %s0x000",
+                         status, offset, offset + 1, cleared ? "" : $sformatf("0x%03h or ", kept_word)));
+        end
+      end
+      tap_leave_update();
+    end
+  endtask
+
+  // Sweep the end of a test across tck counts and clk phases
+  // Trials go on until every tck count from 19 before to 1 after the
+  // earliest capture of done has held a capture in some trial. Group 1
+  // trials also reset the core at every offset from 1 to 16 tck cycles
+  // before a capture.
+  task automatic mbist_status_sweep(int group, int least_trials);
+    int trials;
+    int target;
+    int low;
+    int errors_before;
+    errors_before = errors;
+    status_last_busy[group] = -1;
+    status_first_done[group] = 512;
+    for (int i = 0; i < 512; i++)
+      status_capture_seen[group][i] = 1'b0;
+    for (int i = 0; i < 8; i++)
+      status_phase_count[group][i] = 0;
+    note($sformatf("mbist: MBIST_STATUS polled through the end of tests of group %0d", group));
+
+    trials = 0;
+    target = 200;
+    while (trials < 40) begin
+      mbist_end_trial(group, target, trials % 8, least_trials > 0 ? 1 + trials % 16 : 0);
+      trials++;
+      if (errors > errors_before)
+        return;
+
+      // Next tck count with no capture yet
+      low = status_first_done[group] - 19;
+      target = -1;
+      for (int offset = low; offset <= status_first_done[group] + 1; offset++)
+        if (offset >= 13 && !status_capture_seen[group][offset]) begin
+          target = offset;
+          break;
+        end
+      if (target < 0) begin
+        if (trials >= least_trials)
+          break;
+        target = low + random_range(0, 20);
+      end
+    end
+    if (trials >= 40)
+      fail($sformatf("group %0d: the tck counts around done were not all reached in 40 tests", group));
+    for (int i = 0; i < 8; i++)
+      if (status_phase_count[group][i] == 0)
+        fail($sformatf("group %0d: no request in part %0d of 8 of the clk period", group, i));
+    note($sformatf("mbist: group %0d, %0d tests: busy last captured %0d tck and done first captured %0d tck after the request",
+                   group, trials, status_last_busy[group], status_first_done[group]));
+  endtask
+
+  task automatic mbist_status_crossing();
+    int errors_before;
+    errors_before = errors;
+    reset_last_kept = -1;
+    reset_first_clear = 512;
+    for (int i = 0; i < 32; i++)
+      reset_offset_seen[i] = 1'b0;
+    mbist_status_sweep(0, 0);
+    mbist_status_sweep(1, 16);
+    if (errors > errors_before)
+      return;
+    for (int i = 1; i <= 16; i++)
+      if (!reset_offset_seen[i])
+        fail($sformatf("no core reset %0d tck before an MBIST_STATUS capture", i));
+    note($sformatf("mbist: after a core reset, 0x00A last captured %0d and 0x000 first captured %0d tck after rst_n fell",
+                   reset_last_kept, reset_first_clear));
   endtask
 
   // MBIST with one macro bit stuck
@@ -1817,7 +2074,7 @@
       test_mbist_fault();
       return;
     end
-    watchdog_us = 120.0;
+    watchdog_us = 250.0;
     bring_up();
     #4.1;
     trst_n = 1'b1;
@@ -1883,6 +2140,7 @@
         fail($sformatf("MBIST_STATUS %b after the request is withdrawn", status));
     end
     mbist_status_in_check(1);
+    mbist_status_crossing();
 
     // Traffic after MBIST rewrites what it cleared
     note("mbist: traffic after MBIST");

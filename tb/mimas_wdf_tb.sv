@@ -152,7 +152,7 @@ module mimas_wdf_tb;
   initial begin
     #3.097;
     forever begin
-      #5.0;
+      #(TCK_PERIOD_NS / 2.0);
       tck = ~tck;
     end
   end
