@@ -6,7 +6,7 @@ review and are fixed in the specification. Cases C1 to C5 came from a second rea
 the same way. Finding D1 came from a scratch bench run while coverage was raised. Findings F1 to F10 came from
 reading the first routed pass through sign-off, D2 to D6 from the bench work that followed, K1 to K5 from a
 review of the redesigned clock structure against the requirements and the plan, and E1 to E4 from reading the
-second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, E10 from the fifth closure run's sign-off, E11 and E12 from the sixth closure run, E13 to E15 from a reading of the RTL, constraints and coverage configuration against the interface, and E16 from the seventh closure run's sign-off. Each row names the testbench run or flow run that covers it. Run names are those of the
+second closure run's sign-off reports, E5 to E7 from the third closure run's, E8 from the fourth closure run's work on them (E6 corrected there), E9 from reading the fourth closure run's final timing, E10 from the fifth closure run's sign-off, E11 and E12 from the sixth closure run, E13 to E15 from a reading of the RTL, constraints and coverage configuration against the interface, E16 from the seventh closure run's sign-off, and E17 from captures of ``MBIST_STATUS`` at the end of a test and after a core reset. Each row names the testbench run or flow run that covers it. Run names are those of the
 testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
 
 .. list-table::
@@ -235,7 +235,10 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
    * - D5
      - The MBIST status group bit is wrong for the cycles before the start check, too short for the TAP to see.
      - low
-     - The bench stops ``clk`` inside that window while the TAP captures the status.
+     - The bench stops ``clk`` inside that window while the TAP captures the status. Since the status crosses
+       as one word (E17), the capture shows the word that the handshake last carried, from before the request
+       or from before the check; seeds 1 to 9 all read the word from before the request, so the window itself
+       is seen only where a load falls inside it.
      - ``test=mbist``
    * - D6
      - No test reaches ECC correction of words 1 to 3 (``ECC_INJECT`` reaches word 0), and an idle MBIST clock
@@ -472,10 +475,23 @@ testbench's plusargs (``test=NAME``) and of the records in ``runs/``.
        into 43.2 fF after). The touch-up's plans read the clocks before the edit. The same sign-off reads setup
        +2.4 ps at SS and hold +1.4 ps at TT.
      - high
-     - A second pass of the touch-up on the first pass's routed result (``TOUCHUP_PASS=2``: find sessions at
-       FF and TT on ``touchup.odb``, delay cells only, ``touchup2.odb``), which ``finish.tcl`` reads. A
-       synchronizer's first stage that a scan mode alone lists keeps its delay cell, since its functional path
-       is a clock crossing with no hold requirement (two ``u_tap.g_status_sync`` first stages miss in shift
-       and capture). Tried on ``touchup.odb`` up to the route (77 delay cells); not yet routed or signed off,
+     - The ECO's TT session gives the registers over 52 ps of clock slew on a trunk net a clock buffer of their
+       own (BUFx4f, one for those of each trunk net, at their mean place), ahead of the ECO route, so that the
+       later ECO sessions and the touch-up's plans time the trunk's new wire. On the eighth closure run's
+       ``eco_ff.odb`` it buffered the same three trunk nets as the touch-up had (seven registers). The
+       touch-up's second pass (``TOUCHUP_PASS=2``: find sessions at FF and TT on ``touchup.odb``, delay cells
+       only) stays in the flow for hold that the first pass's own edits move. Not yet laid out or signed off,
        so the miss stands in ``signoff/pending``.
      - ``runs/closure_7.rst``; sign-off ``slack``
+   * - E17
+     - ``MBIST_STATUS`` captures showed values that the core never held: 0x800 (neither busy nor done) between
+       0x801 and 0x802 at the end of a test, and 0x002 (done kept, group cleared) after a core reset that
+       followed a group 1 test. Each status bit crossed through its own synchronizer, and done and refused
+       through two more ``tck`` stages, so the bits reached the TAP at different times.
+     - high
+     - The core loads bits 0 to 10 into one word on the ``clk`` edge that raises a four-phase request and holds
+       it until the acknowledge has dropped, and the TAP takes the word while its synchronized request is high
+       and its acknowledge low (``u_registers.status_word``, ``u_tap.status_value``). The TAP reset sets the
+       acknowledge, so after it the TAP takes only a word loaded afterwards. A change in the core can first be
+       captured 4 to 10 ``tck`` edges after it (interface, MBIST).
+     - ``test=mbist``; sign-off ``crossings``

@@ -564,6 +564,15 @@ The contents of staging, the context RAM and the tag map are lost across MBIST. 
 ``MBIST_STATUS`` bits 0 to 10, which aborts a running test, but keeps the hold: the request is in the ``tck``
 domain, and a request that is still raised when the core reset ends does not start a new test.
 
+The core hands ``MBIST_STATUS`` bits 0 to 10 to the TAP as one word through a four-phase handshake, so a
+capture always shows a status that the core held. With ``tck`` at 100 MHz and ``clk`` at 1.125 GHz, a change
+made in the core, a core reset's clear included, can first be captured on the fourth to tenth rising edge of
+``tck`` after it, and every capture made 10 ``tck`` cycles or more after the change shows it. The core clears
+done, refused and fail within one ``tck`` cycle of a request, and the IR scan that selects ``MBIST_STATUS``
+puts its first capture 11 ``tck`` edges or more after the request, so that capture no longer shows the
+previous test's result.
+After a TAP reset, bits 0 to 10 read 0 until the tenth rising edge of ``tck`` after ``trst_n`` rises.
+
 MBIST test sequence
 -------------------
 
@@ -596,11 +605,11 @@ reset. The ``tck`` counts are those of the shortest path through the TAP states.
      - 17
 
 The request is raised on the ``tck`` edge that leaves Update-DR, and a status scan captures on its third edge.
-With ``tck`` at 100 MHz and ``clk`` at 1.125 GHz, done was first captured 237 ``tck`` cycles (2,669 ``clk``
-cycles) after the request in simulation of the RTL and of the final netlist, while a capture 8 ``tck`` cycles
-earlier still read busy. The wait of 240 cycles puts the capture 253 cycles after the request, so a group takes
-301 ``tck`` cycles in all. The test itself runs on ``clk``, so at other clock rates you scale the wait by the
-ratio of the periods. If busy still reads 1, you repeat the status scan.
+With ``tck`` at 100 MHz and ``clk`` at 1.125 GHz, the core sets done on the 2,575th ``clk`` edge after the
+request, and done can first be captured 233 to 238 ``tck`` cycles after the request, depending on the phase of
+the two clocks, in simulation of the RTL. The wait of 240 cycles puts the capture 253 cycles after the request,
+so a group takes 301 ``tck`` cycles in all. The test itself runs on ``clk``, so at other clock rates you scale
+the wait by the ratio of the periods. If busy still reads 1, you repeat the status scan.
 
 .. list-table::
    :header-rows: 1
