@@ -55,7 +55,9 @@ Times are UTC, from the logs' dates in the build folder.
      - not read further here
    * - ECO session at SS
      - from 11:12
-     - running at 12:14, when this record was last written (the kept build folder holds the run)
+     - running at 12:14; it stopped with the machine's session. The run was not resumed, since main's RTL and
+       power grid changed after it (ninth closure run), and its build folder served the readings of
+       ``runs/closure_9.rst``
 
 A 32 GB swap file was added to the machine by hand at 09:27 (``/var/cache/swapfile``, not part of the
 repository) so that the third attempt would not be lost to the kernel if it ran out of memory. A sampler read

@@ -337,7 +337,7 @@ overflow and DRC count need clock trees and routing, which the placement runs do
        signoff`` from the detailed route on with the single-step routing of 34733ef, empty build folder, on a
        new machine (47 GB, no swap; a swap file added as a guard before the third route attempt, unused by the route)
      - Detailed route, third attempt (0 violations, peak 43.0 GB by the router's count, none swapped); ECO
-       sessions running when recorded
+       session at SS running when the session ended; not resumed
      - -12.0 at global routing (seventh run -27.5)
      - -0.08 at global routing
      - not read
@@ -345,3 +345,14 @@ overflow and DRC count need clock trees and routing, which the placement runs do
      - 0 router violations after the detailed route (8 iterations)
      - not measured
      - closure_8.rst
+   * - Ninth closure run, RTL 73db230 (MBIST status handshake), trunk buffers in the ECO (8cebce1), straps at
+       rail ends (91cdbe4), ``make global_route`` on a clean clone with an empty build folder, on a machine of
+       47 GB without swap
+     - Global route (the first pass's detailed route stopped for the grid change)
+     - -8.1 at global routing, first pass
+     - -0.12 at global routing, first pass
+     - not read
+     - 0
+     - not routed yet
+     - 35,734 at the first global route
+     - closure_9.rst
