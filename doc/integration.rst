@@ -429,7 +429,9 @@ Known misses
 ------------
 
 Required figures are those of the specification's limits. The rows that sign-off judges also stand in
-``signoff/pending``.
+``signoff/pending``. Release 1.0 (RTL a03adc0) is the signed-off layout. Main's RTL adds two fixes
+(``ECC_INJECT``, design review E13, and the MBIST status handshake, E17) and has no signed-off layout: the
+latest sign-off of a layout of main's flow is the seventh closure run's, of RTL ca5b862, before the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -440,44 +442,49 @@ Required figures are those of the specification's limits. The rows that sign-off
      - Run
    * - Setup, every mode
      - At least 0 at SS with OCV
-     - Met in every mode at every corner: +9.6 ps at SS (the second closure run read -43.3 ps)
-     - ``runs/closure_4.rst``, 704abc2
+     - Met: +9.6 ps at SS (release 1.0); +2.4 ps at SS on the seventh closure run
+     - ``runs/closure_4.rst``, 704abc2; ``runs/closure_7.rst``, 134e96a
    * - Hold
      - At least 0
-     - Met in every mode at every corner on the fourth closure run's database (release 1.0): +4.0 ps at FF,
-       after the touch-up ECO's 67 delay cells. A whole rebuild from an empty build folder on the same
-       scripts (fifth closure run) reads -0.64 ps at FF in shift and capture at one endpoint
-       (``cmd_data[123]`` to ``u_intake.command_data[123]_reg/D``; design review E10), listed in
-       ``signoff/pending``
-     - ``runs/closure_4.rst``, 704abc2; ``runs/closure_5.rst``, d8fc51f
-   * - Layout rules
-     - No class of error beyond a stock block's
-     - Met (no longer a miss): ``drc``, ``lvs`` and the router's rule check pass once the final database keeps
-       the router's patch shapes; the third closure run's failures came from their loss (design review E6)
-     - ``runs/closure_4.rst``, 704abc2
-   * - Port registers near the mean
-     - Within 44.4 ps at every corner
-     - First pass 97.0 ps at SS (258 of 975 over), 63.7 ps at TT, 60.4 ps at FF. The closure tree reads
-       23.8 ps at SS with placement parasitics; the sign-off figure was not recorded
-     - ``runs/frozen_pass.rst``, ``runs/closure.rst``
-   * - Clock-pin slew
-     - At most 60 ps at TT
-     - Met (no longer a miss): every clock pin within 60 ps at TT in every mode; the third closure run read
-       67.3 ps at one pin, moved by the touch-up ECO
-     - ``runs/closure_4.rst``, 704abc2
-   * - Slew
-     - At most 320 ps
-     - Met in every mode and corner (no longer a miss; the second closure run read 179 pins over at SS)
-     - ``runs/closure_3.rst``, 1c3b29b
+     - Met on release 1.0: +4.0 ps at FF. The seventh closure run reads -12.5 ps at FF at 43 endpoints in the
+       functional, TAP and MBIST modes and 45 in shift and capture, from clock buffers that its touch-up put on
+       three trunk nets after reading hold (E16). The ECO now places those buffers before the ECO route; no
+       layout with that change has reached sign-off
+     - ``runs/closure_4.rst``, 704abc2; ``runs/closure_7.rst``, 134e96a
    * - Static IR drop
-     - At most 2.4% per rail at the measured workload
-     - Met: VDD 1.65%, VSS 1.82%
-     - ``runs/closure_3.rst``, 1c3b29b
+     - At most 3% per rail at 1.25 times the worse workload (sign-off's limit 2.4% at the workload)
+     - Release 1.0: VDD 1.65%, VSS 1.82% at the workload. The seventh closure run reads VDD 2.48% (3.1% at 1.25
+       times), at a rail end beside ``u_bank3.u_check.u_ram`` whose first via was 9.9 um in. The grid now straps
+       such ends; trials on a copy of the eighth run's database read VDD 1.19% and VSS 1.52%, and no layout with
+       the new grid has reached sign-off
+     - ``runs/closure_3.rst``, 1c3b29b; ``runs/closure_7.rst``; ``runs/closure_9.rst``
    * - Netlist against the RTL
      - Equivalent
-     - Met on the second closure run (no longer a miss); the first closure layout's mismatch was not
-       reproduced and its cause is not known
-     - ``runs/closure_2.rst``, c9a0762
+     - Met on release 1.0. The seventh closure run's sign-off listed 3,526 registers as unmatched, all merged
+       twins or their readers; the same synthesized netlist passes every item of the check on the eighth run's
+       databases, so the netlist is not at fault
+     - ``runs/closure_7.rst``; ``runs/closure_9.rst``
+   * - MBIST status captures
+     - Every capture shows a status that the core held
+     - Met in simulation of main's RTL (E17); not yet on a final netlist
+     - Bench run ``test=mbist``
+   * - Layout rules
+     - No class of error beyond a stock block's
+     - Met: ``drc`` and ``lvs`` pass on release 1.0 and on the seventh closure run. The grid's rail-end straps
+       have not yet been through a layout rule deck
+     - ``runs/closure_4.rst``, 704abc2; ``runs/closure_7.rst``
+   * - Port registers near the mean
+     - Within 44.4 ps at SS
+     - Met: sign-off ``clocks`` passes on the seventh closure run (latest +31.4 ps, ``make port-skew``)
+     - ``runs/closure_7.rst``
+   * - Clock-pin slew
+     - At most 60 ps at TT
+     - Met on release 1.0 and on the seventh closure run
+     - ``runs/closure_4.rst``; ``runs/closure_7.rst``
+   * - Slew
+     - At most 320 ps
+     - Met in every mode and corner (sign-off ``electrical``, 31 of 31 items on the seventh closure run)
+     - ``runs/closure_7.rst``
    * - Enables of copied clock gates
      - At least 0 setup slack
      - Copies of one gate spread over up to 231 um, and the path to ``_159846_`` read -228 ps before repair.
@@ -491,8 +498,7 @@ Required figures are those of the specification's limits. The rows that sign-off
      - Bench run ``test=resets``
    * - Sign-off
      - SIGNOFF PASS
-     - Every check of the design passes on the fourth closure run; its verdict was SIGNOFF FAIL only on the
-       pending rows of ``slack`` and ``clocks``, which nothing failed under and which were then removed; the
-       release run on 6e2333a (``--release``) printed SIGNOFF PASS, 30 checks (**met**). A whole rebuild
-       from an empty build folder (fifth closure run) fails ``slack`` on one hold endpoint (-0.64 ps)
-     - ``runs/closure_4.rst``, 704abc2; ``runs/closure_5.rst``
+     - Release 1.0: ``SIGNOFF PASS``, 30 checks (``--release`` on 6e2333a). Main: the seventh closure run's
+       ``make signoff`` printed ``SIGNOFF FAIL`` with ``rtl``, ``ir``, ``slack`` and ``record`` failing; no
+       later layout has reached sign-off
+     - ``runs/closure_4.rst``, 704abc2; ``runs/closure_7.rst``, 134e96a

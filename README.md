@@ -12,40 +12,45 @@ Release 1.0 (tag `v1.0`, commit 6e2333a, RTL a03adc0) is signed off: `signoff ru
 of that commit printed `SIGNOFF PASS mimas_wdf: 30 passed` with `signoff/pending` empty, on the fourth closure
 run's final database (`runs/closure_4.rst`).
 
-Main is not signed off. Its RTL differs from the release's by one fix (`response_tracker`: an armed
-`ECC_INJECT` is taken by the first clean beat after a poisoned one, design review E13), its capture mode times
-`scan_en` to every SE pin (E14), and its flow balances the port registers again on the routed wires (E12).
-No layout of main's RTL and constraints has reached sign-off. The seventh closure run (`runs/closure_7.rst`)
-laid them out from an empty build folder, carried across sessions in a kept build folder since the whole flow and
-sign-off take eleven to twelve hours on this machine; that build folder is not on the current machine. Its first
-touch-up pass and one `make signoff` ran at
-commit 134e96a (scripts of 736a71a, `signoff/pending` empty): it printed `SIGNOFF FAIL mimas_wdf (not signed off): 26 passed; failed: rtl, ir, slack, record`, with lock, rebuilt, size, design, structure, coverage, bench, placement, equiv, gatesim, power, drc, mutants, lvs, grid, crossings, macros, parasitics, electrical, corners, exceptions, constrained, clocks, sdc, routing and goals passing.
-The timing misses are hold at FF, -12.5 ps at 43 to 45 endpoints, which the touch-up's own clock buffers caused: they
-changed three trunk nets of the register tree, whose new wires clock the leaves below them earlier (design review
-E16). A second touch-up pass on that result (`TOUCHUP_PASS=2`, delay cells only) now stands between the touch-up
-and the fill; it was tried up to its route (77 delay cells) and has not been routed or signed off.
+Main is not signed off. Its RTL differs from the release's by two fixes: an armed `ECC_INJECT` is taken by
+the first clean beat after a poisoned one (`response_tracker`, design review E13), and the MBIST status crosses
+to the TAP as one word in a four-phase handshake, so that every capture of `MBIST_STATUS` shows a status that
+the core held (E17). Its capture mode times `scan_en` to every SE pin (E14), its ECO buffers registers on a
+trunk of the register tree before the ECO route (E16), and its power grid straps rail ends beside the macros
+that lie far from a via. No layout of main's RTL and flow has reached sign-off.
+
+The latest sign-off of a layout of main's flow is the seventh closure run's (`runs/closure_7.rst`, RTL ca5b862,
+before the handshake, the trunk buffers and the straps): `SIGNOFF FAIL mimas_wdf (not signed off): 26 passed;
+failed: rtl, ir, slack, record`. Its hold miss at FF (-12.5 ps at 43 to 45 endpoints) came from clock buffers
+that its touch-up put on three trunk nets after reading hold; its VDD drop (2.48% against 2.4%) sits at a rail
+end beside `u_bank3.u_check.u_ram` whose first via was 9.9 um in; its `rtl` mismatches are registers that
+synthesis merged into twins, and the same synthesized netlist passes every item of `rtl` on the eighth run's
+routed databases (`runs/closure_9.rst`). These rows stay in `signoff/pending` with the seventh run's figures
+until a signed-off layout shows them gone.
+
+The ninth closure run (`runs/closure_9.rst`) lays out main's RTL and flow from an empty build folder on a
+machine of 47 GB without swap. It has reached the global route. A whole `make signoff` takes about thirteen
+hours on this machine, longer than one working session, so it is carried across sessions in a kept build
+folder; its ECO, touch-up and sign-off have not run yet.
 
 Each detailed route (the detailed, ECO and touch-up routes) runs the router's own schedule of iterations one at a
 time, with workers of four global-routing cells instead of seven in the iterations that open a worker on most of
 the die (`flow/scripts/route_steps.tcl`, design review E11), so that it fits the memory of a machine of 47 GB
-without swap. The eighth closure run (`runs/closure_8.rst`) lays out main's RTL again from an empty build folder
-on such a machine: its detailed route ended with no violation after eight iterations in 1 hour 35 minutes on fourteen threads, at a peak of 43.0 GB by the router's count and 42.0 GB resident, with no memory swapped; the router's own loop was killed at 49.0 GB resident on such a machine (sixth closure run). A whole `make signoff` from a clean checkout takes longer than one working session on
-this machine and has not yet run to its end on main's current scripts; the eighth run went on from its detailed route to the ECO sessions; its ECO and touch-up routes have not yet run with the change.
-
-`signoff/pending` lists the misses that stay open until a signed-off layout shows them gone, with the seventh
-closure run's figures: hold at FF; the `rtl` check's register and macro-input mismatches and the `ir` check's VDD drop (2.48% against 2.4%), whose causes are not yet read; and the `record` check's two figures that the capture mode's timing of `scan_en` moved. Sign-off's `clocks` passes on that layout (43 of 43 items), so the fifth closure run's port skew row is out.
+without swap. The eighth closure run's detailed route (`runs/closure_8.rst`) ended with no violation after eight
+iterations in 1 hour 35 minutes on fourteen threads, at a peak of 43.0 GB by the router's count and 42.0 GB
+resident, with no memory swapped. The ECO and touch-up routes have not yet run with the single-step routing.
 
 | | |
 |---|---|
-| Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and sign-off's `clocks` (43 of 43 items: port registers within 44.44 ps of the mean at SS, `make port-skew` reads +31.4 ps at worst; clock-pin slew at TT; E12) |
-| Open | A layout of main's RTL and constraints signed off by one `make signoff` from a clean checkout (the eighth closure run, from an empty build folder without swap, past its detailed route; its ECO route, touch-up routes, fill, GDS and sign-off still to run); hold at FF -12.5 ps at 43 to 45 endpoints on the first pass's result (E16, in `signoff/pending`); the `rtl` check's mismatches on that netlist (in `signoff/pending`; `gatesim` and `equiv` pass); the `ir` check's VDD drop on that layout (2.48% against at most 2.4%, 15.6 mV at `clkload24`; 1.65% in the third closure run), and static IR at the workloads' factor; `runs/signoff.csv` to renew with `--record` on the layout that signs off; six surviving mutants, each shown to change no specified port behaviour; the ECO and touch-up routes with the single-step routing of E11, not yet run (the detailed route is); the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
+| Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; the MBIST status handshake (E17) with its bench test, which fails on the earlier RTL (0x800 at the end of a test, 0x002 after a core reset) and passes on main's; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and sign-off's `clocks` (43 of 43 items: port registers within 44.44 ps of the mean at SS, `make port-skew` reads +31.4 ps at worst; clock-pin slew at TT; E12) |
+| Open | A layout of main's RTL and flow signed off by one `make signoff` from a clean checkout (the ninth closure run, from an empty build folder without swap, at its detailed route on the new grid; its ECO, ECO route, VT steps, touch-up, fill, GDS and sign-off still to run); hold at FF (seventh run -12.5 ps at 43 to 45 endpoints, E16; the ECO's trunk buffers not yet laid out), in `signoff/pending`; the `rtl` row (seventh run's mismatches, not reproduced on the eighth run's databases), in `signoff/pending`; the `ir` check's VDD drop (seventh run 2.48% against at most 2.4%; the rail-end straps not yet laid out), in `signoff/pending`, and static IR at the workloads' factor; the rail-end straps not yet through a layout rule deck; `runs/signoff.csv` to renew with `--record` on the layout that signs off; the MBIST status handshake not yet on a final netlist (`gatesim`, `make final-test`), and the scan order in `doc/scan/` still from the seventh run's chains; after a request, the first possible status capture (11 `tck` edges later) shows the cleared status with under one `tck` cycle to spare at 1.125 GHz and 100 MHz (derived from the simulated latency, not simulated), and with less at a slower `clk`; the bench's capture before the start check (D5) now sees that window only where a handshake load falls inside it; six surviving mutants, each shown to change no specified port behaviour; the ECO and touch-up routes with the single-step routing of E11, not yet run; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
 
 ## Targets
 
 Release 1.0 figures come from the fourth closure run's sign-off (`runs/closure_4.rst`, RTL a03adc0, scripts of
 704abc2) unless the row names another run. Main figures come from the seventh closure run (RTL ca5b862) and its
-`make signoff` at commit 134e96a on the first touch-up pass's result, unless the row names another reading; that
-database is not main's final layout, which adds the touch-up's second pass.
+`make signoff` at commit 134e96a on the first touch-up pass's result, unless the row names another reading. That
+layout predates main's MBIST status handshake, the ECO's trunk buffers and the rail-end straps.
 
 | Target | Required | Release 1.0 | Main |
 |---|---|---|---|
