@@ -96,9 +96,18 @@ Times are UTC, from the logs' dates in the build folder.
      - 14:08 to 15:02
      - 80,724 violations after iteration 0, 37.6 GB resident at the start of iteration 1; stopped by hand for
        the grid change
-   * - Power grid to global route (91cdbe4)
-     - from 15:04
-     - 28 rail-end straps (above)
+   * - Power grid (91cdbe4), placement, clock trees and balance
+     - 15:04 to 15:29
+     - 28 rail-end straps (above); worst port register 26.7 ps from the mean after the balance
+   * - Setup repair after the trees, hold repair at FF
+     - 15:29 to 15:40
+     - worst setup -19.9 ps at SS on placement estimates after repair; 7,820 hold buffers
+   * - Global route
+     - 15:40 to 16:06
+     - no overflow (26.89% of the tracks, 1,459,065 um); worst setup -6.9 ps after repair (TNS -0.08 ns)
+   * - Detailed route (four-cell workers, fourteen threads)
+     - from 16:07
+     -
 
 Not yet run: the detailed route on the new grid, the ECO sessions and routes, the VT steps, the touch-up, fill,
 GDS and sign-off.
