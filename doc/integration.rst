@@ -367,9 +367,11 @@ The block's share of the DPU's IR drop is the Mimas-WDF requirements' limit (Tar
 1.25 times the worse of the sustained workload and MBIST, counted from the block's bumps. The workload is the
 worse case, so sign-off holds the drop to 2.4% (15.1 mV) at the measured power. Any drop between the DPU's
 supply and the bumps adds to it. The requirements do not state the DPU's total, so the rest of the budget is
-set at the DPU's level. The present grid reads 1.26% on VDD and 1.46% on VSS, solved on the first pass's
-routed placement with only the grid rebuilt (``runs/power_grid.rst``). The first pass as signed off, with
-the earlier grid, read 3.27% and 4.47%.
+set at the DPU's level. The seventh closure run's sign-off read 2.48% on VDD and 2.0% on VSS, with the worst
+drop at a rail end beside ``u_bank3.u_check.u_ram`` whose first via was 9.9 um in. The grid now adds an M5
+strap at each rail end beside a macro that lies far from a via; on a copy of the eighth closure run's routed
+database that read 1.19% on VDD and 1.52% on VSS (``runs/closure_9.rst``). No layout with that grid has
+reached sign-off yet.
 
 Views
 -----
