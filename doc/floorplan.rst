@@ -181,6 +181,12 @@ signal routing, so it keeps the 10 um pitch. The M5 straps tie the rails to the 
 because the M2 rails run parallel to M8. The core grid keeps 0.5 um from the macros, so the rail of the row
 next to a macro still gets its via to M5.
 
+Rows stop 1 um from a macro's side, so a core strap that falls between 0.5 and 1 um from it reaches no rail,
+and the rails there are fed from the next strap, up to 10 um in. Where a rail end beside a macro lies more
+than a quarter of the M5 pitch (2.5 um) from a via of its net, ``pdn.tcl`` adds a short M5 strap of that net
+over the first sites of those rows, with the core straps' vias to the rails and stacks to the net's M8
+straps, 0.2 um clear of every other M5 shape. It stops where such an end is left.
+
 Vias from M5 to M8 use a cut pitch of 0.34 by 0.08 um and at most 8 cut rows, which keeps their M6 piece
 0.61 um wide, within M6's 0.64 um limit. Vias from M8 to M9 use 0.114 um. pdngen's default arrays there break
 the kit's via spacing.
@@ -196,8 +202,9 @@ of its own net, 1.56 and 4.69 um from its centre, and the flow feeds each bump a
 them. ``pdn.tcl`` stops when a pad has fewer than two straps of its own net under it, or when the nearer one
 is not a quarter of the M9 pitch from its centre. The points go to ``build/flow/power_sources.toml`` for
 sign-off's ``power.sources``, and ``signoff/mimas_wdf.power.toml`` is a copy of that file. At the workload's
-power, sign-off's ``ir`` check reads 1.26% on VDD and 1.46% on VSS against 2.4% (15.1 mV) on the routed
-layout of the previous run with only its grid rebuilt (``runs/power_grid.rst``).
+power, sign-off's ``ir`` check read 2.48% on VDD and 2.0% on VSS against 2.4% (15.1 mV) on the seventh closure
+run's layout, before the rail-end straps, and 1.19% and 1.52% on a copy of the eighth run's routed database
+with them (``runs/closure_9.rst``).
 
 Running the flow
 ----------------
