@@ -116,7 +116,7 @@ The RTL was frozen at commit 381e7ec. Each later change has a sign-off report or
 A stage is redone when the content of its scripts, settings, constraints or RTL file list changes, not their
 dates (`build/flow/stamps/`), so a clean checkout keeps the databases of a build folder it is linked to.
 
-`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit f8d208b with an empty HOME it passed in about 14.5 minutes (11:07 to 11:22 UTC), niced, beside the eighth closure run's ECO sessions.
+`.ci/run` installs what is missing and calls `make test`. From a clean clone of commit c549138 with an empty HOME it passed in 28.7 minutes (16:29 to 16:58 UTC), niced, beside the ninth closure run's detailed route while the host's CPU steal read 25 to 37%; on e79eeb3, beside that run's global route, it took 17.7 minutes.
 
 Tools: `signoff` (the sign-off command, which decides what is signed off), Yosys with read_slang,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, Python 3 and GNU make, with the ASAP7 platform of
