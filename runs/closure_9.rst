@@ -106,8 +106,16 @@ Times are UTC, from the logs' dates in the build folder.
      - 15:40 to 16:06
      - no overflow (26.89% of the tracks, 1,459,065 um); worst setup -6.9 ps after repair (TNS -0.08 ns)
    * - Detailed route (four-cell workers, fourteen threads)
-     - from 16:07
-     -
+     - 16:07 to 18:28
+     - 0 violations after eight iterations (82,766 after iteration 0, then 13,656, 8,538, 499, 75, 3, 3, 0),
+       1,237,591 um of wire and 1,615,804 vias. Pin access took 52 minutes, against 8 in the eighth run, while
+       the host's CPU steal read 23 to 37% and CI ran beside it; the iterations took 1 hour 29 minutes. Peak
+       43.0 GB by the router's count, 41.99 GB resident (``VmHWM``, sampled every 20 s), none swapped, on a
+       machine without swap
+   * - ECO sessions
+     - from 18:28
+     - the FF session was running when the session ended; it starts again from ``routed.odb``
 
-Not yet run: the detailed route on the new grid, the ECO sessions and routes, the VT steps, the touch-up, fill,
-GDS and sign-off.
+Not yet run: the ECO sessions and route, the VT steps, the touch-up, fill, GDS and sign-off. The build folder
+(``/var/cache/mimas_wdf9`` on this machine) holds every stage to ``routed.odb``, each made by the scripts of
+commit 91cdbe4 and later, whose stages up to the detailed route are those of main.

@@ -348,11 +348,12 @@ overflow and DRC count need clock trees and routing, which the placement runs do
    * - Ninth closure run, RTL 73db230 (MBIST status handshake), trunk buffers in the ECO (8cebce1), straps at
        rail ends (91cdbe4), ``make global_route`` on a clean clone with an empty build folder, on a machine of
        47 GB without swap
-     - Global route (the first pass's detailed route stopped for the grid change)
-     - -8.1 at global routing, first pass
-     - -0.12 at global routing, first pass
+     - Detailed route (0 violations, peak 43.0 GB by the router's count, none swapped); the first pass's
+       detailed route stopped for the grid change
+     - -6.9 at global routing
+     - -0.08 at global routing
      - not read
      - 0
-     - not routed yet
-     - 35,734 at the first global route
+     - 0 router violations after the detailed route (8 iterations)
+     - 35,716 at global routing
      - closure_9.rst

@@ -29,21 +29,22 @@ routed databases (`runs/closure_9.rst`). These rows stay in `signoff/pending` wi
 until a signed-off layout shows them gone.
 
 The ninth closure run (`runs/closure_9.rst`) lays out main's RTL and flow from an empty build folder on a
-machine of 47 GB without swap. It has reached the global route. A whole `make signoff` takes about thirteen
-hours on this machine, longer than one working session, so it is carried across sessions in a kept build
-folder; its ECO, touch-up and sign-off have not run yet.
+machine of 47 GB without swap. Its detailed route ended with no violation after eight iterations, at a peak
+of 43.0 GB by the router's count and 42.0 GB resident, with no swap on the machine. A whole `make signoff`
+takes about thirteen hours on this machine, longer than one working session, so it is carried across sessions
+in a kept build folder; its ECO, touch-up and sign-off have not run yet.
 
 Each detailed route (the detailed, ECO and touch-up routes) runs the router's own schedule of iterations one at a
 time, with workers of four global-routing cells instead of seven in the iterations that open a worker on most of
 the die (`flow/scripts/route_steps.tcl`, design review E11), so that it fits the memory of a machine of 47 GB
-without swap. The eighth closure run's detailed route (`runs/closure_8.rst`) ended with no violation after eight
-iterations in 1 hour 35 minutes on fourteen threads, at a peak of 43.0 GB by the router's count and 42.0 GB
-resident, with no memory swapped. The ECO and touch-up routes have not yet run with the single-step routing.
+without swap. The eighth and ninth closure runs' detailed routes each peaked at 43.0 GB by the router's count
+and 42.0 GB resident on such a machine (`runs/closure_8.rst`, `runs/closure_9.rst`). The ECO and touch-up
+routes have not yet run with the single-step routing.
 
 | | |
 |---|---|
 | Closed | Specification, interface, integration guide and review table; models; full RTL at `NUM_QP` = 32; self-checking testbench of twelve runs at 100% line and branch coverage with no exclusion, with context RAM, tag map and stuck-bit MBIST faults; mutants at 27 of 30 (17 of 20 in control logic); constraints for the five modes; the flow from synthesis to GDS (floorplan, power grid with checkerboard bumps, scan, placement, clock gates and trees, balance, repair, routing, the ECO on the routed wires, VT swaps, the touch-up ECO in two passes, fill); the project's own checks, each seen to fail on its bad input; the hand-off views and their check; scan and MBIST on the final netlist; release 1.0 signed off; the MBIST status handshake (E17) with its bench test, which fails on the earlier RTL (0x800 at the end of a test, 0x002 after a core reset) and passes on main's; on the seventh closure run's final database: `scan_en` timed to all 33,078 SE pins in capture mode by sign-off (setup +2,154.3 ps at SS, hold +18.3 ps at FF, E14), the fifth run's hold miss at `u_intake.command_data[123]_reg/D` gone (+45.8 ps, E10), and sign-off's `clocks` (43 of 43 items: port registers within 44.44 ps of the mean at SS, `make port-skew` reads +31.4 ps at worst; clock-pin slew at TT; E12) |
-| Open | A layout of main's RTL and flow signed off by one `make signoff` from a clean checkout (the ninth closure run, from an empty build folder without swap, at its detailed route on the new grid; its ECO, ECO route, VT steps, touch-up, fill, GDS and sign-off still to run); hold at FF (seventh run -12.5 ps at 43 to 45 endpoints, E16; the ECO's trunk buffers not yet laid out), in `signoff/pending`; the `rtl` row (seventh run's mismatches, not reproduced on the eighth run's databases), in `signoff/pending`; the `ir` check's VDD drop (seventh run 2.48% against at most 2.4%; the rail-end straps not yet laid out), in `signoff/pending`, and static IR at the workloads' factor; the rail-end straps not yet through a layout rule deck; `runs/signoff.csv` to renew with `--record` on the layout that signs off; the MBIST status handshake not yet on a final netlist (`gatesim`, `make final-test`), and the scan order in `doc/scan/` still from the seventh run's chains; after a request, the first possible status capture (11 `tck` edges later) shows the cleared status with under one `tck` cycle to spare at 1.125 GHz and 100 MHz (derived from the simulated latency, not simulated), and with less at a slower `clk`; the bench's capture before the start check (D5) now sees that window only where a handshake load falls inside it; six surviving mutants, each shown to change no specified port behaviour; the ECO and touch-up routes with the single-step routing of E11, not yet run; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
+| Open | A layout of main's RTL and flow signed off by one `make signoff` from a clean checkout (the ninth closure run, from an empty build folder without swap, routed with no violation on the new grid; its ECO sessions and route, VT steps, touch-up, fill, GDS and sign-off still to run); hold at FF (seventh run -12.5 ps at 43 to 45 endpoints, E16; the ECO's trunk buffers not yet laid out), in `signoff/pending`; the `rtl` row (seventh run's mismatches, not reproduced on the eighth run's databases), in `signoff/pending`; the `ir` check's VDD drop (seventh run 2.48% against at most 2.4%; the rail-end straps not yet laid out), in `signoff/pending`, and static IR at the workloads' factor; the rail-end straps not yet through a layout rule deck; `runs/signoff.csv` to renew with `--record` on the layout that signs off; the MBIST status handshake not yet on a final netlist (`gatesim`, `make final-test`), and the scan order in `doc/scan/` still from the seventh run's chains; after a request, the first possible status capture (11 `tck` edges later) shows the cleared status with under one `tck` cycle to spare at 1.125 GHz and 100 MHz (derived from the simulated latency, not simulated), and with less at a slower `clk`; the bench's capture before the start check (D5) now sees that window only where a handshake load falls inside it; six surviving mutants, each shown to change no specified port behaviour; the ECO and touch-up routes with the single-step routing of E11, not yet run; the router's stops on pins without an access point (DRT-1231, three in the seventh run's touch-up, on scan-enable nets no edit touched; cause not found), each costing a restart; gate copies whose enable must fan out over a wide area (K2); the touch-up's choice of delay cell ignores the pin's own hold requirement at the new slew (E9) |
 
 ## Targets
 
